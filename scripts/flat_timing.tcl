@@ -1,12 +1,19 @@
-# Flat timing across the levels
+# Flat timing across the levels, one mode a session
 
 # The top's routed netlist is linked with the four slices' own routed netlists, each
-# with its extracted parasitics, and the paths between registers are timed in both
-# modes at both corners. Port budgets are left to the top's sign-off, which counts
-# them from the top's own registers; here the slices' registers would move that mean.
-# The run fails if a report section is missing or any path has negative slack.
+# with its extracted parasitics, and the paths between registers are timed in one mode
+# (FLAT_MODE, func or shift) at both corners. Port budgets are left to the top's sign-off,
+# which counts them from the top's own registers; here the slices' registers would move
+# that mean. The run fails if a report section is missing or any path has negative slack.
+# Each mode has a session of its own: a scene added for a second mode gets none of the
+# parasitics read for the corners, and then times the clock trees without their wires.
 set build $::env(TOP_BUILD)
-set report $build/flat_timing.rpt
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+    puts "flat timing: FAIL, FLAT_MODE is '$mode', not func or shift"
+    exit 1
+}
+set report $build/flat_timing.$mode.rpt
 foreach file [list $build/final.v $build/final.spef $::env(SLICE_NETLIST) \
         $::env(SLICE_SPEF_SLOW) $::env(SLICE_SPEF_FAST)] {
     if {![file exists $file]} {
@@ -44,51 +51,42 @@ foreach slice $slices {
     read_spef -corner fast -path $slice $::env(SLICE_SPEF_FAST)
 }
 
-# Constraints of both modes, with the propagated tree
+# The mode's constraints, with the propagated tree
 set ::clock_tree_built 1
-read_sdc -mode func $::env(TOP_FUNC_SDC)
-read_sdc -mode shift $::env(TOP_SHIFT_SDC)
-define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIBS) $sram_libs]
-define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $sram_libs]
+read_sdc $::env([expr {$mode eq "func" ? "TOP_FUNC_SDC" : "TOP_SHIFT_SDC"}])
+set_propagated_clock [all_clocks]
 
 # The slices' SRAMs, like the top's, have only a typical view and take twice the derate
-foreach mode {func shift} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-    foreach name {fakeram_256x128 fakeram_256x64} {
-        set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$name]
-        set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$name]
-    }
+foreach name {fakeram_256x128 fakeram_256x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$name]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$name]
 }
 
-# One section a mode, corner and check, over the paths between registers
+# One section a corner and check, over the paths between registers
 close [open $report w]
 set sections {}
 set starts [all_registers -clock_pins]
 set ends [all_registers -data_pins]
-foreach mode {func shift} {
-    set_mode $mode
-    foreach scene [get_scenes -modes $mode] {
-        set name [get_name $scene]
-        foreach {check side} {setup max hold min} {
-            puts "flat timing: $mode $name $check"
-            with_output_to_variable paths {
-                report_checks -path_delay $side -scene $name -from $starts -to $ends \
-                    -group_path_count 3 -digits 1
-            }
-            set slacks [regexp -all -inline -- {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $paths]
-            set worst ""
-            foreach {match slack} $slacks {
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-            set channel [open $report a]
-            puts $channel "== $mode $name $check worst $worst"
-            puts $channel $paths
-            close $channel
-            lappend sections "$mode $name $check"
+foreach scene [get_scenes] {
+    set name [get_name $scene]
+    foreach {check side} {setup max hold min} {
+        puts "flat timing: $mode $name $check"
+        with_output_to_variable paths {
+            report_checks -path_delay $side -scene $name -from $starts -to $ends \
+                -group_path_count 3 -digits 1
         }
+        set slacks [regexp -all -inline -- {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $paths]
+        set worst ""
+        foreach {match slack} $slacks {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        set channel [open $report a]
+        puts $channel "== $mode $name $check worst $worst"
+        puts $channel $paths
+        close $channel
+        lappend sections "$mode $name $check"
     }
 }
 
@@ -107,8 +105,8 @@ foreach section $sections {
         puts "flat timing: $section slack $slack ps"
     }
 }
-if {[llength $sections] != 8} {
-    puts "flat timing: FAIL, [llength $sections] sections in place of 8"
+if {[llength $sections] != 4} {
+    puts "flat timing: FAIL, [llength $sections] sections in place of 4"
     set failed 1
 }
 puts "flat timing: [expr {$failed ? {FAIL} : {PASS}}], report in $report"

@@ -63,10 +63,12 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/finish.rpt: $(TOP_BUILD)/finish.odb
 
-# Flat timing across the levels, in both modes at both corners
 export SLICE_NETLIST SLICE_SPEF_SLOW SLICE_SPEF_FAST LIB_DIR
+# Flat timing across the levels, one session a mode, both run even if the first fails
 top_flat_timing: $(TOP_BUILD)/finish.odb $(SLICE_NETLIST) $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST) scripts/flat_timing.tcl
-	$(call run_stage,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.log)
+	@status=0; for mode in func shift; do \
+	  FLAT_MODE=$$mode $(call run_stage,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.$$mode.log) || status=1; \
+	done; exit $$status
 
 .PHONY: top top_flat_timing
 .PRECIOUS: $(TOP_BUILD)/%.odb $(TOP_BUILD)/%.stamp
