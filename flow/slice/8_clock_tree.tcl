@@ -31,20 +31,12 @@ restitch_by_clock_leaf scan_in 4
 
 # Clock each SRAM ahead of the registers that drive it
 # The SRAMs' views ask 50 ps of hold, against some 34 ps of clock-to-output at FF, so the early clock
-# keeps hold buffers off most of their inputs. An aim of 10 ps on the placed tree ends 15 to 40 ps
-# ahead once routed and repaired; an aim of 30 ps ended 30 to 80 ps ahead and cost the write paths.
-set drivers [clock_buffer_outputs]
-foreach sram $srams {
-    set registers [register_fanin $sram]
-    set mean [mean_arrival $registers]
-    puts "clock: [llength $registers] registers drive [$sram getName] at [format %.1f $mean] ps on average"
-    hang_on_tree [$sram findITerm clk] [expr {$mean - 10}] $drivers
-}
-estimate_parasitics -placement
-foreach sram $srams {
-    set arrival [get_property [get_pins [pin_name [$sram findITerm clk]]] arrival_max_rise]
-    puts "clock: [$sram getName] clocked at [format %.1f $arrival] ps"
-}
+# keeps hold buffers off many of their inputs. An aim of 30 ps ended 30 to 80 ps ahead and cost the
+# write paths; the skew limit of 60 ps inside the slice leaves room for about 10. Each SRAM gets a
+# buffer of its own, hung where no register shares the net: hung straight on leaf nets, their 25 fF
+# clock pins made those nets' registers up to 50 ps late.
+set sram_clocks [lmap sram $srams { $sram findITerm clk }]
+hang_macros $sram_clocks 10.0
 
 # Legalize the tree's cells
 detailed_placement

@@ -305,20 +305,13 @@ foreach chain {16 17 18 19} {
 puts "scan: [remove_unloaded_buffers] buffers left without loads removed"
 estimate_parasitics -placement
 
-# Hang each SRAM's clock pin on the ungated tree, 30 ps ahead of the registers that
-# drive it. The SRAMs need 50 ps of hold at every corner, which the earlier edge gives
-# them without hold buffers on their inputs. Only buffers reached from core_clk through
-# buffers alone are offered, since a branch behind a clock gate runs only while it is open.
-set drivers [clock_buffer_outputs]
-foreach iterm $buffer_pins {
-    set sram [$iterm getInst]
-    set drivers_of_sram [register_fanin $sram]
-    set mean [mean_arrival $drivers_of_sram]
-    hang_on_tree $iterm [expr {$mean - 30.0}] $drivers
-    estimate_parasitics -placement
-    puts "clock: [$sram getName] clocked at [format %.1f [get_property [get_pins [pin_name $iterm]] arrival_max_rise]] ps,\
-        its [llength $drivers_of_sram] registers at [format %.1f $mean] ps"
-}
+# Hang each SRAM's clock pin on the ungated tree, through a buffer of its own, 20 ps ahead
+# of the registers that drive it. The SRAMs need 50 ps of hold at every corner, which the
+# earlier edge gives them with fewer hold buffers on their inputs. Only buffers reached
+# from core_clk through buffers alone are offered, since a branch behind a clock gate runs
+# only while it is open, and only nets without registers, whose clocks the SRAM's 25 fF
+# would slow.
+hang_macros $buffer_pins 20.0
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
