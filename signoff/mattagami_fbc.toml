@@ -86,11 +86,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "NONSEQ and SEQ are both transfers and IDLE and BUSY both are not, so only HTRANS[1] is decoded"
 
-# Scan ports in mission mode: held by case analysis, timed at the clock's own edge so that no end goes unconstrained
+# Scan ports in mission mode: held by case analysis; 0.1 ns outside leaves the rest of the period to the wires to the north slices
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -70,12 +70,16 @@ dict for {chain cells} $chains {
     if {![llength $cells]} {
         error "scan chain $chain has no flops"
     }
-    # Move a synchronizer's first stage off the end of a chain, where the crossing check
-    # would see the tester's strobe on it
+    # End the chain on the last flop that is no synchronizer's first stage, since the
+    # chain's end also drives its scan output. The bits of one synchronizer sit side by
+    # side, so the flops behind that one move to the chain's start.
     set order [snake_order $cells]
-    if {[regexp {stage1} [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    set last [llength $order]
+    while {[incr last -1] >= 0 && [regexp {stage1} [[lindex $order $last] getName]]} {}
+    if {$last < 0} {
+        error "scan chain $chain holds only synchronizer first stages"
     }
+    set order [concat [lrange $order [expr {$last + 1}] end] [lrange $order 0 $last]]
 
     set previous [port_net scan_in\[$chain\]]
     foreach inst $order {
