@@ -757,15 +757,22 @@ corner, against about 34 ps of clock-to-output for the driving register at
 FF. At zero skew an SRAM input then has 34 - 50 - 8 = -24 ps of hold slack,
 and each of the 1,056 SRAM inputs of the spine and the 424 of each slice
 would need about two hold buffers. Each SRAM clock pin is therefore tapped
-about 30 ps ahead of the registers that drive it, which gives about +6 ps
-before OCV on the branches that are not shared. The router's hold repair
-covers what remains.
+ahead of the registers that drive it: the aim is 10 ps ahead in a slice and
+20 ps in the spine, on placement estimates. The router's hold repair covers
+what remains.
 
-The tap costs the SRAM input paths 30 ps of setup. With the SRAM's 50 ps
-setup they keep 900 - 27 - 50 - 30 = 793 ps for the register and the little
-logic ahead of the pin. The read side gains the same 30 ps. Because the SRAM
-clock pins sit up to 30 ps early, the registers of a level share the
-remaining 30 ps of its 60 ps skew limit.
+An SRAM clock pin loads 25 fF, about forty registers' worth. Hung straight
+on a leaf net of the tree, it slowed that net's registers by up to 50 ps at
+SS, and those late leaves set each level's skew (runs/clock_sram_buffer.rst).
+Each SRAM clock pin therefore has a BUFx8 of its own beside it, and that
+buffer's input is hung on a net of the tree that drives only clock buffers
+and clock gates, never on a net that clocks registers.
+
+The tap costs the SRAM input paths its lead in setup. With the SRAM's 50 ps
+setup and a 20 ps lead they keep 900 - 27 - 50 - 20 = 803 ps for the
+register and the little logic ahead of the pin. The read side gains the
+same lead. Because the SRAM clock pins sit early, the registers of a level
+share what the lead leaves of its 60 ps skew limit.
 
 Boundary paths
 ~~~~~~~~~~~~~~

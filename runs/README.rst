@@ -133,9 +133,39 @@ Slice (``fbc_slice``)
      - 0
      - 3,825
      - SRAM taps aimed 10 ps ahead, slice_sram_tap.rst; SIGNOFF PASS
+   * - s21
+     - final
+     - +10.2 to +27.7
+     - 0
+     - +12.0
+     - none
+     - 0
+     - 3,741 to 3,795
+     - s20's placement, SRAMs on own clock buffers and branches moved to
+       their median: skew 47.0 to 49.5 ps, clock_sram_buffer.rst
+   * - s22
+     - final
+     - +36.1
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 3,774
+     - s20's placement, SRAMs on own clock buffers alone: skew 42.8 ps,
+       clock_sram_buffer.rst
+   * - s23
+     - sign-off
+     - +36.1 (flow), +50.2 (sign-off)
+     - 0
+     - +12.1 (flow), +11.0 (sign-off)
+     - none
+     - 0
+     - 3,774
+     - the committed scripts, rebuilt from synthesis: skew 42.9 ps at SS,
+       32.6 ps at FF; SIGNOFF PASS
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
-s20 is the slice that the top uses, and fbc_slice.signoff.txt holds its
+s23 is the slice that the top uses, and fbc_slice.signoff.txt holds its
 sign-off report.
 
 Top (``mattagami_fbc``)
@@ -190,5 +220,56 @@ Top (``mattagami_fbc``)
      - 9,758 cells only
      - port skew 27.4 ps, 3.2% hold cells, mattagami_fbc.signoff.txt
 
-Run t4 is the top that the sign-off report in mattagami_fbc.signoff.txt
+   * - t14
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - t4's power grid, SRAMs on own clock buffers and branches moved to
+       their median: stopped, the moves did not converge, clock_sram_buffer.rst
+   * - t15
+     - final
+     - +48.9 (flow)
+     - 0
+     - +4.9 (flow)
+     - none
+     - 0
+     - 67,678 with macros
+     - t4's power grid with s20's views, SRAMs on own clock buffers: spine
+       skew 50.4 ps, clock_sram_buffer.rst
+   * - t16
+     - final, sign-off
+     - +7.7 (flow)
+     - 0
+     - +4.9 (flow)
+     - none
+     - 0
+     - 67,812 with macros
+     - the committed scripts on slice s23: spine skew 74.4 ps at SS,
+       flat timing met in both modes, mattagami_fbc.signoff.txt
+   * - t17
+     - final
+     - +3.3 (flow)
+     - 0
+     - +8.1 (flow)
+     - none
+     - 0
+     - 67,818 with macros
+     - t16's placement, quadrant leaves aligned on all their registers:
+       spine skew 60.8 ps, not taken, clock_sram_buffer.rst
+   * - t18
+     - final
+     - +11.9 (flow)
+     - 0
+     - +9.7 (flow)
+     - none
+     - 0
+     - 67,797 with macros
+     - as t17 with the quadrant trees built to 20 ps: spine skew 70.9 ps,
+       not taken, clock_sram_buffer.rst
+
+Run t16 is the top that the sign-off report in mattagami_fbc.signoff.txt
 was made on, rebuilt from the committed scripts.

@@ -2,15 +2,15 @@ name,figure,value
 fbc_slice,bench_cycles,4281
 fbc_slice,bench_pixels_per_cycle,16
 fbc_slice,bench_write_bits_per_cycle,256
-fbc_slice,cell_area_um2,3824.6
+fbc_slice,cell_area_um2,3774.44
 fbc_slice,core_area_um2,12227.6
 fbc_slice,die_area_um2,12882.7
 fbc_slice,excepted_endpoints,0
 fbc_slice,exceptions,4
-fbc_slice,hold_slack_ns,0.010008
+fbc_slice,hold_slack_ns,0.011025
 fbc_slice,period_ns,0.9
-fbc_slice,power_mw,35.161
-fbc_slice,setup_slack_ns,0.013237
+fbc_slice,power_mw,35.1428
+fbc_slice,setup_slack_ns,0.050192
 fbc_slice,synth_cells,21070
 fbc_slice,timed_endpoints,18238
-fbc_slice,wire_length_um,305695
+fbc_slice,wire_length_um,305722
