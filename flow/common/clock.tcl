@@ -119,7 +119,7 @@ proc hang_on_tree {clock_pin target drivers {measured ""}} {
         }
         set feed [$clock_pin getNet]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $clock_pin] \
-            -buffer_name ${name}_clock_pad -net_name ${name}_clock_pad
+            -buffer_name ${name}_clock_pad -net_name ${name}_clock_padded
         estimate_parasitics -placement
         set after [expr {abs($target - [get_property [get_pins [pin_name $measured]] arrival_max_rise])}]
         if {$after >= $error} {
@@ -150,12 +150,12 @@ proc net_driver {net} {
 proc own_clock_buffer {clock_pin master} {
     set block [ord::get_db_block]
     set inst [$clock_pin getInst]
-    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_clock
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set name [string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
     lassign [$clock_pin getAvgXY] found x y
     $buffer setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
