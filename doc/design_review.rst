@@ -77,17 +77,21 @@ run shows the fix still unmet.
        margin.
      - flat timing with extracted parasitics at SS and FF in both modes,
        hold-buffer share of each level
-     - open: flat timing of the routed top, see signoff/pending
+     - covered: flat timing of top run t16 with slice run s23 meets setup
+       and hold in both modes at SS and FF (``make top_flat_timing``)
    * - R5
      - The SRAMs' one typical hold time of 50 ps holds at every corner,
        against about 34 ps of clock-to-output at FF. Each SRAM input needed
        about two hold buffers, 1,056 inputs in the spine alone.
      - serious
-     - Each SRAM clock pin is tapped about 30 ps ahead of the registers that
-       drive it, within the 60 ps skew limit.
+     - Each SRAM clock pin is tapped ahead of the registers that drive it
+       (10 ps in a slice, 20 ps in the spine, on placement estimates),
+       through a clock buffer of its own, within the 60 ps skew limit.
      - clock report of each level with the SRAM clock pins listed,
        hold-buffer share of each level
-     - open: the slice holds 3.5% hold buffers, the top is listed in signoff/pending
+     - covered: hold buffers are 3.2% of the slice's cell area and 4.2% of
+       the top level's (``make check-cells-slice``, ``check-cells-top`` on
+       runs s23 and t16)
    * - R6
      - With a toggle handshake, ``hresetn`` alone returned the toggle to 0.
        The core saw a new request in mid-frame and loaded the reset values
@@ -159,7 +163,9 @@ run shows the fix still unmet.
      - Near-root sinks get a wired trunk segment like the far sinks', and
        skew is measured at SS and FF.
      - clock report at SS and FF
-     - open: slice skew at SS is 102.5 ps, see signoff/pending
+     - open: the slice meets the skew limit (42.9 ps at SS, 32.6 ps at FF,
+       run s23); the spine reads 74.4 ps at SS on run t16, see
+       signoff/pending
    * - R13
      - The slice's cell limit of 130,000 is above the roughly 110,000 cells
        that the sign-off command runs in one level.
