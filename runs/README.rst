@@ -248,8 +248,9 @@ Top (``mattagami_fbc``)
      - none
      - 0
      - 67,812 with macros
-     - the committed scripts on slice s23: spine skew 74.4 ps at SS,
-       flat timing met in both modes, mattagami_fbc.signoff.txt
+     - the committed scripts on slice s23: SIGNOFF PASS (setup +4.9 ps,
+       hold +4.4 ps), spine skew 74.4 ps at SS, flat timing met in both
+       modes, mattagami_fbc.signoff.txt
    * - t17
      - final
      - +3.3 (flow)
