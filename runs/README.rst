@@ -271,6 +271,26 @@ Top (``mattagami_fbc``)
      - 67,797 with macros
      - as t17 with the quadrant trees built to 20 ps: spine skew 70.9 ps,
        not taken, clock_sram_buffer.rst
+   * - t19
+     - clock ECO
+     - +2.9 (flow)
+     - 0
+     - +3.8 (flow)
+     - none
+     - 0
+     - 67,828 with macros
+     - t16's routed top, branches moved on extracted parasitics: spine skew
+       70.0 ps, not taken, clock_sram_buffer.rst
+   * - t20
+     - clock ECO
+     - +7.5 (flow)
+     - 0
+     - +4.9 (flow)
+     - none
+     - 0
+     - 67,813 with macros
+     - as t19, one move at a time, each routed and judged: spine skew
+       62.3 ps at best, not taken, clock_sram_buffer.rst
 
 Run t16 is the top that the sign-off report in mattagami_fbc.signoff.txt
 was made on, rebuilt from the committed scripts.

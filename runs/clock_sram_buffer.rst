@@ -1,4 +1,4 @@
-SRAM clock pins on buffers of their own (runs s21 to s23, t14 to t18)
+SRAM clock pins on buffers of their own (runs s21 to s23, t14 to t20)
 =======================================================================
 
 Failing figures
@@ -90,6 +90,26 @@ Runs
      - as t17, with the quadrant trees built to 20 ps in place of 40 ps
      - spine 70.9 ps
      - not taken
+   * - t19
+     - t16's routed top, balanced by ECO on its extracted parasitics: a
+       branch more than 22 ps after the median hung one level nearer the
+       root, one more than 20 ps before it given a delay buffer, three
+       rounds, then hold repair and the changed nets routed again
+     - spine 70.0 ps (registers 462.6 to 532.6 ps); the ECO's own branch
+       means went 465.6 to 534.6, 470.5 to 528.0, 469.0 to 537.0 and
+       470.7 to 532.5 ps over the rounds
+     - not taken: a branch hung on a shared net slows the others there, so
+       each round undid part of the last; flow setup +2.9 ps at SS
+   * - t20
+     - as t19, one branch (or the late branches on one driver) at a time,
+       each move routed and extracted, and kept only if the pins' excess
+       beyond 24 ps (or 20 ps) from the median fell; variants that also
+       refused a wider spread
+     - spine 62.3 ps at best (registers 468.8 to 531.1 ps); 65.0, 65.1
+       and 66.8 ps in the other variants; 45.4 ps at FF
+     - not taken: still over the limit. The late branches are the
+       falling-edge port registers of the fourth quadrant, whose leaves,
+       hung one level up, slow the other loads of that net by as much
 
 s22 and s23 are the same slice layout: the rebuild from the committed
 scripts at four threads repeated s22's figures exactly.
@@ -103,5 +123,8 @@ after the rising-edge registers of their own tree: the earliest register is
 at 461.8 ps and the latest, a falling-edge port register of the fourth
 quadrant, at 534.6 ps. t15, t17 and t18, from the same scripts with small
 changes, ended at 50.4, 60.8 and 70.9 ps, so the spread between runs is as
-large as the effect of the changes tried. Closing it needs the branches
-balanced on routed parasitics rather than on placement estimates.
+large as the effect of the changes tried. A balance on the routed
+parasitics by moving whole branches (t19, t20) came to 62.3 ps at best.
+Closing it needs finer steps than a tree level at the latest branches,
+such as sized or rebuilt leaf buffers for the falling-edge port registers,
+or the port registers' tree built apart and tapped about 20 ps earlier.
