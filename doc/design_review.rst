@@ -163,9 +163,9 @@ run shows the fix still unmet.
      - Near-root sinks get a wired trunk segment like the far sinks', and
        skew is measured at SS and FF.
      - clock report at SS and FF
-     - open: the slice meets the skew limit (42.9 ps at SS, 32.6 ps at FF,
-       run s23); the spine reads 74.4 ps at SS on run t16, see
-       signoff/pending
+     - covered: 42.9 ps at SS and 32.6 ps at FF in the slice (run s23),
+       54.9 ps and 45.4 ps in the spine after the clock ECO (run t21),
+       ``make check-clocks-slice``, ``check-clocks-top``
    * - R13
      - The slice's cell limit of 130,000 is above the roughly 110,000 cells
        that the sign-off command runs in one level.

@@ -749,6 +749,22 @@ on its path, and skew is measured at both corners.
    * - spine port registers and the slice port registers they connect to
      - 120 ps, in all four instances
 
+Clock balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine's trees are built and balanced on placement estimates, and after
+routing their branches end apart by a different amount in each run: 50 to
+75 ps at SS over six runs of the same scripts (runs/clock_sram_buffer.rst).
+A clock ECO stage between routing and finishing (flow/top/clock_eco.tcl)
+therefore judges each branch of the spine's tree, a clock gate or a buffer
+that drives registers or an SRAM, on the routed and extracted top. A late
+branch gets the SLVT twin of its own cell or of its driver, which keeps
+every wire and takes a few picoseconds off; an early one gets a delay
+buffer. Each step is timed on the routed top and kept only if it brings
+the clock pins nearer the median without widening their spread, and the
+hold that the steps cost is repaired. The slices need no such stage: their
+trees end within about 43 ps at SS.
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 

@@ -1,5 +1,5 @@
-SRAM clock pins on buffers of their own (runs s21 to s23, t14 to t20)
-=======================================================================
+SRAM clock pins and the clock ECO (runs s21 to s23, t14 to t21)
+================================================================
 
 Failing figures
 ---------------
@@ -110,21 +110,31 @@ Runs
      - not taken: still over the limit. The late branches are the
        falling-edge port registers of the fourth quadrant, whose leaves,
        hung one level up, slow the other loads of that net by as much
+   * - t21
+     - as t20, but a late branch gets the SLVT twin of its own buffer or
+       gate, or of its driver, in place of a move up the tree: same
+       footprint and pins, no wire changes, a step of a few picoseconds
+       (flow/top/clock_eco.tcl)
+     - spine 54.9 ps (registers 468.8 to 523.7 ps), 45.4 ps at FF;
+       port-register skew at most 47.4 ps
+     - taken: 25 swaps and 10 delay buffers kept, none taken back, 40 hold
+       buffers; flow setup +7.7 ps at SS, hold +4.9 ps at FF
 
 s22 and s23 are the same slice layout: the rebuild from the committed
 scripts at four threads repeated s22's figures exactly.
 
-Still open
-----------
+Outcome
+-------
 
-In t16 the four quadrant trees' rising-edge registers average 480.4 to
-501.1 ps after routing, and the falling-edge port registers end about 20 ps
-after the rising-edge registers of their own tree: the earliest register is
-at 461.8 ps and the latest, a falling-edge port register of the fourth
-quadrant, at 534.6 ps. t15, t17 and t18, from the same scripts with small
-changes, ended at 50.4, 60.8 and 70.9 ps, so the spread between runs is as
-large as the effect of the changes tried. A balance on the routed
-parasitics by moving whole branches (t19, t20) came to 62.3 ps at best.
-Closing it needs finer steps than a tree level at the latest branches,
-such as sized or rebuilt leaf buffers for the falling-edge port registers,
-or the port registers' tree built apart and tapped about 20 ps earlier.
+In t16 the four quadrant trees' rising-edge registers averaged 480.4 to
+501.1 ps after routing, and the falling-edge port registers ended about
+20 ps after the rising-edge registers of their own tree: the earliest
+register at 461.8 ps and the latest, a falling-edge port register of the
+fourth quadrant, at 534.6 ps. t15, t17 and t18, from the same scripts with
+small changes, ended at 50.4, 60.8 and 70.9 ps, so the spread between runs
+was as large as the effect of the changes tried at the tree, and moving
+whole branches on the routed parasitics (t19, t20) came to 62.3 ps at best.
+The clock ECO of t21, which speeds late branches by their cells' threshold
+voltage and delays early ones by a buffer, judging each step on the routed
+and extracted top, is now a stage of the top's flow between routing and
+finishing.
