@@ -250,7 +250,7 @@ Top (``mattagami_fbc``)
      - 67,812 with macros
      - the committed scripts on slice s23: SIGNOFF PASS (setup +4.9 ps,
        hold +4.4 ps), spine skew 74.4 ps at SS, flat timing met in both
-       modes, mattagami_fbc.signoff.txt
+       modes
    * - t17
      - final
      - +3.3 (flow)
@@ -291,6 +291,18 @@ Top (``mattagami_fbc``)
      - 67,813 with macros
      - as t19, one move at a time, each routed and judged: spine skew
        62.3 ps at best, not taken, clock_sram_buffer.rst
+   * - t21
+     - clock ECO, sign-off
+     - +7.7 (flow), +5.2 (sign-off)
+     - 0
+     - +4.9 (flow), +4.4 (sign-off)
+     - none
+     - 0
+     - 67,815 with macros
+     - t16 with the clock ECO stage: late branches to SLVT, early ones
+       delayed; spine skew 54.9 ps at SS, SIGNOFF PASS,
+       mattagami_fbc.signoff.txt
 
-Run t16 is the top that the sign-off report in mattagami_fbc.signoff.txt
-was made on, rebuilt from the committed scripts.
+Run t21 is the top that the sign-off report in mattagami_fbc.signoff.txt
+was made on, rebuilt from the committed scripts: t16's stages up to routing
+with the clock ECO stage after them.

@@ -12,38 +12,36 @@ master and the AHB-Lite register file.
 ![Top layout: four slices and the burst-buffer SRAMs in blue, cell density in green](runs/mattagami_fbc.png)
 
 **Status.** The slice gives SIGNOFF PASS (runs/fbc_slice.signoff.txt).
-The top gives SIGNOFF PASS too (runs/mattagami_fbc.signoff.txt). One target
-of the project's own checks is still open: the spine's clock skew at SS, 74.4 ps
-against 60 ps (signoff/pending, runs/clock_sram_buffer.rst), so the block
-is not ready for release. The RTL is frozen: a change to it now needs a
-reason from a report, a review or a failing test. At freeze the slice
-holds 3,825 um² of cells and 4,213 um² of SRAM, which at 66% gives it a
-core of 48.38 x 252.72 um and a die of 50.54 x 254.88 um; the top's die is
-217.73 x 571.32 um.
+The top gives SIGNOFF PASS too (runs/mattagami_fbc.signoff.txt), and the
+project's own checks meet their targets, so signoff/pending lists nothing.
+The RTL is frozen: a change to it now needs a reason from a report, a
+review or a failing test. At freeze the slice holds 3,825 um² of cells and 4,213 um² of
+SRAM, which at 66% gives it a core of 48.38 x 252.72 um and a die of
+50.54 x 254.88 um; the top's die is 217.73 x 571.32 um.
 
 ## Targets and results
 
 Figures name the run that made them: the slice's sign-off
 (runs/fbc_slice.signoff.txt), the top's (runs/mattagami_fbc.signoff.txt),
 the own checks (`make own-checks`, `make top_flat_timing`) and the
-testbench's workload run, all on slice run s23 and top run t16
+testbench's workload run, all on slice run s23 and top run t21
 (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +4.9 ps, flat +35.6 ps | sign-off; flat timing |
+| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +5.2 ps, flat +35.6 ps | sign-off; flat timing |
 | Hold at FF, flat, both levels | met | func +4.9 ps, shift +4.9 ps | flat timing |
 | Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload |
 | Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload |
 | Beat to group code | 12 cycles | 10 (12 at two lanes) | slice testbench, lanes-check |
 | Cells a slice / spine | 130,000 / 50,000 | 21,070 / 41,267 synthesized (planned 65,000 / 25,000) | synthesis |
 | Slice utilization | 66% | 65.9% | check-cells |
-| SLVT share | 32% of cells | slice 23.9%, top level 7.3%, all levels 17.9% | check-cells |
-| Hold buffers | under 7% of cell area | slice 3.2%, top level 4.2%, all levels 3.6% | check-cells |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.69% | sign-off |
-| Insertion delay | 650 ps to every sink, 380 ps in a slice | 534.6 ps, 210.5 ps at SS | check-clocks |
-| Skew in a slice / the spine | 60 ps | 42.9 / 74.4 ps at SS (spine open), 32.6 / 45.5 ps at FF | check-clocks |
-| Skew, spine to slice port registers | 120 ps | 52.7 ps at SS, 33.7 ps at FF | check-clocks |
+| SLVT share | 32% of cells | slice 23.9%, top level 7.4%, all levels 17.9% | check-cells |
+| Hold buffers | under 7% of cell area | slice 3.2%, top level 4.3%, all levels 3.6% | check-cells |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.83% | sign-off |
+| Insertion delay | 650 ps to every sink, 380 ps in a slice | 523.7 ps, 210.5 ps at SS | check-clocks |
+| Skew in a slice / the spine | 60 ps | 42.9 / 54.9 ps at SS, 32.6 / 45.4 ps at FF | check-clocks |
+| Skew, spine to slice port registers | 120 ps | 47.4 ps at SS, 29.6 ps at FF | check-clocks |
 | Scan chains | every chain shifts | 4 in a slice, 20 at the top | scan-shift |
 | Sign-off | SIGNOFF PASS | slice PASS; top PASS | sign-off |
 
