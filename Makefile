@@ -67,7 +67,18 @@ $(SLICE)/10_global_route.stamp: $(SLICE)/9_post_tree.odb flow/slice/10_global_ro
 $(SLICE)/11_detail_route.stamp: $(SLICE)/10_global_route.odb flow/slice/11_detail_route.tcl $(FLOW_COMMON)
 $(SLICE)/12_fill.stamp: $(SLICE)/11_detail_route.odb flow/slice/12_fill.tcl $(FLOW_COMMON)
 $(SLICE)/13_final.stamp: $(SLICE)/12_fill.odb flow/slice/13_final.tcl flow/checks/gate.tcl $(FLOW_COMMON)
-$(SLICE)/final.def $(SLICE)/final.gds $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/13_final.odb
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/13_final.odb
+
+# Merge the cells' layouts into the routed DEF. The SRAM views have no drawn layout.
+PYTHON_EXE ?= /opt/eda/bin/python
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --tech $(LAYER_TECH) \
+  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(2)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --block ,$(3)) \
+  --allow-empty '^fakeram' --out $(4) > $(4).log 2>&1 || { cat $(4).log; exit 1; }
+
+$(SLICE)/gds.stamp: STAMP_WORDS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(CELL_GDS)
+$(SLICE)/gds.stamp: $(SLICE)/final.def scripts/merge_gds.py
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(call merge_gds,$(SLICE)/final.def,$(MACRO_LEFS),,$@)
 
 # Hand-off views, each written in a session of its own
 SLICE_VIEWS = $(SLICE)/fbc_slice.lef $(SLICE)/fbc_slice_slow.lib $(SLICE)/fbc_slice_fast.lib $(SLICE)/fbc_slice_typ.lib
@@ -116,7 +127,6 @@ ci_top_flow: $(TOP_BUILD)/finish.odb slice_views
 	$(MAKE) equiv-top
 
 # Layout pictures: macros, cell density and pins, drawn by KLayout without a display
-PYTHON_EXE ?= /opt/eda/bin/python
 pictures: runs/fbc_slice.png runs/mattagami_fbc.png
 
 runs/fbc_slice.png: $(SLICE)/final.def scripts/layout_picture.py scripts/check_floorplan.py
@@ -130,8 +140,11 @@ runs/mattagami_fbc.png: $(TOP_BUILD)/final.def scripts/layout_picture.py scripts
 
 # Sign-off of every level from a clean checkout, then the project's own checks
 .PHONY: signoff
-signoff: $(SLICE)/13_final.odb slice_views $(TOP_BUILD)/finish.odb
-	signoff run -j $(THREADS) signoff/fbc_slice.toml --out build/signoff/fbc_slice
-	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --out build/signoff/mattagami_fbc
-	$(MAKE) top_flat_timing
-	$(MAKE) own-checks
+signoff: $(SLICE)/final.gds slice_views $(TOP_BUILD)/final.gds
+	@mkdir -p build/signoff && rm -f build/signoff/failed_steps
+	signoff run -j $(THREADS) signoff/fbc_slice.toml --out build/signoff/fbc_slice || echo fbc_slice >> build/signoff/failed_steps
+	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --out build/signoff/mattagami_fbc || echo mattagami_fbc >> build/signoff/failed_steps
+	$(MAKE) top_flat_timing || echo top_flat_timing >> build/signoff/failed_steps
+	$(MAKE) own-checks || echo own-checks >> build/signoff/failed_steps
+	@if [ -s build/signoff/failed_steps ]; then echo "sign-off steps: FAIL in" $$(cat build/signoff/failed_steps); exit 1; fi
+	@echo "sign-off steps: all passed"

@@ -25,7 +25,6 @@ foreach y [lsort -integer [dict keys $row_specs]] {
 write_db $design_dir/final.odb
 write_def $design_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $design_dir/final.v
-write_layout $design_dir/final.gds
 
 # Extract and time the routed slice
 set_extraction_rules_file $::env(RC_RULES)

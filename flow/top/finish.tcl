@@ -10,12 +10,10 @@ check_placement
 check_routed_nets
 drt::check_drc -output_file $::env(TOP_BUILD)/finish.drc.rpt
 
-# Write the layout before extraction, which drops the router's patches. The SRAM
-# abstracts have no drawn layout.
+# Write the layout before extraction, which drops the router's patches
 write_db $::env(TOP_BUILD)/finish.odb
 write_def $::env(TOP_BUILD)/final.def
 write_verilog $::env(TOP_BUILD)/final.v
-write_layout_with_blocks $::env(TOP_BUILD)/final.gds $::env(SLICE_GDS)
 
 # Extracted timing
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)

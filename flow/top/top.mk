@@ -29,7 +29,7 @@ TOP_COMMON = $(TOP_FLOW)/read.tcl $(TOP_FLOW)/report.tcl $(TOP_FUNC_SDC) $(TOP_S
              $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(LAYOUT_HOOKS)
 
 export TOP_BUILD TOP_FLOW TOP_MACRO_LEFS TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE
-export TOP_FUNC_SDC TOP_SHIFT_SDC TOP_NETLIST SLICE_GDS
+export TOP_FUNC_SDC TOP_SHIFT_SDC TOP_NETLIST
 
 # Stages, each from the database of the one before. A stage is redone when the hash
 # of its inputs in its stamp changes, not their dates. Port budgets follow the clock
@@ -55,7 +55,7 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl flow/common/clock.tcl flow/common/scan.tcl $(TOP_COMMON)
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl $(TOP_COMMON)
 $(TOP_BUILD)/clock_eco.stamp: $(TOP_BUILD)/route.odb $(TOP_FLOW)/clock_eco.tcl flow/common/clock.tcl $(TOP_COMMON)
-$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/finish.tcl flow/checks/gate.tcl $(SLICE_GDS) $(TOP_COMMON)
+$(TOP_BUILD)/finish.stamp: $(TOP_BUILD)/clock_eco.odb $(TOP_FLOW)/finish.tcl flow/checks/gate.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 	@mkdir -p $(TOP_BUILD)
@@ -63,7 +63,13 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 
 # The layout's outputs, written by the stages
 $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/finish.rpt: $(TOP_BUILD)/finish.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/finish.rpt: $(TOP_BUILD)/finish.odb
+
+# GDS: the routed DEF with the cells' and the slice's layouts merged in
+$(TOP_BUILD)/gds.stamp: STAMP_WORDS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CELL_GDS)
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(SLICE_GDS) $(SLICE_LEF) scripts/merge_gds.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	$(call merge_gds,$(TOP_BUILD)/final.def,$(TOP_MACRO_LEFS),$(SLICE_GDS),$@)
 
 export SLICE_NETLIST SLICE_SPEF_SLOW SLICE_SPEF_FAST LIB_DIR
 # Flat timing across the levels, one session a mode, both run even if the first fails
