@@ -18,16 +18,6 @@ proc check_routed_nets {} {
     check_wiring
 }
 
-# Merge the cells' layouts into the GDS; the SRAMs have none
-proc write_layout {file} {
-    write_gds -tech $::env(LAYER_TECH) -cells $::env(CELL_GDS) -allow_empty {fakeram_.*} $file
-}
-
-# Merge the cells' and the hardened blocks' layouts into the GDS; the SRAMs have none
-proc write_layout_with_blocks {file blocks} {
-    write_gds -tech $::env(LAYER_TECH) -cells [concat $::env(CELL_GDS) $blocks] -allow_empty {fakeram.*} $file
-}
-
 # Keep nets on a range of layers, and optionally to matched lengths
 proc steer_nets {nets layers {match_um ""}} {
     if {$match_um eq ""} {
