@@ -67,7 +67,7 @@ $(SLICE)/10_global_route.stamp: $(SLICE)/9_post_tree.odb flow/slice/10_global_ro
 $(SLICE)/11_detail_route.stamp: $(SLICE)/10_global_route.odb flow/slice/11_detail_route.tcl $(FLOW_COMMON)
 $(SLICE)/12_fill.stamp: $(SLICE)/11_detail_route.odb flow/slice/12_fill.tcl $(FLOW_COMMON)
 $(SLICE)/13_final.stamp: $(SLICE)/12_fill.odb flow/slice/13_final.tcl flow/checks/gate.tcl $(FLOW_COMMON)
-$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/13_final.odb
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/13_final.odb ;
 
 # Merge the cells' layouts into the routed DEF. The SRAM views have no drawn layout.
 PYTHON_EXE ?= /opt/eda/bin/python

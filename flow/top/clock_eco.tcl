@@ -7,8 +7,10 @@
 # an SRAM's own clock buffer, or a buffer of that tree that drives registers. Each
 # register and SRAM clock pin further than 24 ps from the median arrival adds the
 # excess to a penalty. The branch that adds most is made faster if it is late, its own
-# cell or else its driver swapped for the SLVT twin, which keeps every wire; or it is
-# given a delay buffer in front if it is early, and the changed nets are routed again.
+# cell or else its driver swapped for the SLVT twin, which keeps every wire; a leaf of
+# four registers or fewer whose cells are SLVT already has its registers moved to the
+# nearest leaf of the same tree that arrives before the median. An early branch is
+# given a delay buffer in front. The changed nets are routed again.
 # The move stays only if the penalty fell and the spread between the earliest and the
 # latest pin grew by 3 ps at most; else it is taken back and the branch is left alone.
 # The hold that the moved clocks cost is then repaired.
@@ -18,6 +20,7 @@ source $::env(TOP_FLOW)/report.tcl
 source flow/common/clock.tcl
 set window 24.0
 set most_tries 60
+set most_moved 4
 
 # Registers' and SRAMs' clock pins below a cell, through buffers and clock gates
 proc register_sinks {inst} {
@@ -215,6 +218,69 @@ proc undelay_pin {pin pad} {
     route_changes [list $feed] [cell_names]
 }
 
+# Move a few registers from their leaf buffer to another one's net and route the change
+proc rehang_sinks {sinks net} {
+    global_route -start_incremental
+    set touched [list $net]
+    foreach sink $sinks {
+        lappend touched [$sink getNet]
+        $sink disconnect
+        $sink connect $net
+    }
+    route_changes $touched [cell_names]
+}
+
+proc loads_of {cell} {
+    set count 0
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Take out a leaf buffer that drives nothing now, and route the net that fed it
+proc remove_idle_leaf {leaf} {
+    global_route -start_incremental
+    set feed [[$leaf findITerm A] getNet]
+    set idle [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $idle
+    route_changes [list $feed] [cell_names]
+}
+
+# The leaf of the same tree, arriving before the median, nearest to a late leaf's registers
+# A leaf buffer's name ends in the name of its tree.
+proc nearest_early_leaf {pin sinks branches median} {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[$pin getInst] getName] -> tree]} {
+        return ""
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    set nearest ""
+    set best_distance 0
+    foreach branch $branches {
+        set leaf [[lindex $branch 0] getInst]
+        if {$leaf eq [$pin getInst] || ![string match clkbuf_leaf_*_$tree [$leaf getName]]} continue
+        if {[mean_arrival_of [lindex $branch 2]] >= $median} continue
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $leaf
+            set best_distance $distance
+        }
+    }
+    return $nearest
+}
+
 # Time the routed top on its extracted parasitics
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 set_mode func
@@ -243,6 +309,7 @@ for {set try 1} {$try <= $most_tries} {incr try} {
     lassign $chosen pin driver sinks
     set key [pin_name $pin]
     set mean [mean_arrival_of $sinks]
+    set leaf ""
     if {$mean > $median} {
         # A late branch gets the SLVT twin of its own cell, then of its driver: the same
         # footprint and pins, so no wire changes, and a smaller step than a tree level
@@ -251,14 +318,25 @@ for {set try 1} {$try <= $most_tries} {incr try} {
             set target $cell
         } elseif {[string match *_L [[$driver getMaster] getName]]} {
             set target $driver
+        } elseif {[llength $sinks] <= $most_moved && [loads_of $cell] == [llength $sinks]} {
+            set leaf [nearest_early_leaf $pin $sinks $branches $median]
+        }
+        if {$leaf ne ""} {
+            # Both cells are SLVT already: hang the few registers on a nearby earlier leaf
+            set old_net [[lindex $sinks 0] getNet]
+            rehang_sinks $sinks [[$leaf findITerm Y] getNet]
+            set undo [list rehang_sinks $sinks $old_net]
+            set what "moved to [$leaf getName]"
+        } elseif {[info exists target]} {
+            set old_master [[$target getMaster] getName]
+            swap_master $target [regsub {_L$} $old_master _SL]
+            set undo [list swap_master $target $old_master]
+            set what "[$target getName] to SLVT"
+            unset target
         } else {
             dict set left_alone $key 1
             continue
         }
-        set old_master [[$target getMaster] getName]
-        swap_master $target [regsub {_L$} $old_master _SL]
-        set undo [list swap_master $target $old_master]
-        set what "[$target getName] to SLVT"
     } else {
         set pad [delay_pin $pin]
         set undo [list undelay_pin $pin $pad]
@@ -268,6 +346,9 @@ for {set try 1} {$try <= $most_tries} {incr try} {
     lassign [measure [branches] $median $window] after low high
     if {$after < $penalty - 0.5 && $high - $low <= $spread + 3.0} {
         incr kept
+        if {$leaf ne ""} {
+            remove_idle_leaf $cell
+        }
         puts [format "clock eco: %s, %d pins at %.1f ps, %s: penalty %.1f to %.1f, pins %.1f to %.1f ps" \
             $key [llength $sinks] $mean $what $penalty $after $low $high]
     } else {

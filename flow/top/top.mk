@@ -62,8 +62,8 @@ $(TOP_BUILD)/%.odb: $(TOP_BUILD)/%.stamp
 	$(call run_stage,$(TOP_FLOW)/$*.tcl,$(TOP_BUILD)/$*.log)
 
 # The layout's outputs, written by the stages
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/finish.rpt: $(TOP_BUILD)/finish.odb
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.odb ;
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(TOP_BUILD)/finish.rpt: $(TOP_BUILD)/finish.odb ;
 
 # GDS: the routed DEF with the cells' and the slice's layouts merged in
 $(TOP_BUILD)/gds.stamp: STAMP_WORDS = $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(CELL_GDS)
