@@ -124,6 +124,17 @@ proc report_level {label counts} {
     set hold [share [dict get $counts hold_area] $area]
     result [expr {$hold < [dict get $::limits hold]}] "hold buffer share of cell area, $label" \
         [format "%.2f %% (limit under %.0f %%)" $hold [dict get $::limits hold]]
+    expect_hold_buffers $label $counts
+}
+
+# A level whose flow repaired hold must show hold buffers. None found means that the
+# repair named or built them otherwise, and the share above counted nothing.
+proc expect_hold_buffers {label counts} {
+    if {$::hold_repair} {
+        set found [dict get $counts hold]
+        result [expr {$found > 0}] "hold buffers found, $label" \
+            "$found by the name hold* or a master HB* (the level had hold repair)"
+    }
 }
 
 proc add_counts {total counts times} {
@@ -135,6 +146,11 @@ proc add_counts {total counts times} {
 
 # Open the level's final database
 set level [required CHECK_LEVEL]
+set hold_repair [required CHECK_HOLD_REPAIR]
+if {$hold_repair ni {yes no}} {
+    error "check_cells: CHECK_HOLD_REPAIR must be yes or no, not $hold_repair"
+}
+set hold_repair [expr {$hold_repair eq "yes"}]
 set database [input_file [required CHECK_DB]]
 puts "cells: reading $database"
 read_db $database
@@ -175,6 +191,7 @@ if {$level eq "slice"} {
     }
     puts "cells: reading $slice_netlist for $instances instances of $slice_master"
     set slice_counts [count_netlist $slice_netlist]
+    expect_hold_buffers "slice netlist $slice_netlist" $slice_counts
     report_level "all levels ($instances slices counted)" [add_counts $counts $slice_counts $instances]
 } else {
     error "check_cells: CHECK_LEVEL must be slice or top, not $level"

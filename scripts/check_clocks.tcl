@@ -185,6 +185,51 @@ proc tree_pins {port} {
     return $pins
 }
 
+# Read the driver pins of the annotation report, by kind, with the escapes taken out
+proc annotation_report {} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    set counts {}
+    set names {}
+    set kind ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers?\.$} $line -> count kind]} {
+            dict set counts $kind $count
+            dict set names $kind {}
+        } elseif {$kind ne "" && [regexp {^\S+$} $line]} {
+            dict lappend names $kind [string map {\\ ""} $line]
+        } else {
+            error "check_clocks: unparsed line in the annotation report: $line"
+        }
+    }
+    foreach kind {unannotated {partially unannotated}} {
+        if {![dict exists $counts $kind] || [llength [dict get $names $kind]] != [dict get $counts $kind]} {
+            error "check_clocks: the annotation report does not list its $kind drivers"
+        }
+    }
+    return $names
+}
+
+# Whether the net of a pin or port reaches another pin or port
+proc has_load {name} {
+    set pattern [string map {\[ \\[ \] \\] * \\* ? \\?} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} {
+        set object [get_ports -quiet $pattern]
+    }
+    if {[llength $object] != 1 || [get_full_name $object] ne $name} {
+        error "check_clocks: no single pin or port named $name"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+        return 0
+    }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}
+}
+
 # Read one corner
 set level [required CHECK_LEVEL]
 set corner [required CHECK_CORNER]
@@ -222,6 +267,35 @@ if {$level eq "slice"} {
     }
     puts "clocks: reading $top_spef, and $slice_spef under $slices"
     read_spef $top_spef
+
+    # Check the top's parasitics alone first. Once the slices' are read, a net that crosses
+    # a slice's edge counts as annotated by its part inside, even if the top's part is missing.
+    set names [annotation_report]
+    set missing {}
+    foreach name [dict get $names unannotated] {
+        if {[slice_of $name] eq "" && [has_load $name]} {
+            lappend missing $name
+        }
+    }
+    set unannotated {}
+    foreach name [dict get $names unannotated] {
+        dict set unannotated $name 1
+    }
+    foreach slice $slices {
+        foreach pin [get_pins $slice/* -filter "direction == output"] {
+            set inner [get_nets -quiet [string map {\[ \\[ \] \\]} [get_full_name $pin]]]
+            set driver [get_pins -quiet -of_objects $inner -filter "direction == output && is_hierarchical == false"]
+            if {[llength $driver] != 1} {
+                error "check_clocks: no single driver inside [get_full_name $pin]"
+            }
+            if {[dict exists $unannotated [get_full_name $driver]] && [has_load [get_full_name $pin]]} {
+                lappend missing [get_full_name $pin]
+            }
+        }
+    }
+    result [expr {![llength $missing]}] "SPEF annotation of the top alone, $corner" \
+        "nets with a load and no parasitics: [llength $missing][expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
+
     foreach slice $slices {
         read_spef -path $slice $slice_spef
     }
@@ -235,6 +309,22 @@ if {$level eq "slice"} {
 } else {
     error "check_clocks: CHECK_LEVEL must be slice or top, not $level"
 }
+
+# Every driver with a load must have parasitics from the SPEF. The count covers the one
+# corner of the session. Outputs that drive nothing have no wire and are left out.
+set names [annotation_report]
+set missing [dict get $names {partially unannotated}]
+set dangling 0
+foreach name [dict get $names unannotated] {
+    if {[has_load $name]} {
+        lappend missing $name
+    } else {
+        incr dangling
+    }
+}
+puts "clocks: $dangling unannotated drivers have no load"
+result [expr {![llength $missing]}] "SPEF annotation, $corner" \
+    "drivers with a load and no parasitics: [llength $missing][expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
 
 # Sinks of core_clk: registers and SRAM clock pins, by active edge
 set clock [get_clocks core_clk]

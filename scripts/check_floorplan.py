@@ -222,6 +222,64 @@ def check_macros(design, macros, halo_um, level):
     return boxes
 
 
+# Check the plain channel between the north and south slice of each side. The spine
+# abuts the slices and holds logic, so it is not a channel.
+def check_channels(design, macros, limit_um):
+    units = design["units"]
+    boxes = {}
+    for name, component in design["components"].items():
+        leaf = name.split("/")[-1]
+        if leaf not in SLICE_ORIENTS:
+            continue
+        master = macros.get(component["master"])
+        if master is None or master["size"] is None or component["status"] == "UNPLACED":
+            fail("channels: slice %s has no LEF size or no place" % name)
+            continue
+        width, height = master["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + width * units, component["y"] + height * units)
+    if len(boxes) != len(SLICE_ORIENTS):
+        fail("channels: found %d of the %d slices" % (len(boxes), len(SLICE_ORIENTS)))
+        return
+
+    # Slices that share a column face each other across a channel
+    channels = 0
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            lower, upper = sorted((boxes[first], boxes[second]), key=lambda box: box[1])
+            if lower[0] >= upper[2] or upper[0] >= lower[2]:
+                continue
+            channels += 1
+            gap = unit(design, upper[1] - lower[3])
+            pair = "%s and %s" % (first, second)
+            if gap < 0:
+                fail("channel between %s: the slices overlap by %.2f um" % (pair, -gap))
+            elif gap > limit_um:
+                fail("channel between %s is %.2f um wide, over %.1f um" % (pair, gap, limit_um))
+            else:
+                passed("channel between %s is %.2f um wide (limit %.1f um)" % (pair, gap, limit_um))
+
+            # Rows in the channel get no taps, so it must hold no cells
+            channel = (max(lower[0], upper[0]), lower[3], min(lower[2], upper[2]), upper[1])
+            cells = 0
+            for component in design["components"].values():
+                master = macros.get(component["master"])
+                if master is None or master["size"] is None or component["status"] == "UNPLACED":
+                    continue
+                x, y = component["x"], component["y"]
+                if x < channel[2] and x + master["size"][0] * units > channel[0] \
+                        and y < channel[3] and y + master["size"][1] * units > channel[1]:
+                    cells += 1
+            if cells:
+                fail("channel between %s holds %d cells" % (pair, cells))
+            else:
+                passed("channel between %s holds no cells" % pair)
+    if channels != 2:
+        fail("channels: %d pairs of slices share a column, not 2" % channels)
+
+
 # Check which die edge each pin is on
 def pin_side(design, pin):
     die = design["die"]
@@ -359,6 +417,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=None)
     parser.add_argument("--tolerance", type=float, default=3.0)
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--channel", type=float, default=10.0, help="widest channel between slices, um")
     parser.add_argument("--chains", type=int, default=None)
     parser.add_argument("--no-chains", action="store_true")
     arguments = parser.parse_args()
@@ -395,6 +454,8 @@ def main():
     if utilization is not None:
         check_utilization(design, macros, utilization, arguments.tolerance)
     check_macros(design, macros, arguments.halo, arguments.level)
+    if arguments.level == "top":
+        check_channels(design, macros, arguments.channel)
     check_pins(design, pin_rules, top_layer)
     check_layers(design, top_layer)
     if not arguments.no_chains:

@@ -30,15 +30,17 @@ OWN_CHECKS = check-cells-slice check-cells-top check-clocks-slice check-clocks-t
 own-checks:
 	@$(call run_each,$(OWN_CHECKS),own checks)
 
-# Cell mix and utilization
+# Cell mix and utilization. Both levels' flows repair hold, so each must show hold buffers.
+CHECK_HOLD_REPAIR = yes
 check-cells-slice:
 	@mkdir -p $(CHECK_BUILD)
-	CHECK_LEVEL=slice CHECK_DB=$(CHECK_SLICE_DB) \
+	CHECK_LEVEL=slice CHECK_DB=$(CHECK_SLICE_DB) CHECK_HOLD_REPAIR=$(CHECK_HOLD_REPAIR) \
 	$(call check_run,cells_slice,scripts/check_cells.tcl)
 
 check-cells-top:
 	@mkdir -p $(CHECK_BUILD)
-	CHECK_LEVEL=top CHECK_DB=$(CHECK_TOP_DB) SLICE_NETLIST=$(CHECK_SLICE)/final.v SLICE_MASTER=fbc_slice \
+	CHECK_LEVEL=top CHECK_DB=$(CHECK_TOP_DB) CHECK_HOLD_REPAIR=$(CHECK_HOLD_REPAIR) \
+	SLICE_NETLIST=$(CHECK_SLICE)/final.v SLICE_MASTER=fbc_slice \
 	$(call check_run,cells_top,scripts/check_cells.tcl)
 
 # Clock tree at each corner, every corner run before the result is given

@@ -1,24 +1,84 @@
-# Flat timing across the levels, one mode a session
+# Flat timing across the levels
 
-# The top's routed netlist is linked with the four slices' own routed netlists, each
-# with its extracted parasitics, and the paths between registers are timed in one mode
-# (FLAT_MODE, func or shift) at both corners. Port budgets are left to the top's sign-off,
-# which counts them from the top's own registers; here the slices' registers would move
-# that mean. The run fails if a report section is missing or any path has negative slack.
-# Each mode has a session of its own: a scene added for a second mode gets none of the
-# parasitics read for the corners, and then times the clock trees without their wires.
+# Stop the run with a failure
+proc stop {message} {
+    puts "flat timing: FAIL, $message"
+    exit 1
+}
+
+# Read the driver pins of the annotation report, by kind, with the escapes taken out
+proc annotation_report {} {
+    with_output_to_variable text {
+        report_parasitic_annotation -report_unannotated
+    }
+    set counts {}
+    set names {}
+    set kind ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq ""} continue
+        if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers?\.$} $line -> count kind]} {
+            dict set counts $kind $count
+            dict set names $kind {}
+        } elseif {$kind ne "" && [regexp {^\S+$} $line]} {
+            dict lappend names $kind [string map {\\ ""} $line]
+        } else {
+            stop "unparsed line in the annotation report: $line"
+        }
+    }
+    foreach kind {unannotated {partially unannotated}} {
+        if {![dict exists $counts $kind] || [llength [dict get $names $kind]] != [dict get $counts $kind]} {
+            stop "the annotation report does not list its $kind drivers"
+        }
+    }
+    return $names
+}
+
+# Whether the net of a pin or port reaches another pin or port
+proc has_load {name} {
+    set pattern [string map {\[ \\[ \] \\] * \\* ? \\?} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} {
+        set object [get_ports -quiet $pattern]
+    }
+    if {[llength $object] != 1 || [get_full_name $object] ne $name} {
+        stop "no single pin or port named $name"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq ""} {
+        return 0
+    }
+    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}
+}
+
+proc in_slice {name} {
+    foreach slice $::slices {
+        if {[string first $slice/ $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc report_missing {missing what} {
+    if {[llength $missing]} {
+        stop "[llength $missing] $what, such as [lindex $missing 0]"
+    }
+    puts "flat timing: no $what"
+}
+
+# Take one mode a session. A scene added for a second mode gets none of the parasitics
+# read for the corners, and then times the clock trees without their wires.
 set build $::env(TOP_BUILD)
 set mode $::env(FLAT_MODE)
 if {$mode ni {func shift}} {
-    puts "flat timing: FAIL, FLAT_MODE is '$mode', not func or shift"
-    exit 1
+    stop "FLAT_MODE is '$mode', not func or shift"
 }
 set report $build/flat_timing.$mode.rpt
 foreach file [list $build/final.v $build/final.spef $::env(SLICE_NETLIST) \
         $::env(SLICE_SPEF_SLOW) $::env(SLICE_SPEF_FAST)] {
     if {![file exists $file]} {
-        puts "flat timing: FAIL, $file is missing"
-        exit 1
+        stop "$file is missing"
     }
 }
 
@@ -40,16 +100,60 @@ read_verilog $build/final.v
 link_design mattagami_fbc
 set slices [lsort [lmap cell [get_cells -filter "ref_name == fbc_slice" *] { get_full_name $cell }]]
 if {[llength $slices] != 4} {
-    puts "flat timing: FAIL, found [llength $slices] slices"
-    exit 1
+    stop "found [llength $slices] slices"
 }
 
-# Parasitics of the top, and of each slice under its own instance
+# The annotation report counts the first corner alone, so the fast corner must read the
+# same slice SPEF for the count to cover it
+if {[file normalize $::env(SLICE_SPEF_SLOW)] ne [file normalize $::env(SLICE_SPEF_FAST)]} {
+    stop "the fast slice SPEF differs from the slow one, and its annotation would go uncounted"
+}
+
+# Check the top's parasitics alone first. Once the slices' are read, a net that crosses a
+# slice's edge counts as annotated by its part inside, even if the top's part is missing.
 read_spef $build/final.spef
+set names [annotation_report]
+set missing {}
+foreach name [dict get $names unannotated] {
+    if {![in_slice $name] && [has_load $name]} {
+        lappend missing $name
+    }
+}
+set unannotated {}
+foreach name [dict get $names unannotated] {
+    dict set unannotated $name 1
+}
+foreach slice $slices {
+    foreach pin [get_pins $slice/* -filter "direction == output"] {
+        set inner [get_nets -quiet [string map {\[ \\[ \] \\]} [get_full_name $pin]]]
+        set driver [get_pins -quiet -of_objects $inner -filter "direction == output && is_hierarchical == false"]
+        if {[llength $driver] != 1} {
+            stop "no single driver inside [get_full_name $pin]"
+        }
+        if {[dict exists $unannotated [get_full_name $driver]] && [has_load [get_full_name $pin]]} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+}
+report_missing $missing "top-level nets without parasitics"
+
+# Then every driver with a load, with each slice's parasitics under its instance
 foreach slice $slices {
     read_spef -corner slow -path $slice $::env(SLICE_SPEF_SLOW)
     read_spef -corner fast -path $slice $::env(SLICE_SPEF_FAST)
 }
+set names [annotation_report]
+set missing [dict get $names {partially unannotated}]
+set dangling 0
+foreach name [dict get $names unannotated] {
+    if {[has_load $name]} {
+        lappend missing $name
+    } else {
+        incr dangling
+    }
+}
+puts "flat timing: $dangling unannotated drivers have no load"
+report_missing $missing "drivers with a load and without parasitics"
 
 # The mode's constraints, with the propagated tree
 set ::clock_tree_built 1
@@ -62,7 +166,8 @@ foreach name {fakeram_256x128 fakeram_256x64} {
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$name]
 }
 
-# One section a corner and check, over the paths between registers
+# One section a corner and check, over the paths between registers. Port budgets are
+# left to the top's sign-off, since the slices' registers here would move their mean.
 close [open $report w]
 set sections {}
 set starts [all_registers -clock_pins]

@@ -9,6 +9,11 @@ proc count_unconstrained {} {
     if {[regexp {(\d+) unconstrained endpoints?} $text -> count]} {
         return $count
     }
+
+    # Stop on any other text, which could hide a count that the pattern missed
+    if {[string trim $text] ne ""} {
+        error "gate: check_setup gave no count of unconstrained endpoints: [lindex [split [string trim $text] \n] 0]"
+    }
     return 0
 }
 

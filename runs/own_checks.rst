@@ -1,0 +1,180 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input that is known to
+be bad, and had to stop with a FAIL line and a non-zero exit. It was then run
+on the good input, where it had to pass. The good inputs are copies of the
+builds of runs s23 (slice) and t21 (top), taken into
+``/var/cache/mattagami-checks`` (``C`` below). Each bad input is an edited
+copy in ``$C/bad``, and the checks were pointed at it through their make
+variables (``CHECK_BUILD``, ``CHECK_SLICE``, ``CHECK_TOP``, ``CHECK_SLICE_DB``,
+``CHECK_SDC_DIR``, ``RESET_X_FILES``, and ``TOP_BUILD`` and ``SLICE_SPEF_*``
+for flat timing). The sign-off command was not run.
+
+To repeat a run, you call the target from the repository with the folder of
+the bad input, for example::
+
+   make check-cells-slice CHECK_BUILD=$C/bad/cells_slice_slvt CHECK_SLICE=$C/bad/cells_slice_slvt
+   make -o $C/bad/flat_hold/finish.odb top_flat_timing TOP_BUILD=$C/bad/flat_hold \
+     SLICE_NETLIST=$C/fbc_slice/final.v SLICE_SPEF_SLOW=$C/bad/clocks_slice_skew/final.spef \
+     SLICE_SPEF_FAST=$C/bad/clocks_slice_skew/final.spef
+
+``-o`` keeps make from rebuilding the copied database. Every command and its
+whole output is kept in ``$C/runs``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (target)
+     - Bad input
+     - FAIL line
+   * - slice utilization (``check-cells-slice``)
+     - slice database with 4,193 unplaced DFFHQNx1 added, 10% of the core
+     - ``FAIL slice utilization: 75.9 % (target 66 %, within 3 points)``
+   * - slice utilization (``check_floorplan.py --level slice``)
+     - the slice DEF with ``--tolerance 0.1``
+     - ``FAIL utilization 65.9% is not within 0.1 points of 66.0%``
+   * - SLVT share, slice
+     - slice database, every second LVT cell swapped to its SLVT twin
+     - ``FAIL SLVT share, slice fbc_slice: 61.97 % of 27569 cells (limit 32 %)``
+   * - SLVT share, top (``check-cells-top``)
+     - top database, the same swap
+     - ``FAIL SLVT share, top level mattagami_fbc: 53.63 % of 62854 cells (limit 32 %)``
+   * - SLVT share, all levels
+     - slice netlist, every second LVT instance renamed to SLVT
+     - ``FAIL SLVT share, all levels (4 slices counted): 42.14 % of 173130 cells (limit 32 %)``
+   * - hold buffer share, slice
+     - slice database with 3,402 HB1xp67 named ``hold_extra_*``
+     - ``FAIL hold buffer share of cell area, slice fbc_slice: 8.00 % (limit under 7 %)``
+   * - hold buffer share, top
+     - top database with 6,811 such cells
+     - ``FAIL hold buffer share of cell area, top level mattagami_fbc: 8.00 % (limit under 7 %)``
+   * - hold buffer share, all levels
+     - slice netlist, BUF and INV instances renamed ``hold*``
+     - ``FAIL hold buffer share of cell area, all levels (4 slices counted): 12.64 % (limit under 7 %)``
+   * - hold buffers found (new)
+     - slice database, ``hold*`` renamed ``delay*`` and HB cells swapped to BUFx2
+     - ``FAIL hold buffers found, slice fbc_slice: 0 by the name hold* or a master HB* (the level had hold repair)``
+   * - insertion delay, slice (``check-clocks-slice``)
+     - slice SPEF, R of net ``core_clk`` times 1,500
+     - ``FAIL insertion delay, slice from its clock port, slow: 523.3 ps (limit 380 ps)``, fast 458.6 ps
+   * - insertion delay, top (``check-clocks-top``)
+     - slice SPEF, net ``clknet_0_core_clk`` R times 40 and C times 2
+     - ``FAIL insertion delay, u_slice0 from core_clk, slow: 850.4 ps (limit 650 ps)`` and
+       ``FAIL insertion delay inside u_slice0, slow: 543.7 ps (limit 380 ps)``, 438.7 ps at fast
+   * - port register skew
+     - the same run
+     - ``FAIL port register skew, spine to u_slice0, slow: 338.5 ps over 276 pairs (limit 120 ps)``, fast 315.0 ps
+   * - skew, slice
+     - slice SPEF, leaf ``clknet_leaf_10__04668_`` R times 60 and C times 4
+     - ``FAIL skew, slice from its clock port, slow: 137.3 ps (limit 60 ps)``, fast 138.2 ps
+   * - skew, spine
+     - top SPEF, leaf ``clknet_leaf_31_clock_slice018761`` the same
+     - ``FAIL skew, spine from core_clk, slow: 171.0 ps (limit 60 ps)``, fast 174.3 ps
+   * - clock-pin slew
+     - copy of ``constraints`` with ``set_max_transition 20 -clock_path`` added
+     - ``FAIL clock-pin slew of the tree, slow: 74.4 ps at clkbuf_leaf_0__04664_/A over 4886 pins (limit 20 ps)``
+   * - SPEF annotation, slice (new)
+     - slice SPEF with every 500th net dropped (58 nets)
+     - ``FAIL SPEF annotation, slow: drivers with a load and no parasitics: 58, such as _22874_/Y``
+   * - SPEF annotation, top (new)
+     - top SPEF without the clock branch net ``clock_slice018761``
+     - ``FAIL SPEF annotation of the top alone, slow: nets with a load and no parasitics: 1, such as clock_leaf018761/Y``
+   * - flat timing, both modes (``top_flat_timing``)
+     - the slice SPEF of the slice skew case, for both corners
+     - ``flat timing: FAIL, func fast hold slack -94.8 ps`` and ``flat timing: FAIL, shift fast hold slack -94.8 ps``
+   * - flat timing, annotation (new)
+     - top SPEF with every 1,000th net dropped (65 nets)
+     - ``flat timing: FAIL, 65 top-level nets without parasitics, such as pix1_tdata[101]``
+   * - flat timing, annotation (new)
+     - the slice SPEF with 58 nets dropped
+     - ``flat timing: FAIL, 232 drivers with a load and without parasitics, such as u_slice0/_22874_/Y``
+   * - flat timing, annotation (new)
+     - a fast slice SPEF other than the slow one
+     - ``flat timing: FAIL, the fast slice SPEF differs from the slow one, and its annotation would go uncounted``
+   * - scan shift, slice
+     - slice netlist, ``.SE`` of ``u_align.beat_data[0]`` tied to 0
+     - ``FAIL chain 2: 98 of 201 bits wrong from cycle 1068 (out 0), expected 1068 flops, output follows after -1``
+   * - scan shift, top
+     - top netlist, ``.SE`` of ``u_buffer0.descriptor[0][0]`` tied to 0
+     - ``FAIL chain 16: 427 of 427 bits wrong from cycle 5650 (out x), expected 5650 flops, output follows after -1``
+   * - four-state reset (``reset-x``)
+     - RTL copy, ``pk_valid`` in ``fbc_pack.v`` taken out of reset and loaded only when it or ``valid_s9`` is set
+     - ``reset x: FAIL, 408 unknown outputs in 3906 checks`` (slice) and
+       ``reset x: FAIL, 16836 unknown outputs in 55305 checks`` (top)
+   * - floorplan, top (``check_floorplan.py --level top``)
+     - top DEF, ``u_slice0`` 5.4 um higher and one hold buffer moved into the east channel
+     - ``FAIL channel between u_slice0 and u_slice2 is 13.51 um wide, over 10.0 um`` and
+       ``FAIL channel between u_slice1 and u_slice3 holds 1 cells``
+   * - CI gate, top (``ci_gate.py``)
+     - ``finish.rpt`` with ``hold WNS fast: -3.2 ps``
+     - ``FAIL hold WNS fast: -3.2, not listed in signoff/pending as flow_mattagami_fbc_hold_fast``
+   * - CI gate, slice
+     - ``13_final.rpt`` without its unconstrained-endpoints line
+     - ``FAIL unconstrained endpoints: not in the report``
+   * - unconstrained count, ``gate.tcl`` (new)
+     - slice database without constraints, with the warning of ``check_setup`` reworded
+     - ``gate: check_setup gave no count of unconstrained endpoints: Warning: Found 13406 endpoints without constraints.``
+   * - ``own-checks``
+     - the SLVT database of the slice, every other check on good inputs
+     - ``own checks: FAIL: check-cells-slice``
+
+On the good copies every check passed: ``own-checks`` ended with ``own checks:
+PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
++35.6 ps at SS and hold +4.9 ps at FF in func, +561.2 ps and +4.9 ps in
+shift), the
+floorplan check with ``check_floorplan: PASS`` at both levels (both channels
+8.11 um wide and empty), and the CI gate with ``ci_gate: PASS`` at both
+levels. Each annotation count found no driver with a load and without
+parasitics. The drivers that it lists and that drive nothing (70 ``CON``
+outputs of full adders in a slice, 336 in the flat design) are left out.
+The reworded-warning run of ``gate.tcl`` before the change printed
+``gate: unconstrained endpoints: 0``, and the unchanged warning gives 13406.
+
+Changes
+-------
+
+``check_cells.tcl`` now fails a level that had hold repair
+(``CHECK_HOLD_REPAIR=yes`` in ``checks.mk``, both levels) when no hold
+buffer is found, at the slice, the top and the slice netlist counted in the
+top. ``count_unconstrained`` in ``gate.tcl`` stops on non-empty text that
+names no count. ``check_clocks.tcl`` and ``flat_timing.tcl`` fail on any
+driver with a load and without parasitics, and on any partly annotated one.
+The annotation report counts the first corner alone, which is why flat
+timing requires the same slice SPEF at both corners.
+
+The annotation is counted twice at the top. Once the slices' SPEFs are read,
+a net that crosses a slice's edge counts as annotated by its part inside the
+slice: with the clock branch to ``u_slice0`` dropped from the top SPEF, the
+count after the slices were read still gave ``PASS SPEF annotation, slow:
+drivers with a load and no parasitics: 0``. The top's own SPEF is therefore
+counted alone first, with the drivers inside the slices left out, and each
+slice output pin whose driver has no parasitics there is counted as a top
+net that lacks them.
+
+``check_floorplan.py`` checks the channel between the north and south slice
+of each side at the top (at most 10 um, ``--channel``) and that it holds no
+cells. The spine abuts the slices and holds logic, so the plan has no plain
+channel between a slice and the spine. The ``signoff`` recipe now runs every
+step, lists the failed ones in ``build/signoff/failed_steps``, and fails at
+the end. It was not run because it calls the sign-off command. A copy of the
+recipe in ``$C/bad/signoff_recipe``, with each step replaced by ``false`` or
+``true``, ran all four steps and printed ``sign-off steps: FAIL in fbc_slice
+top_flat_timing``.
+
+Not checked
+-----------
+
+No SDC of the project sets ``set_max_transition -clock_path``, and the
+specification gives no clock slew limit, so ``check-clocks-*`` prints ``SKIP
+clock-pin slew`` and passes. The slew code ran for the first time on the
+bad constraints above. Static IR drop (0.5% in a slice, 1.5% at the top) is
+checked by the sign-off IR check alone, from ``signoff/*.limits.toml``. No
+project script checks it. The gate change in ``gate.tcl`` was not run inside
+a final stage, only through the harness ``$C/bad/gate_reworded.tcl``, which
+sources it. ``lanes-check`` writes to a fixed folder under ``build`` and was
+left out of the ``own-checks`` runs. The reset check read the RTL of the
+working tree, which held uncommitted edits to ``rtl/spine/fbc_regs.v``.
