@@ -12,9 +12,10 @@ its 1.11 GHz core clock.
 
 The block is built in ASAP7 as a top level (``mattagami_fbc``) that contains
 the spine logic and four copies of one hardened slice (``fbc_slice``). You
-receive both levels as hard views. The ports, registers and behaviour are
-given in *Mattagami-FBC interface*, and the coding, floorplan, clocking and
-budgets in *Mattagami-FBC specification*.
+receive both levels as layouts, netlists and parasitics, and the slice also
+as LEF and Liberty views. The ports, registers and behaviour are given in
+*Mattagami-FBC interface*, and the coding, floorplan, clocking and budgets
+in *Mattagami-FBC specification*.
 
 Clocks and resets
 -----------------
@@ -158,38 +159,64 @@ Hand-off views
 --------------
 
 ``make`` builds each level's views from the repository, under
-``build/fbc_slice/`` and ``build/mattagami_fbc/``.
+``build/fbc_slice/`` and ``build/mattagami_fbc/``. ``make slice`` lays out
+the slice, ``make slice_views`` writes its LEF and Liberty views, and
+``make top`` lays out the top. Each GDS is a target of its own
+(``make build/fbc_slice/final.gds build/mattagami_fbc/final.gds``). The
+flow writes no LEF and no Liberty view of the top.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - What it contains
+     - Slice
+     - Top
+   * - GDS
+     - the full layout, for the chip's merge
+     - ``build/fbc_slice/final.gds``
+     - ``build/mattagami_fbc/final.gds``
    * - LEF
      - outline, pins with their layer and place, and routing obstructions
-       (M1 to M6 for a slice, M1 to M9 for the top)
+       on M1 to M6
+     - ``build/fbc_slice/fbc_slice.lef``
+     - not built
    * - Liberty, slow and fast
      - timing model at SS (0.63 V, 100 C) and at FF, one file for each
        corner. The clock latency from the clock pin to the port registers
        is inside the arcs, and the input and output constraints are the
        level's port budgets.
+     - ``build/fbc_slice/fbc_slice_slow.lib``,
+       ``build/fbc_slice/fbc_slice_fast.lib``
+     - not built
    * - Liberty, typical
      - the same model at the typical corner, for power and IR
+     - ``build/fbc_slice/fbc_slice_typ.lib``
+     - not built
    * - netlist
      - the final Verilog of the level, scan stitched
+     - ``build/fbc_slice/final.v``
+     - ``build/mattagami_fbc/final.v``
    * - SPEF
-     - parasitics extracted from the final layout, one file for each
-       corner
-   * - GDS
-     - the full layout, for the chip's merge
+     - parasitics extracted from the final layout, one file that serves
+       both corners
+     - ``build/fbc_slice/final.spef``
+     - ``build/mattagami_fbc/final.spef``
    * - SDC
      - constraints for ``func`` and ``shift``
+     - ``constraints/fbc_slice.func.sdc``,
+       ``constraints/fbc_slice.shift.sdc``, and
+       ``build/fbc_slice/views_slow.sdc`` (``_fast``, ``_typ``), the
+       ``func`` constraints that each Liberty view was timed with
+     - ``constraints/mattagami_fbc.func.sdc``,
+       ``constraints/mattagami_fbc.shift.sdc``, and
+       ``build/mattagami_fbc/final.sdc``, written by the final stage
 
 The slice's Liberty and LEF are what the top was built against. Timing
 closure of the block is judged flat, across both levels, at both corners.
 To time it flat, read the top's netlist and each slice's netlist, and each
-slice's SPEF with ``-path u_slice0`` to ``-path u_slice3``. The top's
-Liberty views serve your own chip-level timing.
+slice's SPEF with ``-path u_slice0`` to ``-path u_slice3``. Until the top
+has Liberty views, read the block the same way in your chip-level timing.
 
 Placing the block
 -----------------
@@ -206,7 +233,7 @@ Place the block so that the GPU's render output reaches its north edge and
 the fabric its south edge, and bring ``core_clk`` to the south centre pin.
 The block's clock tree is balanced from that pin.
 
-The block routes signals on M1 to M7 and carries its power grid on M8 and
+The block routes signals on M2 to M7 and carries its power grid on M8 and
 M9 across its whole area, so route no chip signal over it. Connect the
 chip's supply to the block's supply pins on the M8 and M9 grid. The block
 keeps its static drop within 2% of the supply on each rail, counted from
@@ -253,21 +280,38 @@ drive ``scan_en`` and ``test_mode`` to 0 in functional use.
 Figures from the runs
 ---------------------
 
-Sizes, timing and drop figures come from the block's own runs. They are
-kept in runs/, not here.
+Sizes, timing and drop figures come from the block's own runs. The
+committed ones are in runs/, and the rest stay in ``build/`` after the run
+that made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - File
-   * - cells, area, setup and hold slack, static drop and power of each
-       level
-     - runs/signoff.csv
-   * - insertion delay and skew of each level, slice clock latency
-     - runs/fbc_slice.clock.rpt, runs/mattagami_fbc.clock.rpt
+   * - cells after synthesis, cell, core and die area, setup and hold
+       slack, power and wire length of each level
+     - ``runs/signoff.csv``
+   * - sign-off result of each level, the static IR check among its steps
+     - ``runs/fbc_slice.signoff.txt``, ``runs/mattagami_fbc.signoff.txt``
+   * - static drop on each rail
+     - ``build/signoff/fbc_slice/ir/`` and ``build/signoff/mattagami_fbc/ir/``
+       (``VDD.log``, ``VSS.log``), written by ``make signoff``
+   * - insertion delay and skew of the slice
+     - ``runs/fbc_slice.clock.txt``
+   * - slice clock latency at each corner
+     - ``build/fbc_slice/fbc_slice_slow.clock.rpt`` (``_fast``, ``_typ``)
+   * - insertion delay and skew of the top
+     - ``runs/mattagami_fbc.clock.txt``, made from
+       ``build/mattagami_fbc/finish.latency.rpt``
    * - scan chain lengths
-     - runs/fbc_slice.scan.rpt, runs/mattagami_fbc.scan.rpt
+     - ``build/fbc_slice/final.scan.rpt`` for the slice's four chains,
+       ``build/h_checks/scan_top.lengths`` for the top's 20 chains, written
+       by ``make scan-shift-top``
+   * - results of the project's own checks
+     - ``runs/own_checks.rst``
+   * - cells of each unit
+     - ``runs/unit_cells.rst``
 
 The SRAM views have a typical corner only and an estimated power, so the
 timing of paths through them and the drop figures are estimates.

@@ -529,133 +529,259 @@ placed FN. Macros take N, FN, S or FS only.
      - 33.25 x 46.8
      - burst buffer, four in the spine
 
+Sizes
+~~~~~
+
+The customer's requirements estimate 65,000 cells a slice and 25,000 in the
+spine. The first synthesis of the slice at four lanes gave 23,054 cells
+(3,217 um² of logic, run s1), about a third of the estimate, because the
+four modes share one set of width detectors per step and the packer needs
+no word buffer. Four lanes were kept, since two lanes give fewer cells
+still. The spine came out well above its estimate. Each burst buffer holds
+its write queue of four 262-bit entries, the word being joined and the code
+shifter in flops, and the AXI master holds a W queue of four 257-bit beats,
+so the four buffers and the master make up about three quarters of the
+spine.
+
+The plan therefore takes the measured sizes in place of the estimates. The
+table gives the synthesis of each level whole and of each unit on its own
+(runs/unit_cells.rst). Cells count standard cells only, without the SRAMs
+and, at the top, without the slices. Flops are counted before the scan
+swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Instances
+     - Cells each
+     - Flops each
+   * - slice
+     - ``fbc_align``
+     - 1
+     - 674
+     - 303
+   * - slice
+     - ``fbc_line_store``
+     - 1
+     - 1,566
+     - 427
+   * - slice
+     - ``fbc_predict``
+     - 1
+     - 12,460
+     - 1,710
+   * - slice
+     - ``fbc_rate``
+     - 1
+     - 428
+     - 132
+   * - slice
+     - ``fbc_quant``
+     - 1
+     - 6,101
+     - 1,438
+   * - slice
+     - ``fbc_pack``
+     - 1
+     - 861
+     - 264
+   * - slice
+     - ``fbc_slice``, whole
+     -
+     - 21,070
+     - 4,274
+   * - spine
+     - ``fbc_stream_slice``
+     - 4
+     - 668
+     - 263
+   * - spine
+     - ``fbc_frame_ctrl``
+     - 1
+     - 1,694
+     - 636
+   * - spine
+     - ``fbc_spine_port``
+     - 4
+     - 1,143
+     - 570
+   * - spine
+     - ``fbc_burst_buffer``
+     - 4
+     - 6,339
+     - 1,697
+   * - spine
+     - ``fbc_merge``
+     - 1
+     - 622
+     - 19
+   * - spine
+     - ``fbc_axi_writer``
+     - 1
+     - 5,675
+     - 1,785
+   * - spine
+     - ``fbc_regs``
+     - 1
+     - 1,018
+     - 357
+   * - spine
+     - ``mattagami_fbc``, whole
+     -
+     - 41,273
+     - 12,935
+
+The units synthesized one at a time add up to 4.8% more cells than the
+whole slice and 0.8% more than the whole spine, because logic at the unit
+boundaries is not shared. The sizes of the plan are those of the levels
+synthesized whole.
+
 Slice outline
 ~~~~~~~~~~~~~
 
 As drawn, a slice has its spine edge on the west and its four SRAMs in one
 column along the east edge, in the order error-even, line-even, line-odd,
 error-odd from north to south. The logic lies between the pin edge and the
-column, with the input and output port registers next to the pins.
+column, with the input and output port registers next to the pins. The
+floorplan (flow/slice/1_floorplan.tcl) derives the outline from the
+synthesized netlist on every run, as follows.
 
-The column sets the height. The SRAMs stack to 2 x 42 + 2 x 84 = 252 um.
-With 1.08 um (four rows) between neighbouring SRAMs and 0.63 um at each end,
-the slice is 256.5 um high, exactly 950 rows of 0.27 um.
+The column sets the height. Each SRAM takes its height in rows of 0.27 um,
+rounded up, which is 312 rows for a 256x128 SRAM and 156 rows for a 256x64
+SRAM, and the SRAMs are stacked with no rows between them. The column is
+then 2 x 312 + 2 x 156 = 936 rows, and the core is 252.72 um high.
 
 Utilization sets the width. The 66% counts cells and SRAMs in the slice
-core. The plan assumes a mean cell area of 0.12 um², which is about one
-cell in ten a scan flop of 0.36 um² and the rest gates and buffers of about
-0.09 um². At the planned 65,000 cells this gives:
+core. The cell area is that of the synthesized netlist with every flop at
+the size of its scan twin, raised by 18.6% for the cells that the clock
+tree, hold repair and timing repair add later (runs/slice_utilization.rst).
+For the netlist of run s23:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um²)
-   * - cells, 65,000 x 0.12
-     - 7,800
+   * - cells, flops at scan size
+     - 3,251
+   * - cells after tree and repair, 3,251 x 1.186
+     - 3,856
    * - SRAMs, 2 x 16.72 x 84 + 2 x 16.72 x 42
      - 4,213
-   * - core at 66%, 12,013 / 0.66
-     - 18,200
+   * - core at 66%, (3,856 + 4,213) / 0.66
+     - 12,226
 
-The width is then 18,200 / 256.5 = 71 um, of which the SRAM column takes
-16.72 um. The flow derives the real width the same way from the synthesized
-cell area, with the height held at 256.5 um.
+The width is 12,226 / 252.72 = 48.38 um, rounded up to whole sites of
+0.054 um, so the core is 48.384 x 252.72 um. A margin of four rows
+(1.08 um) on every side gives the slice outline of 50.544 x 254.88 um.
 
-The first synthesis of the slice at four lanes gave 23,054 cells (3,217 um²
-of logic), about a third of the estimate, because the four modes share one
-set of width detectors per step and the packer needs no word buffer. Four
-lanes remain the nearest to the planned size, since two lanes give fewer
-cells still. The slice core is then 44.8 um wide. The SRAMs stay in one
-column rather than moving the error SRAMs to a second one: the column keeps
-the slice as tall as the plan, so the top's outline and the 256 um spine
-edge for the pins are unchanged, and every logic cell stays within about
-28 um of both the pins and the SRAM pins.
+The SRAMs stay in one column rather than moving the error SRAMs to a second
+one. The column takes 16.72 um of the core's width and leaves the logic the
+31.66 um west of it, so every logic cell lies within 32 um of both the pins
+and the SRAM pins.
 
 Slice pins
 ~~~~~~~~~~
 
 The slice has 296 pins, all on the spine edge. Because the edge is
-vertical, the pins are on the horizontal layers M4 and M6. The bits of the
-two 128-bit buses and of ``pk_bits`` alternate between the layers, even
-bits on M4, and every single-bit pin is on M4. Inputs lie on the north half
-of the edge and outputs on the south half, since the pixel beats come from
-the north band and the codes go to the burst buffers in the south half of
-the spine. ``core_clk`` sits at the middle of the edge, for the clock tree
-below.
+vertical, the pins are on a horizontal layer, and every pin is on M4. The
+inputs lie on the north half of the edge and the code outputs on the south
+half, since the pixel beats come from the north band and the codes go to the
+burst buffers in the south half of the spine. ``core_clk`` sits at the
+middle of the edge, for the clock tree below, and the test pins at the
+south corner. The pins of a group are spread evenly over its span, so the
+pitch is the span divided by the count. Heights are measured from the
+slice's south edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Count
-     - M4
-     - M6
-     - Place on the edge
-   * - ``pix_data``
-     - 128
-     - 64
-     - 64
-     - north half
-   * - ``pix_valid``, ``pix_last``, ``pix_sof``, ``rst_n``
-     - 4
-     - 4
-     -
-     - north half
-   * - ``cfg_rate``, ``cfg_tiles``, ``cfg_weights``
-     - 13
-     - 13
-     -
-     - north half
-   * - ``scan_en``, ``test_mode``, ``scan_in``
-     - 6
-     - 6
-     -
-     - north half, next to the clock
+     - Height (um)
+     - Pitch (um)
+   * - ``pix_data``, ``pix_valid``, ``pix_last``, ``pix_sof``, ``rst_n``,
+       ``cfg_rate``, ``cfg_tiles``, ``cfg_weights``, ``st_frame_err``
+     - 146
+     - 130.44 to 252.88
+     - 0.84
    * - ``core_clk``
      - 1
-     - 1
+     - 127.44
      -
-     - middle
-   * - ``scan_out``
-     - 4
-     - 4
-     -
-     - south half, next to the clock
-   * - ``pk_valid``, ``pk_tile_end``, ``pk_sof``, ``st_frame_err``
-     - 4
-     - 4
-     -
-     - south half
-   * - ``pk_bits``
-     - 8
-     - 4
-     - 4
-     - south half
-   * - ``pk_code``
-     - 128
-     - 64
-     - 64
-     - south half
+   * - ``pk_code``, ``pk_bits``, ``pk_valid``, ``pk_sof``, ``pk_tile_end``
+     - 139
+     - 14 to 124.44
+     - 0.79
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 10
+     - 2 to 12
+     - 1.0
    * - total
      - 296
-     - 164
-     - 132
+     -
      -
 
-The other three edges have no pins. The largest group is the 87 inputs on
-M4. At a pin pitch of 0.768 um on each layer (16 M4 tracks, 12 M6 tracks)
-it spans 67 um, about half of the 128 um between the clock pin and the
-slice's corner, so the pins can stand opposite the spine port registers that
-they connect to. M6 pins must lie between the slice's M6 power straps. All
-four slices share one abstract, so every pin is at the same height on each
-spine edge, mirrored slices included.
+The north group starts 2 um below the slice's north corner and ends 3 um
+above the clock pin, and the south group starts 3 um below it.
+``st_frame_err`` is the one output in the north group, next to the clock
+pin. The other three edges have no pins. All four slices share one
+abstract, so every pin is at the same height on each spine edge, mirrored
+slices included.
+
+Top outline
+~~~~~~~~~~~
+
+The top floorplan (flow/top/floorplan.tcl) builds the outline from the
+slice's abstract and the burst-buffer SRAM. The spine holds a lane of port
+registers 12 um wide beside each slice, an SRAM column on each side and a
+central strip of 24 um. The south band is 27 um, the north band 24.3 um and
+the channel between the slices of a side 8.1 um, within the 10 um of the
+budget. Widths are rounded to sites of 0.054 um and heights to rows of
+0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size (um)
+   * - spine width
+     - 2 x (12 + 33.25) + 24
+     - 114.48
+   * - core width
+     - 2 x 50.544 + 114.48
+     - 215.568
+   * - core height
+     - 27 + 2 x 254.88 + 8.1 + 24.3
+     - 569.16
+   * - die
+     - core with a margin of 1.08 on every side
+     - 217.728 x 571.32
+
+The slices are flush with the core's west and east sides, the south slices
+on the south band and the north slices one channel above them. The burst
+buffers stand on each side of the central strip, 12 um from the spine's axis
+at 108.864 um. The lower pair is 10 um above the south slices' lower edge
+and the upper pair 5.4 um above the lower pair, each on the row below.
+The placed macros' lower edges lie on multiples of 0.048 um, so in run t21
+the north slices stand at 291.072 um instead of 291.06 um, the channel is
+8.112 um and the north band 24.288 um.
 
 Top pins
 ~~~~~~~~
 
 The top's pins are on its north and south edges, on the vertical layers M5
-and M7.
+and M7, at least two tracks apart. Each group of ports is kept to a span of
+its edge, measured from the west corner. The north edge is cut into
+quarters of 54.432 um, one stream each, with the streams of the south slices
+in the middle two since they run down the spine. A span keeps 1 um from a
+quarter line, 2 um from the edge's centre and 2 um from a corner. On the
+south edge the spine runs from 51.624 to 166.104 um. The AXI pins keep 1 um
+inside it, and the groups beside it 2 um outside it and 2 um from the
+corners.
 
 .. list-table::
    :header-rows: 1
@@ -663,30 +789,44 @@ and M7.
    * - Edge
      - Ports
      - Pins
+     - Span (um)
    * - north
-     - ``pix0_*`` to ``pix3_*``, 132 a stream (``tdata`` 128, ``tvalid``,
-       ``tlast``, ``tuser``, ``tready``)
-     - 528
+     - ``pix0_*``, 132 a stream (``tdata`` 128, ``tvalid``, ``tlast``,
+       ``tuser``, ``tready``)
+     - 132
+     - 2 to 53.432
+   * - north
+     - ``pix2_*``
+     - 132
+     - 55.432 to 106.864
+   * - north
+     - ``pix3_*``
+     - 132
+     - 110.864 to 162.296
+   * - north
+     - ``pix1_*``
+     - 132
+     - 164.296 to 215.728
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``core_rst_n``
+     - 43
+     - 2 to 49.624, west of the spine
    * - south
      - ``m_axi_*`` (300 out, 5 in)
      - 305
+     - 52.624 to 165.104, under the spine
    * - south
-     - ``ahb_*`` (43 in, 34 out) and ``irq``
-     - 78
+     - ``core_clk``
+     - 1
+     - 108.864, the centre
    * - south
-     - ``core_clk``, ``core_rst_n``, ``hclk``, ``hresetn``
-     - 4
-   * - south
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 42
+     - ``ahb_*`` (43 in, 34 out), ``irq``, ``hclk``, ``hresetn``
+     - 80
+     - 168.104 to 215.728, east of the spine
 
-Each stream's 132 pins alternate between M5 and M7, 66 a layer at a pitch
-of 0.384 um (8 M5 tracks, 6 M7 tracks), and span 25 um above their side of
-the spine. On the south edge the AXI pins are centred on the spine's central
-strip, with ``core_clk`` and ``core_rst_n`` in their middle. The AHB pins,
-``irq``, ``hclk`` and ``hresetn`` lie to one side of them, beside the
-register file, and the scan and test pins to the other. At the same pitch
-the 429 south pins span about 82 um.
+The pin placer packs each stream against the quarter line, which lies just
+inside the spine's edge. In run t21 each stream's pins lie within 10 um,
+about 77 on M5 and 55 on M7, and the AXI pins between 59.6 and 120.9 um.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -698,11 +838,12 @@ Routing layers
      - Signals
      - Power
    * - slice
-     - M1 to M6
+     - M2 to M6, clocks M4 to M6
      - M1 and M2 rails, M5 and M6 straps
    * - top
-     - M1 to M7, M7 alone over the slices
+     - M2 to M7, clocks M4 to M7, M7 alone over the slices
      - M8 and M9 grid, spine M5 and M6 straps
+
 
 Clock tree
 ----------
@@ -713,8 +854,9 @@ slices and splits there, on the spine's axis, into four branches of equal
 length. Each branch runs across to its spine edge and then north or south to
 the slice's clock pin. The pin is at the middle of the spine edge, because
 the north and south slices of a side are both placed without a mirror about
-the horizontal axis. Each branch then runs half the spine's width across and 128.25 um plus
-half the channel along the edge, the same for all four slices.
+the horizontal axis. Each branch then runs half the spine's width across
+and 127.44 um plus half the channel along the edge, the same for all four
+slices.
 
 Inside a slice the tree aims at 250 ps from its clock pin to every sink, and
 the specification's requirements allow 380 ps. The total from the root is at
@@ -873,10 +1015,10 @@ Budgets
      - Budget
      - Measured by
    * - Cells a slice
-     - 65,000 (estimate), limit 130,000
+     - 21,070 synthesized, limit 130,000
      - sign-off size check on the synthesized slice
    * - Cells in the spine
-     - 25,000 (estimate), limit 50,000
+     - 41,273 synthesized, limit 50,000
      - sign-off size check on the synthesized top
    * - Slice utilization
      - 66% of the slice core, cells and SRAMs
@@ -905,10 +1047,11 @@ Budgets
      - closed at SS and FF in both modes
      - flat timing with extracted parasitics of both levels
 
-The cell limits are twice the estimates, since synthesis settings alone can
-move a count by half. The sign-off command runs up to about 110,000 cells
-in one level. If the first synthesis gives a slice more than about 100,000
-cells, ``PIXEL_LANES`` goes to 2.
+The cell limits are twice the customer's estimates (section *Sizes*),
+since synthesis settings alone can move a count by half. The spine's
+41,273 cells take 83% of its limit. The sign-off command runs up to about
+110,000 cells in one level. If the first synthesis gives a slice more than
+about 100,000 cells, ``PIXEL_LANES`` goes to 2.
 
 The top's port budgets, in ``func``, are given against ``core_clk`` or
 ``hclk`` as the port's clock.
