@@ -71,7 +71,8 @@
       "+test=hreset +seed=17",
       "+test=core_reset +seed=18",
       "+test=resets +seed=19 +verilator+rand+reset+2",
-      "+test=sweep +seed=20"
+      "+test=sweep +seed=20",
+      "+test=frame_start +seed=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,9 @@ counts against the floorplan, timing budgets across the slice boundary and
 the corners, the clock and power plans, and the design's own hazards. They
 recomputed its budgets and reported only faults that they could show with a
 failing case. Every finding was held and the plan was fixed.
-*Mattagami-FBC specification* states each fix.
+*Mattagami-FBC specification* states each fix. Row R19 was raised after
+the RTL was written, not in the review of the plan, and *Mattagami-FBC
+interface*, section *Resets*, states its fix.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
@@ -185,8 +187,14 @@ run shows the fix still unmet.
        ``res(g) = max(41 (15 - g), S (13 - g))`` keeps a detailed start at
        most two shares ahead.
      - ``content`` (detailed then flat tiles), ``rate83``, both checked
-       against the model
-     - covered: ``content`` and ``rate83`` pass against the model
+       against the model. A run against the model cannot show whether step
+       7 carries ``B``, because the model and the RTL share the rule, so
+       the model self-test (model/check_model.py, ``check_hand_codes``)
+       holds a hand-worked tile: a first line of white and black pixels at
+       768 bits, whose groups 3 to 15 get 41-bit step-7 codes that carry
+       ``B`` and decode to white.
+     - covered: ``content`` and ``rate83`` pass against the model, and the
+       model self-test passes
    * - R15
      - ``ENABLE`` cleared while stripe 0 had begun frame *n* + 1 and
        stripe 3 was still in frame *n*. Stripe 0 stopped inside its frame,
@@ -194,9 +202,13 @@ run shows the fix still unmet.
      - serious
      - The frame start is decided once for all four streams, and each
        stream then takes its whole frame whatever ``ENABLE`` does.
-     - ``hreset`` (``ENABLE`` cleared while one frame streams and the next
-       is open)
-     - covered: ``hreset`` passes
+     - ``frame_start``. Streams 1 to 3 are held at the last beat of frame
+       *n* while stream 0 offers the first beat of *n* + 1, then ``ENABLE``
+       is cleared or ``hresetn`` pulsed alone, and the three streams go on
+       at nine offsets. Frame *n* + 1 must start on all four streams or on
+       none, every started frame must be done, and a new ``FRAME_BASE``
+       must reach the next frame.
+     - covered: ``frame_start`` passes
    * - R16
      - A flat tile in the above mode (16 codes of 9 bits) closed its one
        data word and three zero-fill words in one cycle, four words
@@ -226,5 +238,27 @@ run shows the fix still unmet.
      - ``STATUS.IDLE`` is 1 only when the core's echo matches the enable
        that the register file sends, no configuration transfer is dirty or
        in flight, and the core is quiet.
-     - ``hreset``, ``registers``, ``sweep``
-     - covered: ``hreset``, ``registers`` and ``sweep`` pass
+     - ``frame_start``, ``hreset``, ``registers``, ``sweep``. In
+       ``frame_start`` ``ENABLE`` is cleared at 20 offsets around the first
+       beats of a frame and ``STATUS`` is read in every ``hclk`` cycle
+       after. ``IDLE`` must not read 1 before a started frame is done, no
+       frame may start after it, and a new ``FRAME_BASE`` must reach the
+       next frame.
+     - covered: ``frame_start``, ``hreset``, ``registers`` and ``sweep``
+       pass
+   * - R19
+     - An AHB transfer whose address phase fell in the first two ``hclk``
+       cycles after ``hresetn`` rose was accepted with ``HREADYOUT`` at 1
+       while the register file was still in reset, and lost: the write did
+       nothing and the read returned 0. No port may take a transfer while
+       the logic behind it is in reset.
+     - serious
+     - The register file holds the address phase and replays it once it is
+       out of reset, with ``HREADYOUT`` at 0 meanwhile (two wait states at
+       most).
+     - ``registers``, ``hreset``, ``resets``, ``sweep`` and
+       ``frame_start`` (transfers in the first and second cycle after
+       ``hresetn`` rises, read back, and ``HREADYOUT`` checked in every
+       ``hclk`` cycle)
+     - covered: ``registers``, ``hreset``, ``resets``, ``sweep`` and
+       ``frame_start`` pass

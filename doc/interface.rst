@@ -140,7 +140,8 @@ Top-level ports
      - out
      - 1
      - ``hclk``
-     - always 1: zero wait states
+     - 1, except for the wait states of a transfer that arrives in the
+       first two ``hclk`` cycles after ``hresetn`` rises
    * - ``ahb_hresp``
      - out
      - 1
@@ -256,7 +257,8 @@ sends ``pix_sof`` on the first beat of every frame.
 Registers
 ---------
 
-The register file is an AHB-Lite slave with zero wait states. Every
+The register file is an AHB-Lite slave without wait states, except after
+an ``hclk`` reset (see Resets). Every
 access is taken as a 32-bit access to the word at ``HADDR[7:2]``. Unmapped
 words read 0 and ignore writes.
 
@@ -364,11 +366,13 @@ cycles for ``hresetn``, with both clocks running.
        and set ``ENABLE`` as in normal operation.
 
 An AHB transfer whose address phase falls in the first two ``hclk`` cycles
-after ``hresetn`` rises is ignored, because the register file is still in
-reset (``HREADYOUT`` is 1, reads return 0, writes are lost). Start the
-first transfer on the third cycle or later. A pixel beat offered in the
-first two ``core_clk`` cycles after ``core_rst_n`` rises sees ``tready`` at
-0 and waits, so no beat is lost.
+after ``hresetn`` rises is held, because the register file is still in
+reset. Its data phase is extended with ``HREADYOUT`` at 0 until the third
+``hclk`` edge after ``hresetn`` rises, two wait states at most, and then
+completes as usual. ``HREADYOUT`` is 1 while ``hresetn`` is low and at all
+other times. A pixel beat offered in the first two ``core_clk`` cycles
+after ``core_rst_n`` rises sees ``tready`` at 0 and waits, so no beat is
+lost.
 
 Requests that meet
 ------------------

@@ -16,9 +16,15 @@ Testbenches
 an AXI4 write slave with memory. At the end of every run it compares the
 memory with ``mem.hex``. Throughout it checks the AXI rules (valid held
 until the handshake, ``WLAST`` on the last beat, no 4 KB crossing, W in AW
-order), the interrupt and ``STATUS``. The sign-off command runs it in
-Verilator, and tests/run_bench.sh runs it in Verilator and in the
-simulator.
+order), the interrupt and ``STATUS``. The AHB master follows wait states.
+It extends a data phase while ``HREADY`` is 0 and holds the next address
+phase and ``HWDATA``. In every ``hclk`` cycle the testbench checks that
+``HREADYOUT`` is 1 during reset and is 0 only for the wait states of a
+transfer that arrives in the first two cycles after ``hresetn`` rises. A
+frame can be sent to a moved ``FRAME_BASE``, and its tiles are then checked
+at the moved addresses and kept out of the final memory image. The
+sign-off command runs it in Verilator, and tests/run_bench.sh runs it in
+Verilator and in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -46,26 +52,43 @@ simulator.
        ``tuser`` in mid-frame, against the ``FRAME_ERROR`` bits of
        ``irq.hex``
    * - ``registers``
-     - reset values, read and write, W1C, unmapped words, ``IRQ_ENABLE``,
-       ``FRAME_COUNT`` over 264 frames
+     - a ``STATUS`` read as soon as both resets are released (one wait
+       state, reads 0), reset values, read and write, W1C, unmapped words,
+       ``IRQ_ENABLE``, ``FRAME_COUNT`` over 264 frames
    * - ``hreset``
-     - ``ENABLE`` falling in mid-frame, and an ``hclk`` reset alone in
-       mid-traffic with an AHB access just after it
+     - ``ENABLE`` falling in mid-frame, an ``hclk`` reset alone in
+       mid-traffic with a write in the first cycle after it and five
+       transfers queued behind, and an ``hclk`` reset while idle with a read
+       in its first cycle
    * - ``core_reset``
      - a core reset alone in mid-frame and in mid-burst, with the AXI slave
        reset with it, then a whole frame written correctly
    * - ``resets``
-     - both resets at their minimum lengths together, from a random start
-       state
+     - both resets at their minimum lengths, alone and together, from a
+       random start state, with a write (``hclk`` reset alone) and a read
+       (both resets) in the first cycle after ``hresetn`` rises
    * - ``sweep``
      - 114 resets whose start is swept over a configuration transfer
-       between the clocks
+       between the clocks, and after each ``hclk`` reset alone a write in
+       the second cycle (one wait state), read back
+   * - ``frame_start``
+     - streams out of step at a frame start (design review R15): streams 1
+       to 3 held at the last beat of frame *n* while stream 0 offers frame
+       *n* + 1, then ``ENABLE`` cleared or ``hresetn`` pulsed alone, at
+       nine release offsets each. ``ENABLE`` cleared at 20 offsets around a
+       frame's first beats, with ``STATUS`` read in every ``hclk`` cycle
+       after (R18). Each case ends with a new ``FRAME_BASE`` that the next
+       frame must use, and each group must see the frame both taken and
+       held back
 
 ``fbc_slice_tb`` drives one slice with the beats of each case's stripes and
 random bubbles, compares every group code with ``codes``\ *s*\ ``.hex``,
 and checks that each code leaves a constant number of cycles after its beat,
 at most 12. It takes the slice's pixel lanes as a parameter. At four lanes
-the latency is 10 cycles, at two lanes 12.
+the latency is 10 cycles, at two lanes 12. Its runs in tb/runs.txt name
+their lanes (``+lanes=4``), and a run fails when the slice was built with
+other lanes. ``tests/run_bench.sh sim slice`` runs them at four lanes in
+the simulator, and ``make lanes-check`` runs two lanes.
 
 Results
 -------
@@ -79,18 +102,43 @@ Results
    * - Model self-test, ``model/check_model.py``
      - pass
      - CI
-   * - Top testbench, 11 runs
+   * - Top testbench, 12 runs
      - pass, 16.000 pixels and 256.000 write bits a cycle
-     - ``signoff run --only bench``, both levels
-   * - Coverage of lines and branches
-     - pass (90% bar)
-     - ``signoff run --only coverage``, both levels
-   * - Mutants
-     - pass at both levels, with the survivors below
-     - ``signoff run --only mutants``, both levels
-   * - Slice testbench, four and two lanes
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the top,
+       output folder ``/var/cache/mattagami-tb/so_full``
+   * - Slice level, the same testbench with its 11 runs
+     - pass. Coverage and mutants at this level were not run again after
+       the testbench changed.
+     - ``signoff run --only lock,design,bench`` on the slice, output folder
+       ``/var/cache/mattagami-tb/so_slice_bench``
+   * - Top testbench, 12 runs in Verilator and in the simulator
+     - pass, 1.8 s in Verilator and 8.1 s in the simulator for all runs
+     - ``BENCH_BUILD=/var/cache/mattagami-tb/bench tests/run_bench.sh all
+       both``
+   * - Coverage of lines and branches, top
+     - pass, lines 100% (757 of 757) and branches 100% (396 of 396), bar
+       90%
+     - the top's sign-off run in ``/var/cache/mattagami-tb/so_full``
+   * - Mutants, top
+     - pass, 29 of 30 caught (bar 26) and 19 of 20 in control logic (bar
+       14). One was proved equivalent and one set aside by rule. The two
+       survivors are the first two in the list below.
+     - the top's sign-off run in ``/var/cache/mattagami-tb/so_full``
+   * - Slice testbench, four lanes (``+lanes=4``)
+     - pass, every case, latency 10 cycles
+     - ``tests/run_bench.sh all both``, Verilator and the simulator
+   * - Slice testbench, two lanes
      - pass, every case
-     - tests/run_bench.sh and the simulator with ``LANES=2``
+     - ``make lanes-check``
+
+The checks added for design review rows R15, R18 and R19 were seen to
+fail on altered copies of the RTL, kept outside the project. The register
+file from before the R19 fix fails ``registers``, ``hreset``, ``resets``,
+``sweep`` and ``frame_start``. A frame start decided for each stream alone
+fails ``frame_start`` only (the block never goes idle). An ``IDLE`` built
+from the ``ENABLE`` register and a quiet level that ignores the core's
+enable fails ``frame_start`` only. A slice run with ``+lanes=4`` fails
+when the slice is built with two lanes.
 
 Survivors and weaknesses
 ------------------------

@@ -49,11 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# Zero-wait-state AHB-Lite slave
+# AHB-Lite slave without error responses
 [[allow]]
 what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the register file never inserts wait states and never answers with an error"
+names = ["ahb_hresp"]
+reason = "the register file never answers with an error"
 
 # Status, acknowledge, request and event counts between core_clk and hclk
 [[crossing]]

@@ -247,6 +247,7 @@ module fbc_slice_tb #(
     string only_case;
     int only_stripe;
     int seed;
+    int expected_lanes;
     string names [0:5];
 
     if ($value$plusargs("period_ns=%f", value))
@@ -259,6 +260,9 @@ module fbc_slice_tb #(
     if ($value$plusargs("bubbles=%d", bubble_percent))
       ;
     lanes = dut.PIXEL_LANES;
+    // A run that names its lanes fails when built with other ones
+    if ($value$plusargs("lanes=%d", expected_lanes) && expected_lanes != lanes)
+      fail($sformatf("run asks for %0d pixel lanes, the slice has %0d", expected_lanes, lanes));
     only_case = "";
     if ($value$plusargs("case=%s", only_case))
       ;

@@ -10,6 +10,7 @@ module mattagami_fbc_tb;
   localparam int MAX_EXPECT = 16384;
   localparam int MAX_INST = 1024;
   localparam int MAX_SEG = 1024;
+  localparam int MAX_AHB = 64;
 
   // Register word addresses
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -76,7 +77,9 @@ module mattagami_fbc_tb;
   logic [1:0] ahb_htrans = HTRANS_IDLE;
   logic ahb_hwrite = 1'b0;
   logic [31:0] ahb_hwdata = 32'd0;
-  logic ahb_hready = 1'b1;
+  wire ahb_hready;
+  logic other_ready = 1'b1;
+  logic data_selected = 1'b0;
   wire [31:0] ahb_hrdata;
   wire ahb_hreadyout;
   wire ahb_hresp;
@@ -192,6 +195,10 @@ module mattagami_fbc_tb;
   int inst_first_cycle [0:MAX_INST-1][0:3];
   int inst_last_cycle [0:MAX_INST-1][0:3];
   int inst_done_cycle [0:MAX_INST-1];
+  real inst_start_time [0:MAX_INST-1];
+  real inst_done_time [0:MAX_INST-1];
+  logic [31:0] inst_offset [0:MAX_INST-1];
+  logic [31:0] base_offset = 32'd0;
   bit inst_written [longint];
 
   // Memory of the AXI slave
@@ -502,6 +509,8 @@ module mattagami_fbc_tb;
   bit src_offer [0:3];
   int src_idle_until [0:3];
   bit src_hold [0:3];
+  int src_stop_inst [0:3];
+  int src_stop_ptr [0:3];
   int src_pause_inst [0:3];
   int src_pause_cycles [0:3];
   int bubble_percent = 0;
@@ -518,6 +527,9 @@ module mattagami_fbc_tb;
     inst_beats_left[k] = exp_count[f];
     inst_bursts_left[k] = frame_bursts[f];
     inst_done_cycle[k] = -1;
+    inst_start_time[k] = -1.0;
+    inst_done_time[k] = -1.0;
+    inst_offset[k] = base_offset;
     for (int s = 0; s < 4; s++) begin
       inst_taken[k][s] = 0;
       inst_first_cycle[k][s] = -1;
@@ -563,6 +575,8 @@ module mattagami_fbc_tb;
             inst_first_cycle[k][s] = core_cycle;
           inst_taken[k][s]++;
           inst_last_cycle[k][s] = core_cycle;
+          if (inst_taken[k][s] == 3 && inst_start_time[k] < 0.0)
+            inst_start_time[k] = $realtime;
           if (i == frame_first[s][f] && src_pause_inst[s] == k)
             src_idle_until[s] = core_cycle + src_pause_cycles[s];
         end
@@ -589,7 +603,8 @@ module mattagami_fbc_tb;
           src_busy[s] = (src_ptr[s] < src_end[s]);
           seg_head[s]++;
         end
-        if (src_busy[s] && core_cycle + 1 >= src_idle_until[s] && !src_hold[s])
+        if (src_busy[s] && core_cycle + 1 >= src_idle_until[s] && !src_hold[s] &&
+            !(src_inst[s] == src_stop_inst[s] && src_ptr[s] >= src_stop_ptr[s]))
           src_offer[s] = 1'b1;
       end
     end
@@ -660,7 +675,7 @@ module mattagami_fbc_tb;
     for (int k = 0; k < inst_count; k++) begin
       if (inst_state[k] == OPEN) begin
         f = inst_frame[k];
-        if (exp_lookup.exists(lookup_key(f, addr)) && !inst_written.exists(lookup_key(k, addr)))
+        if (exp_lookup.exists(lookup_key(f, addr - inst_offset[k])) && !inst_written.exists(lookup_key(k, addr)))
           return k;
       end
     end
@@ -676,8 +691,10 @@ module mattagami_fbc_tb;
     int expected_len;
 
     addr = burst_addr + 32 * beat;
-    memory[addr] = data;
     k = find_instance(addr);
+    // Frames written at a moved base are checked here and kept out of the final image
+    if (k < 0 || inst_offset[k] == 0)
+      memory[addr] = data;
     if (beat == 0)
       burst_inst = k;
     else if (k != burst_inst && !(k < 0 && burst_inst < 0))
@@ -688,7 +705,7 @@ module mattagami_fbc_tb;
         fail($sformatf("write at %h outside every expected tile (data %h)", addr, data));
       return;
     end
-    e = exp_lookup[lookup_key(inst_frame[k], addr)];
+    e = exp_lookup[lookup_key(inst_frame[k], addr - inst_offset[k])];
 
     // Burst shape: whole tiles, cut only at a 4 KB boundary
     if (beat == 0) begin
@@ -710,7 +727,8 @@ module mattagami_fbc_tb;
                      inst_frame[k], k, exp_stripe[e], exp_line[e], exp_tile[e], exp_beat[e], addr, data, exp_data[e]));
     inst_written[lookup_key(k, addr)] = 1'b1;
     inst_beats_left[k]--;
-    last_writer[addr] = inst_frame[k];
+    if (inst_offset[k] == 0)
+      last_writer[addr] = inst_frame[k];
   endtask
 
   task automatic retire_burst(input int k, input logic [1:0] resp);
@@ -725,6 +743,7 @@ module mattagami_fbc_tb;
         fail($sformatf("instance %0d has its last response with %0d beats unwritten", k, inst_beats_left[k]));
       inst_state[k] = DONE;
       inst_done_cycle[k] = core_cycle;
+      inst_done_time[k] = $realtime;
       done_events.push_back($realtime);
       count_events.push_back($realtime);
       done_since_reset++;
@@ -914,16 +933,58 @@ module mattagami_fbc_tb;
     m_axi_bresp = next_bresp;
   end
 
+  // Bus HREADY: the slave that owns the data phase drives it
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      data_selected <= 1'b0;
+    else if (ahb_hready)
+      data_selected <= ahb_hsel;
+  end
+
+  assign ahb_hready = data_selected ? ahb_hreadyout : other_ready;
+
+  // Edges since hresetn rose, and transfers that arrived in the first two
+  int hclk_high_edges = 0;
+  bit early_first = 1'b0;
+  bit early_second = 1'b0;
+
   // AHB outputs and irq in and out of reset
   always @(posedge hclk) begin
-    if (!hresetn && hclk_low_edges >= 1 && hclk_started) begin
-      if (irq !== 1'b0)
+    logic expected_ready;
+    bit transfer;
+
+    transfer = ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1;
+    if (!hresetn) begin
+      if (hclk_low_edges >= 1 && hclk_started && irq !== 1'b0)
         fail("irq high while hresetn is low");
+      if (hclk_started && ahb_hreadyout !== 1'b1)
+        fail($sformatf("HREADYOUT %b while hresetn is low", ahb_hreadyout));
+      if (hclk_started && transfer)
+        fail("AHB transfer driven while hresetn is low");
+      hclk_high_edges <= 0;
+      early_first <= 1'b0;
+      early_second <= 1'b0;
+    end else if (hclk_started) begin
+      // A transfer in the first two cycles waits until the third edge, every other one none
+      expected_ready = 1'b1;
+      if (hclk_high_edges == 1 && early_first)
+        expected_ready = 1'b0;
+      if (hclk_high_edges == 2 && (early_first || early_second))
+        expected_ready = 1'b0;
+      if (ahb_hreadyout !== expected_ready)
+        fail($sformatf("HREADYOUT %b at hclk edge %0d after hresetn rose, expected %b (transfers at edges 1 and 2: %0d %0d)",
+                       ahb_hreadyout, hclk_high_edges + 1, expected_ready, early_first, early_second));
+      if (transfer && hclk_high_edges == 0)
+        early_first <= 1'b1;
+      if (transfer && hclk_high_edges == 1)
+        early_second <= 1'b1;
+      if (hclk_high_edges < 1000)
+        hclk_high_edges <= hclk_high_edges + 1;
+      if ($isunknown(irq))
+        fail("irq unknown after reset");
     end
-    if (hclk_started && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
-      fail($sformatf("HREADYOUT %b HRESP %b, expected 1 and 0", ahb_hreadyout, ahb_hresp));
-    if (hclk_started && hresetn && $isunknown(irq))
-      fail("irq unknown after reset");
+    if (hclk_started && ahb_hresp !== 1'b0)
+      fail($sformatf("HRESP %b, expected 0", ahb_hresp));
   end
 
   // ---------------------------------------------------------------------------
@@ -931,14 +992,16 @@ module mattagami_fbc_tb;
   // ---------------------------------------------------------------------------
 
   int ahb_count = 0;
-  logic [5:0] ahb_op_addr [0:15];
-  logic ahb_op_write [0:15];
-  logic [31:0] ahb_op_wdata [0:15];
-  logic [1:0] ahb_op_trans [0:15];
-  logic ahb_op_sel [0:15];
-  logic [31:0] ahb_op_rdata [0:15];
-  real ahb_op_time [0:15];
+  logic [5:0] ahb_op_addr [0:MAX_AHB-1];
+  logic ahb_op_write [0:MAX_AHB-1];
+  logic [31:0] ahb_op_wdata [0:MAX_AHB-1];
+  logic [1:0] ahb_op_trans [0:MAX_AHB-1];
+  logic ahb_op_sel [0:MAX_AHB-1];
+  logic [31:0] ahb_op_rdata [0:MAX_AHB-1];
+  real ahb_op_time [0:MAX_AHB-1];
+  int ahb_op_waits [0:MAX_AHB-1];
   bit ahb_start_now = 1'b0;
+  int ahb_first_edge = 0;
   logic irq_before = 1'b0;
 
   function automatic void ahb_clear();
@@ -947,44 +1010,98 @@ module mattagami_fbc_tb;
 
   function automatic void ahb_add(input logic write, input logic [5:0] addr, input logic [31:0] data,
                                   input logic [1:0] trans, input logic sel);
+    if (ahb_count >= MAX_AHB) begin
+      errors++;
+      $display("[%0t] ERROR more than %0d AHB transfers in one sequence", $time, MAX_AHB);
+      return;
+    end
     ahb_op_addr[ahb_count] = addr;
     ahb_op_write[ahb_count] = write;
     ahb_op_wdata[ahb_count] = data;
     ahb_op_trans[ahb_count] = trans;
     ahb_op_sel[ahb_count] = sel;
     ahb_op_rdata[ahb_count] = 32'd0;
+    ahb_op_waits[ahb_count] = 0;
     ahb_count++;
   endfunction
 
-  // Run the listed transfers back to back, one address phase a cycle
+  task automatic ahb_drive_address(input int op);
+    if (op < ahb_count) begin
+      ahb_hsel = ahb_op_sel[op];
+      ahb_haddr = ahb_op_addr[op];
+      ahb_htrans = ahb_op_trans[op];
+      ahb_hwrite = ahb_op_write[op];
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwrite = 1'b0;
+    end
+  endtask
+
+  // Run the listed transfers back to back. An edge with HREADY low extends the data phase, and
+  // the next address phase and HWDATA hold until an edge with HREADY high ends it.
   task automatic ahb_run();
-    for (int j = 0; j <= ahb_count + 1; j++) begin
-      if (!(j == 0 && ahb_start_now))
-        @(posedge hclk);
-      if (j == 0)
-        irq_before = irq;
-      if (j >= 2 && !ahb_op_write[j - 2]) begin
-        ahb_op_rdata[j - 2] = ahb_hrdata;
-        ahb_op_time[j - 2] = $realtime;
-      end
-      if (j >= 2 && ahb_op_write[j - 2])
-        ahb_op_time[j - 2] = $realtime;
-      if (!(j == 0 && ahb_start_now))
-        #(hclk_drive);
-      if (j < ahb_count) begin
-        ahb_hsel = ahb_op_sel[j];
-        ahb_haddr = ahb_op_addr[j];
-        ahb_htrans = ahb_op_trans[j];
-        ahb_hwrite = ahb_op_write[j];
-      end else begin
-        ahb_hsel = 1'b0;
-        ahb_htrans = HTRANS_IDLE;
-        ahb_hwrite = 1'b0;
-      end
-      if (j >= 1 && j <= ahb_count && ahb_op_write[j - 1])
-        ahb_hwdata = ahb_op_wdata[j - 1];
+    int address_op;
+    int data_op;
+    logic ready;
+    if (!ahb_start_now) begin
+      @(posedge hclk);
+      irq_before = irq;
+      #(hclk_drive);
+    end else begin
+      irq_before = irq;
     end
     ahb_start_now = 1'b0;
+    ahb_first_edge = hresetn ? hclk_high_edges + 1 : 0;
+    address_op = 0;
+    data_op = -1;
+    ahb_drive_address(address_op);
+    while (address_op < ahb_count || data_op >= 0) begin
+      @(posedge hclk);
+      ready = ahb_hready;
+      if (ready === 1'b1) begin
+        if (data_op >= 0) begin
+          ahb_op_rdata[data_op] = ahb_hrdata;
+          ahb_op_time[data_op] = $realtime;
+        end
+        data_op = (address_op < ahb_count) ? address_op : -1;
+        if (address_op < ahb_count)
+          address_op++;
+      end else if (ready !== 1'b0) begin
+        fail($sformatf("HREADY %b", ready));
+      end else if (data_op >= 0) begin
+        ahb_op_waits[data_op]++;
+        if (ahb_op_waits[data_op] > 16) begin
+          fail($sformatf("AHB data phase of word %0d held for %0d cycles", ahb_op_addr[data_op],
+                         ahb_op_waits[data_op]));
+          data_op = -1;
+          address_op = ahb_count;
+        end
+      end
+      #(hclk_drive);
+      if (ready === 1'b1) begin
+        ahb_drive_address(address_op);
+        if (data_op >= 0 && ahb_op_write[data_op])
+          ahb_hwdata = ahb_op_wdata[data_op];
+      end
+    end
+    ahb_drive_address(ahb_count);
+  endtask
+
+  // The first transfer of the last sequence: it waits until the third edge after hresetn rose
+  task automatic expect_early_waits(input string what);
+    int expected;
+    expected = (ahb_first_edge >= 1 && ahb_first_edge <= 2) ? 3 - ahb_first_edge : 0;
+    if (ahb_op_waits[0] != expected)
+      fail($sformatf("%s: transfer at hclk edge %0d after hresetn rose took %0d wait states, expected %0d",
+                     what, ahb_first_edge, ahb_op_waits[0], expected));
+  endtask
+
+  task automatic expect_first_cycle(input string what);
+    if (ahb_first_edge != 1)
+      fail($sformatf("%s: first transfer at hclk edge %0d after hresetn rose, not the first", what,
+                     ahb_first_edge));
+    expect_early_waits(what);
   endtask
 
   task automatic reg_write(input logic [5:0] addr, input logic [31:0] data);
@@ -1226,7 +1343,7 @@ module mattagami_fbc_tb;
     reg_write(REG_RATE, cfg_field(f, 0));
     reg_write(REG_STRIPE, cfg_field(f, 1));
     reg_write(REG_HEIGHT, cfg_field(f, 2));
-    reg_write(REG_FRAME_BASE, cfg_field(f, 3));
+    reg_write(REG_FRAME_BASE, cfg_field(f, 3) + base_offset);
     reg_write(REG_WEIGHTS, cfg_field(f, 4));
   endtask
 
@@ -1581,11 +1698,12 @@ module mattagami_fbc_tb;
     int rw_mask [0:9];
     logic [31:0] pattern [0:3];
 
-    // First access in the first cycle after the resets
+    // First access as soon as both resets are released: no configuration has reached the core yet
     ahb_start_now = 1'b1;
     reg_read(REG_STATUS, first_status, when);
-    if (first_status[0])
-      fail($sformatf("STATUS %h idle at the first read after reset", first_status));
+    expect_early_waits("STATUS read after power-on");
+    if (first_status != 32'd0)
+      fail($sformatf("STATUS %h at the first read after reset, expected 0", first_status));
 
     // Reset values of all 64 words
     reset_value[0] = 0; rw_mask[0] = 32'h1;
@@ -1677,7 +1795,7 @@ module mattagami_fbc_tb;
     // AHB wait state of another slave: the held address phase is taken once
     @(posedge hclk);
     #(hclk_drive);
-    ahb_hready = 1'b0;
+    other_ready = 1'b0;
     ahb_hwdata = 32'hFFFFFFFF;
     ahb_hsel = 1'b1;
     ahb_haddr = REG_IRQ_STATUS;
@@ -1685,7 +1803,7 @@ module mattagami_fbc_tb;
     ahb_hwrite = 1'b1;
     @(posedge hclk);
     #(hclk_drive);
-    ahb_hready = 1'b1;
+    other_ready = 1'b1;
     @(posedge hclk);
     #(hclk_drive);
     ahb_hsel = 1'b0;
@@ -1732,9 +1850,6 @@ module mattagami_fbc_tb;
     int k;
     logic [31:0] value;
     real when;
-    logic [31:0] taken_values [0:2];
-    logic [31:0] reset_values [0:2];
-    bit taken [0:2];
     aw_ready_percent = 90;
     w_ready_percent = 85;
     b_latency_max = 6;
@@ -1764,38 +1879,31 @@ module mattagami_fbc_tb;
     // hclk reset while frame 2 streams: it acts as ENABLE falling
     wait_taken(2, 0, frame_groups(2) / 2, 50000);
     hclk_reset_pulse(4 + ctl_random(4));
-    taken_values[0] = 32'h5;
-    taken_values[1] = 32'h1B;
-    taken_values[2] = 32'h21;
-    reset_values[0] = 32'h0;
-    reset_values[1] = 32'hAA;
-    reset_values[2] = 32'h0;
+
+    // Transfers from the first cycle on are held until the register file is out of reset
     ahb_start_now = 1'b1;
     ahb_clear();
+    ahb_add(1'b1, REG_HEIGHT, 32'h5, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b1, REG_WEIGHTS, 32'h1B, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b1, REG_IRQ_ENABLE, 32'h21, HTRANS_NONSEQ, 1'b1);
     ahb_add(1'b0, REG_STATUS, 32'h0, HTRANS_NONSEQ, 1'b1);
-    ahb_add(1'b1, REG_HEIGHT, taken_values[0], HTRANS_NONSEQ, 1'b1);
-    ahb_add(1'b1, REG_WEIGHTS, taken_values[1], HTRANS_NONSEQ, 1'b1);
-    ahb_add(1'b1, REG_IRQ_ENABLE, taken_values[2], HTRANS_NONSEQ, 1'b1);
-    ahb_add(1'b0, REG_STATUS, 32'h0, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, REG_STRIPE, 32'h0, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, REG_HEIGHT, 32'h0, HTRANS_NONSEQ, 1'b1);
     ahb_run();
-    if (ahb_op_rdata[0][0] || ahb_op_rdata[4][0])
-      fail($sformatf("STATUS %h %h idle just after the hclk reset, frame 2 in flight",
-                     ahb_op_rdata[0], ahb_op_rdata[4]));
-    reg_read(REG_HEIGHT, value, when);
-    taken[0] = (value == taken_values[0]);
-    if (!taken[0] && value != reset_values[0])
-      fail($sformatf("HEIGHT %h after a write in the first cycles after reset", value));
-    reg_read(REG_WEIGHTS, value, when);
-    taken[1] = (value == taken_values[1]);
-    if (!taken[1] && value != reset_values[1])
-      fail($sformatf("WEIGHTS %h after a write in the first cycles after reset", value));
+    expect_first_cycle("HEIGHT write after the hclk reset");
+    for (int i = 1; i < 6; i++)
+      if (ahb_op_waits[i] != 0)
+        fail($sformatf("transfer %0d after the hclk reset took %0d wait states", i, ahb_op_waits[i]));
+    if (ahb_op_rdata[3][0])
+      fail($sformatf("STATUS %h idle just after the hclk reset, frame 2 in flight", ahb_op_rdata[3]));
+    if (ahb_op_rdata[4] != 32'd15)
+      fail($sformatf("STRIPE %h just after the hclk reset, expected its reset value f", ahb_op_rdata[4]));
+    if (ahb_op_rdata[5] != 32'h5)
+      fail($sformatf("HEIGHT %h read back, written 5 in the first cycle after the hclk reset", ahb_op_rdata[5]));
+    expect_reg(REG_WEIGHTS, 32'h1B, "WEIGHTS written just after the hclk reset");
     reg_read(REG_IRQ_ENABLE, value, when);
-    taken[2] = (value == taken_values[2]);
-    if (!taken[2] && value != reset_values[2])
-      fail($sformatf("IRQ_ENABLE %h after a write in the first cycles after reset", value));
-    if ((taken[0] && !taken[1]) || (taken[1] && !taken[2]))
-      fail("writes after the hclk reset taken out of order");
-    note($sformatf("writes in hclk cycles 2 to 4 after reset taken: %0d %0d %0d", taken[0], taken[1], taken[2]));
+    if (value != 32'h21)
+      fail($sformatf("IRQ_ENABLE %h read back, written 21 just after the hclk reset", value));
     irq_enable_value = value & 32'h3F;
     reg_write(REG_IRQ_ENABLE, 32'h01);
     irq_status_unknown = 1'b1;
@@ -1816,6 +1924,17 @@ module mattagami_fbc_tb;
     wait_all(200000);
     reg_write(REG_CTRL, 32'd0);
     wait_idle("end of hreset", 500);
+
+    // hclk reset while idle, with a read in its first cycle
+    hclk_reset_pulse(4);
+    ahb_start_now = 1'b1;
+    reg_read(REG_STRIPE, value, when);
+    expect_first_cycle("STRIPE read after the second hclk reset");
+    if (value != 32'd15)
+      fail($sformatf("STRIPE %h in the first cycle after the second hclk reset, expected f", value));
+    reg_write(REG_IRQ_ENABLE, 32'h01);
+    irq_status_unknown = 1'b1;
+    wait_idle("after the second hclk reset", 4000);
     final_irq_check("end of hreset");
     check_memory(1'b1);
   endtask
@@ -1883,9 +2002,11 @@ module mattagami_fbc_tb;
     wait_taken(inst_count - 2, 0, 4 + ctl_random(20), 50000);
     hclk_reset_pulse(4);
     ahb_start_now = 1'b1;
-    read_status(value, "first read after hclk reset");
-    irq_status_unknown = 1'b1;
     reg_write(REG_IRQ_ENABLE, 32'h01);
+    expect_first_cycle("IRQ_ENABLE write after the hclk reset");
+    irq_status_unknown = 1'b1;
+    read_status(value, "first read after hclk reset");
+    expect_reg(REG_IRQ_ENABLE, 32'h01, "IRQ_ENABLE written in the first cycle after the hclk reset");
     wait_idle("after hclk reset", 4000);
     program_config(0);
     enable_core();
@@ -1897,9 +2018,15 @@ module mattagami_fbc_tb;
     wait_taken(inst_count - 2, 0, 4 + ctl_random(20), 50000);
     fork
       core_reset_pulse(16, 0, frames - 1);
-      hclk_reset_pulse(4);
+      begin
+        hclk_reset_pulse(4);
+        ahb_start_now = 1'b1;
+        reg_read(REG_STRIPE, value, when);
+      end
     join
-    ahb_start_now = 1'b1;
+    expect_first_cycle("STRIPE read after both resets");
+    if (value != 32'd15)
+      fail($sformatf("STRIPE %h in the first cycle after both resets, expected f", value));
     read_status(value, "first read after both resets");
     reg_write(REG_IRQ_ENABLE, 32'h01);
     wait_idle("after both resets", 4000);
@@ -1964,8 +2091,11 @@ module mattagami_fbc_tb;
         end
 
         // Recover, then one frame must come out whole
-        if (kind != 0)
+        if (kind != 0) begin
           reg_write(REG_IRQ_ENABLE, 32'h01);
+          expect_early_waits($sformatf("sweep offset %0d kind %0d", offset, kind));
+          expect_reg(REG_IRQ_ENABLE, 32'h01, $sformatf("sweep offset %0d kind %0d", offset, kind));
+        end
         irq_status_unknown = 1'b1;
         if (kind != 0 || (offset & 1))
           program_config(0);
@@ -1995,6 +2125,236 @@ module mattagami_fbc_tb;
     check_memory(1'b1);
   endtask
 
+  // Streams past what their register slices hold, that is, streams that have started a frame
+  function automatic int streams_started(input int k);
+    int count;
+    count = 0;
+    for (int s = 0; s < 4; s++)
+      if (inst_taken[k][s] > 2)
+        count++;
+    return count;
+  endfunction
+
+  // Stream 0 done with frame k and offering the first beat of frame next, streams 1 to 3 stopped
+  // at the last beat of frame k
+  task automatic wait_out_of_step(input int k, input int next, input int limit_ns);
+    real start;
+    int f;
+    f = inst_frame[k];
+    start = $realtime;
+    forever begin
+      @(posedge core_clk);
+      if (inst_taken[k][0] == frame_groups(f) && src_inst[0] == next &&
+          src_ptr[0] >= frame_first[0][inst_frame[next]] &&
+          inst_taken[k][1] == frame_groups(f) - 1 && inst_taken[k][2] == frame_groups(f) - 1 &&
+          inst_taken[k][3] == frame_groups(f) - 1 && !src_offer[1] && !src_offer[2] && !src_offer[3])
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("streams not out of step: frame %0d taken %0d %0d %0d %0d of %0d beats", k,
+                       inst_taken[k][0], inst_taken[k][1], inst_taken[k][2], inst_taken[k][3], frame_groups(f)));
+        return;
+      end
+    end
+  endtask
+
+  // A frame that started must have started on every stream
+  task automatic check_in_step(input int k, input string where);
+    int started;
+    started = streams_started(k);
+    if (started != 0 && started != 4)
+      fail($sformatf("%s: instance %0d started on %0d of 4 streams (taken %0d %0d %0d %0d)", where, k, started,
+                     inst_taken[k][0], inst_taken[k][1], inst_taken[k][2], inst_taken[k][3]));
+    if (started != 0 && inst_state[k] != DONE)
+      fail($sformatf("%s: instance %0d started but not done at idle", where, k));
+  endtask
+
+  // Streams out of step at a frame start, and ENABLE cleared while a frame's first beats arrive
+  task automatic test_frame_start();
+    int k;
+    int next;
+    int f;
+    int outcome [0:2][0:1];
+    int release_delay [0:8];
+    int step;
+    real first_idle;
+    logic [31:0] value;
+    real when;
+    string where;
+
+    for (int i = 0; i < 3; i++) begin
+      outcome[i][0] = 0;
+      outcome[i][1] = 0;
+    end
+    release_delay[0] = 0;
+    release_delay[1] = 4;
+    release_delay[2] = 8;
+    release_delay[3] = 11;
+    release_delay[4] = 14;
+    release_delay[5] = 17;
+    release_delay[6] = 20;
+    release_delay[7] = 25;
+    release_delay[8] = 40;
+    aw_ready_percent = 90;
+    w_ready_percent = 90;
+    b_latency_max = 4;
+    start_case_frames(32'h01);
+    step = 0;
+
+    // Stream 0 offers frame N + 1 while streams 1 to 3 are inside frame N, then ENABLE falls
+    // (kind 0) or hclk is reset alone (kind 1), and streams 1 to 3 go on some cycles apart
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int d = 0; d < 9; d++) begin
+        where = $sformatf("out of step, kind %0d, streams released at %0d", kind, release_delay[d]);
+        f = d % frames;
+        for (int s = 1; s < 4; s++) begin
+          src_stop_inst[s] = inst_count;
+          src_stop_ptr[s] = frame_end[s][f] - 1;
+        end
+        k = open_frame(f);
+        next = open_frame((f + 1) % frames);
+        wait_out_of_step(k, next, 20000);
+        core_wait(20);
+        fork
+          begin
+            core_wait(10);
+            if (kind == 0) begin
+              reg_write(REG_CTRL, 32'd0);
+            end else begin
+              hclk_reset_pulse(4);
+              ahb_start_now = 1'b1;
+              if (d % 2 == 0) begin
+                reg_read(REG_FRAME_BASE, value, when);
+                if (value != 32'd0)
+                  fail($sformatf("%s: FRAME_BASE %h in the first cycle after the hclk reset, expected 0",
+                                 where, value));
+              end else begin
+                reg_write(REG_IRQ_ENABLE, 32'h01);
+              end
+              expect_first_cycle(where);
+            end
+          end
+          begin
+            core_wait(release_delay[d]);
+            for (int s = 1; s < 4; s++)
+              src_stop_inst[s] = -1;
+          end
+        join
+        if (kind == 1) begin
+          irq_status_unknown = 1'b1;
+          if (d % 2 == 0)
+            reg_write(REG_IRQ_ENABLE, 32'h01);
+          else
+            expect_reg(REG_IRQ_ENABLE, 32'h01, where);
+        end
+
+        // Drained and idle, every started frame done on all four streams
+        wait_idle(where, 4000);
+        core_wait(300);
+        if (inst_state[k] != DONE)
+          fail($sformatf("%s: frame N not done at idle", where));
+        check_in_step(next, where);
+        read_status(value, where);
+        if (!value[0])
+          fail($sformatf("%s: STATUS %h no longer idle", where, value));
+        expect_frame_count(done_since_reset, where);
+        outcome[kind][streams_started(next) == 4]++;
+        note($sformatf("%s: frame N + 1 %s", where, (streams_started(next) == 4) ? "taken" : "held back"));
+
+        // A new base takes effect in the next frame
+        step++;
+        base_offset = 32'h00100000 * step;
+        if (streams_started(next) == 0)
+          inst_offset[next] = base_offset;
+        if (kind == 0)
+          reg_write(REG_FRAME_BASE, cfg_field(inst_frame[next], 3) + base_offset);
+        else
+          program_config(inst_frame[next]);
+        enable_core();
+        if (streams_started(next) != 0)
+          next = open_frame(inst_frame[next]);
+        wait_instance(next, 20000);
+      end
+    end
+    note($sformatf("frame N + 1 taken with ENABLE cleared in %0d of 9 cases, with hclk reset in %0d of 9",
+                   outcome[0][1], outcome[1][1]));
+
+    // ENABLE cleared around the first beats of a frame, with STATUS read in every cycle after
+    for (int d = 0; d < 20; d++) begin
+      where = $sformatf("ENABLE cleared, beats offered at core cycle %0d", d);
+      f = d % frames;
+      wait_enabled(where, 100);
+      core_wait(30);
+      for (int s = 0; s < 4; s++)
+        src_hold[s] = 1'b1;
+      k = open_frame(f);
+      ahb_clear();
+      ahb_add(1'b1, REG_CTRL, 32'd0, HTRANS_NONSEQ, 1'b1);
+      for (int r = 0; r < 24; r++)
+        ahb_add(1'b0, REG_STATUS, 32'd0, HTRANS_NONSEQ, 1'b1);
+      fork
+        ahb_run();
+        begin
+          core_wait(d);
+          for (int s = 0; s < 4; s++)
+            src_hold[s] = 1'b0;
+        end
+      join
+      ctrl_value = 32'd0;
+
+      // IDLE is 1 only once a started frame is done, and no frame starts after it
+      first_idle = -1.0;
+      for (int r = 1; r < ahb_count; r++) begin
+        value = ahb_op_rdata[r];
+        if (value[31:3] != 0 || (value[0] && (value[1] || !value[2])))
+          fail($sformatf("%s: STATUS %h", where, value));
+        if (value[0] && first_idle < 0.0)
+          first_idle = ahb_op_time[r];
+      end
+      if (first_idle < 0.0) begin
+        wait_idle(where, 4000);
+        first_idle = $realtime;
+      end
+      core_wait(300);
+      check_in_step(k, where);
+      if (streams_started(k) != 0 && !(inst_done_time[k] >= 0.0 && inst_done_time[k] <= first_idle))
+        fail($sformatf("%s: STATUS.IDLE read 1 at %0.1f ns, the frame started at %0.1f ns and was done at %0.1f ns",
+                       where, first_idle, inst_start_time[k], inst_done_time[k]));
+      outcome[2][streams_started(k) == 4]++;
+      note($sformatf("%s: frame %s, STATUS.IDLE first read at %0.1f ns", where,
+                     (streams_started(k) == 4) ? "taken" : "held back", first_idle));
+
+      // The next frame takes the new base
+      step++;
+      base_offset = 32'h00100000 * step;
+      if (streams_started(k) == 0)
+        inst_offset[k] = base_offset;
+      reg_write(REG_FRAME_BASE, cfg_field(f, 3) + base_offset);
+      enable_core();
+      if (streams_started(k) != 0)
+        k = open_frame(f);
+      wait_instance(k, 20000);
+    end
+    note($sformatf("frame taken in %0d of 20 cases with ENABLE cleared as its beats arrived", outcome[2][1]));
+    for (int i = 0; i < 3; i++)
+      if (outcome[i][0] == 0 || outcome[i][1] == 0)
+        fail($sformatf("case group %0d never saw the frame both taken and not taken (%0d, %0d)", i,
+                       outcome[i][1], outcome[i][0]));
+
+    // End with the case in order at its own base
+    base_offset = 32'd0;
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("before the last frames", 500);
+    program_config(0);
+    enable_core();
+    for (int i = 0; i < frames; i++)
+      k = open_frame(i);
+    wait_all(100000);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("end of frame_start", 500);
+    final_irq_check("end of frame_start");
+    check_memory(1'b1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2015,6 +2375,8 @@ module mattagami_fbc_tb;
       src_offer[s] = 1'b0;
       src_idle_until[s] = 0;
       src_hold[s] = 1'b0;
+      src_stop_inst[s] = -1;
+      src_stop_ptr[s] = 0;
       src_pause_inst[s] = -1;
       src_pause_cycles[s] = 0;
       total_taken[s] = 0;
@@ -2046,6 +2408,7 @@ module mattagami_fbc_tb;
       "core_reset": begin case_name = "workload"; watchdog_ns = 40000.0; end
       "resets": begin case_name = "small"; watchdog_ns = 10000.0; end
       "sweep": begin case_name = "small"; watchdog_ns = 80000.0; end
+      "frame_start": begin case_name = "small"; watchdog_ns = 80000.0; end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2077,6 +2440,7 @@ module mattagami_fbc_tb;
       "core_reset": test_core_reset();
       "resets": test_resets();
       "sweep": test_sweep();
+      "frame_start": test_frame_start();
       default: ;
     endcase
     note($sformatf("%0d stream beats taken, %0d W beats, %0d bursts", total_taken[0] + total_taken[1] +

@@ -3,6 +3,7 @@
 #
 # Usage: tests/run_bench.sh [all|verilator|sim] [top|slice|both]
 # The simulator is reached through the make target sim-bench (TOP, FILES, ARGS, LOG).
+# BENCH_BUILD names the build folder, from the project root or absolute (default build/bench).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -13,6 +14,7 @@ build=${BENCH_BUILD:-build/bench}
 period=0.9
 list=tb/runs.txt
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 
 # Read the sources and runs
 top_globs=$(awk '$1 == "files" && $2 == "top" { $1 = ""; $2 = ""; print }' "$list")
@@ -124,8 +126,8 @@ run_sim() {
     local log=$build/sim_$top.$(echo "$name" | tr '=,+' '__-').log
     local start
     start=$(now)
-    make --no-print-directory sim-bench TOP="$top" FILES="$PWD/$files" \
-      ARGS="$args +period_ns=$period" LOG="$PWD/$log" > "$log.make" 2>&1
+    make --no-print-directory sim-bench TOP="$top" FILES="$files" \
+      ARGS="$args +period_ns=$period" LOG="$log" > "$log.make" 2>&1
     local status=$?
     [ -f "$log" ] || cp "$log.make" "$log"
     record sim "$top $name" "$(judge "$log" $status)" "$(echo "$(now) - $start" | bc)"

@@ -59,15 +59,40 @@ module fbc_regs (
   wire address_phase = hrst_n & ahb_hsel & ahb_hready & ahb_htrans[1];
   wire unused_htrans = ahb_htrans[0];
 
+  // Hold a transfer that arrives while the register file is still in reset
+  // The synchronized reset ends two hclk edges after hresetn rises. An address phase in those
+  // cycles is kept in these flops, which have no reset, and its data phase waits with HREADYOUT
+  // low until the register file can take it. A master drives IDLE during reset, so they read 0
+  // by the time hresetn rises.
+  reg       early_phase;
+  reg       early_wait;
+  reg       early_write;
+  reg [5:0] early_addr;
+  wire      early_address_phase = ~hrst_n & ahb_hsel & ahb_hready & ahb_htrans[1];
+  wire      early_held = early_phase | early_wait;
+  wire      replay = hrst_n & early_held;
+
+  always @(posedge hclk) begin
+    early_phase <= early_address_phase;
+    early_wait  <= early_phase & ~hrst_n;
+    if (early_address_phase) begin
+      early_write <= ahb_hwrite;
+      early_addr  <= ahb_haddr;
+    end
+  end
+
+  // Data phase
   always @(posedge hclk) begin
     if (!hrst_n) begin
       data_write <= 1'b0;
       data_read  <= 1'b0;
       data_addr  <= 6'd0;
     end else begin
-      data_write <= address_phase & ahb_hwrite;
-      data_read  <= address_phase & ~ahb_hwrite;
-      if (address_phase)
+      data_write <= (address_phase & ahb_hwrite) | (replay & early_write);
+      data_read  <= (address_phase & ~ahb_hwrite) | (replay & ~early_write);
+      if (replay)
+        data_addr <= early_addr;
+      else if (address_phase)
         data_addr <= ahb_haddr;
     end
   end
@@ -304,7 +329,7 @@ module fbc_regs (
   end
 
   assign ahb_hrdata    = read_data;
-  assign ahb_hreadyout = 1'b1;
+  assign ahb_hreadyout = ~early_held;
   assign ahb_hresp     = 1'b0;
 
   // Core side of the handshake
