@@ -109,6 +109,7 @@ ci: ci_model ci_function ci_slice_flow ci_top_flow
 ci_model:
 	python3 model/check_model.py
 	$(MAKE) lanes-check reset-x
+	BENCH_BUILD=build/h_checks/slice tests/run_bench.sh sim slice
 
 ci_function:
 	signoff run -j $(THREADS) signoff/fbc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_slice.function
@@ -138,12 +139,15 @@ runs/mattagami_fbc.png: $(TOP_BUILD)/final.def scripts/layout_picture.py scripts
 
 .PHONY: pictures
 
-# Sign-off of every level from a clean checkout, then the project's own checks
+# Sign-off of every level from a clean checkout, then the project's own checks.
+# The record check compares the run's figures with runs/signoff.csv. After a change to the
+# design, run with SIGNOFF_FLAGS=--record to write the new figures there, and commit them.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(SLICE)/final.gds slice_views $(TOP_BUILD)/final.gds
 	@mkdir -p build/signoff && rm -f build/signoff/failed_steps
-	signoff run -j $(THREADS) signoff/fbc_slice.toml --out build/signoff/fbc_slice || echo fbc_slice >> build/signoff/failed_steps
-	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --out build/signoff/mattagami_fbc || echo mattagami_fbc >> build/signoff/failed_steps
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/fbc_slice.toml --out build/signoff/fbc_slice || echo fbc_slice >> build/signoff/failed_steps
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mattagami_fbc.toml --out build/signoff/mattagami_fbc || echo mattagami_fbc >> build/signoff/failed_steps
 	$(MAKE) top_flat_timing || echo top_flat_timing >> build/signoff/failed_steps
 	$(MAKE) own-checks || echo own-checks >> build/signoff/failed_steps
 	@if [ -s build/signoff/failed_steps ]; then echo "sign-off steps: FAIL in" $$(cat build/signoff/failed_steps); exit 1; fi
