@@ -79,8 +79,9 @@ run shows the fix still unmet.
        margin.
      - flat timing with extracted parasitics at SS and FF in both modes,
        hold-buffer share of each level
-     - covered: flat timing of top run t16 with slice run s23 meets setup
-       and hold in both modes at SS and FF (``make top_flat_timing``)
+     - covered: flat timing of top run t24 with slice run s24 meets setup
+       and hold in both modes at SS and FF (``make top_flat_timing``,
+       runs/release_checks.txt)
    * - R5
      - The SRAMs' one typical hold time of 50 ps holds at every corner,
        against about 34 ps of clock-to-output at FF. Each SRAM input needed
@@ -91,9 +92,9 @@ run shows the fix still unmet.
        through a clock buffer of its own, within the 60 ps skew limit.
      - clock report of each level with the SRAM clock pins listed,
        hold-buffer share of each level
-     - covered: hold buffers are 3.2% of the slice's cell area and 4.2% of
+     - covered: hold buffers are 3.2% of the slice's cell area and 3.2% of
        the top level's (``make check-cells-slice``, ``check-cells-top`` on
-       runs s23 and t16)
+       runs s24 and t24)
    * - R6
      - With a toggle handshake, ``hresetn`` alone returned the toggle to 0.
        The core saw a new request in mid-frame and loaded the reset values
@@ -165,8 +166,8 @@ run shows the fix still unmet.
      - Near-root sinks get a wired trunk segment like the far sinks', and
        skew is measured at SS and FF.
      - clock report at SS and FF
-     - covered: 42.9 ps at SS and 32.6 ps at FF in the slice (run s23),
-       54.9 ps and 45.4 ps in the spine after the clock ECO (run t21),
+     - covered: 42.9 ps at SS and 32.6 ps at FF in the slice (run s24),
+       52.5 ps and 43.0 ps in the spine after the clock ECO (run t24),
        ``make check-clocks-slice``, ``check-clocks-top``
    * - R13
      - The slice's cell limit of 130,000 is above the roughly 110,000 cells

@@ -163,9 +163,19 @@ Slice (``fbc_slice``)
      - 3,774
      - the committed scripts, rebuilt from synthesis: skew 42.9 ps at SS,
        32.6 ps at FF; SIGNOFF PASS
+   * - s24
+     - sign-off
+     - +36.1 (flow), +50.2 (sign-off)
+     - 0
+     - +12.1 (flow), +11.0 (sign-off)
+     - none
+     - 0
+     - 3,774
+     - ``make signoff`` from a clean clone, GDS merged by KLayout: the same
+       DEF as s23, SIGNOFF PASS, fbc_slice.signoff.txt, gds_merge.rst
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
-s23 is the slice that the top uses, and fbc_slice.signoff.txt holds its
+s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
 sign-off report.
 
 Top (``mattagami_fbc``)
@@ -300,9 +310,41 @@ Top (``mattagami_fbc``)
      - 0
      - 67,815 with macros
      - t16 with the clock ECO stage: late branches to SLVT, early ones
-       delayed; spine skew 54.9 ps at SS, SIGNOFF PASS,
-       mattagami_fbc.signoff.txt
+       delayed; spine skew 54.9 ps at SS, SIGNOFF PASS
+   * - t22
+     - final
+     - +26.0 (flow), +20.5 (sign-off timing)
+     - 0
+     - +6.5 (flow), +3.1 (sign-off timing)
+     - none
+     - 0
+     - not kept
+     - register file holding transfers during its reset: spine skew
+       66.7 ps at SS, one lone late register, clock_lone_register.rst
+   * - t23
+     - final
+     - +26.0 (flow), +18.9 (sign-off timing)
+     - 0
+     - +6.5 (flow), +3.8 (sign-off timing)
+     - none
+     - 0
+     - 67,641 with macros
+     - clock ECO moves the lone register to a nearby leaf: spine skew
+       52.5 ps at SS, clock_lone_register.rst
+   * - t24
+     - sign-off
+     - +26.0 (flow), +18.9 (sign-off)
+     - 0
+     - +6.5 (flow), +3.8 (sign-off)
+     - none
+     - 0
+     - 67,641 with macros
+     - ``make signoff`` from a clean clone: the same DEF as t23, SIGNOFF
+       PASS, flat timing and own checks met, mattagami_fbc.signoff.txt,
+       release_checks.txt
 
-Run t21 is the top that the sign-off report in mattagami_fbc.signoff.txt
-was made on, rebuilt from the committed scripts: t16's stages up to routing
-with the clock ECO stage after them.
+Run t24 is the top that the sign-off report in mattagami_fbc.signoff.txt
+was made on. It was rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` from
+a clean clone of commit 1f77121, with the GDS of both levels merged by
+KLayout. Its DEF is the same, byte for byte, as that of the trial t23.
+release_checks.txt holds the flat timing and own check lines of that run.

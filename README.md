@@ -11,40 +11,43 @@ master and the AHB-Lite register file.
 
 ![Top layout: four slices and the burst-buffer SRAMs in blue, cell density in green](runs/mattagami_fbc.png)
 
-**Status.** The slice gives SIGNOFF PASS (runs/fbc_slice.signoff.txt).
-The top gives SIGNOFF PASS too (runs/mattagami_fbc.signoff.txt), and the
-project's own checks meet their targets, so signoff/pending lists nothing.
-The RTL is frozen: a change to it now needs a reason from a report, a
-review or a failing test. At freeze the slice holds 3,825 um² of cells and 4,213 um² of
-SRAM, which at 66% gives it a core of 48.38 x 252.72 um and a die of
-50.54 x 254.88 um; the top's die is 217.73 x 571.32 um.
+**Status.** Both levels give SIGNOFF PASS in one `make signoff` run from a
+clean checkout (slice run s24, top run t24; runs/fbc_slice.signoff.txt,
+runs/mattagami_fbc.signoff.txt), flat timing closes at both corners in both
+modes, and the project's own checks meet their targets
+(runs/release_checks.txt), so signoff/pending lists nothing. The RTL is
+frozen: a change to it needs a reason from a report, a review or a failing
+test. One change was made after freeze, for review row R19 in
+doc/design_review.rst: an AHB transfer that arrives while the register
+file is still in reset now waits instead of being lost. The slice holds
+3,774 um² of cells and 4,213 um² of SRAM, which at 66% gives it a core of
+48.38 x 252.72 um and a die of 50.54 x 254.88 um; the top's die is
+217.73 x 571.32 um.
 
 ## Targets and results
 
-Figures name the run that made them: the slice's sign-off
-(runs/fbc_slice.signoff.txt), the top's (runs/mattagami_fbc.signoff.txt),
-the own checks (`make own-checks`, `make top_flat_timing`) and the
-testbench's workload run, all on slice run s23 and top run t21
-(runs/README.rst).
+Every figure comes from slice run s24 and top run t24 (runs/README.rst):
+their sign-off reports, the flat timing and own checks of the same
+`make signoff` run (runs/release_checks.txt), and the testbench's runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +5.2 ps, flat +35.6 ps | sign-off; flat timing |
-| Hold at FF, flat, both levels | met | func +4.9 ps, shift +4.9 ps | flat timing |
-| Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload |
-| Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload |
-| Beat to group code | 12 cycles | 10 (12 at two lanes) | slice testbench, lanes-check |
-| Cells a slice / spine | 130,000 / 50,000 | 21,070 / 41,267 synthesized (planned 65,000 / 25,000) | synthesis |
-| Slice utilization | 66% | 65.9% | check-cells |
-| SLVT share | 32% of cells | slice 23.9%, top level 7.4%, all levels 17.9% | check-cells |
-| Hold buffers | under 7% of cell area | slice 3.2%, top level 4.3%, all levels 3.6% | check-cells |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.83% | sign-off |
-| Insertion delay | 650 ps to every sink, 380 ps in a slice | 523.7 ps, 210.5 ps at SS | check-clocks |
-| Skew in a slice / the spine | 60 ps | 42.9 / 54.9 ps at SS, 32.6 / 45.4 ps at FF | check-clocks |
-| Skew, spine to slice port registers | 120 ps | 47.4 ps at SS, 29.6 ps at FF | check-clocks |
-| Scan chains | every chain shifts | 4 in a slice, 20 at the top | scan-shift |
-| Sign-off | SIGNOFF PASS | slice PASS; top PASS | sign-off |
-
+| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +18.9 ps, flat +26.0 ps | s24, t24 sign-off; t24 flat timing |
+| Hold at FF, flat, both levels | met | func +9.6 ps, shift +9.6 ps | t24 flat timing |
+| Hold at FF, each level | met | slice +11.0 ps, top +3.8 ps | s24, t24 sign-off |
+| Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload run in s24 and t24 sign-off |
+| Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload run in s24 and t24 sign-off |
+| Beat to group code | 12 cycles | 10 at four lanes, 12 at two | slice testbench in CI (ci_model) |
+| Cells a slice / spine | 130,000 / 50,000 | 21,070 / 41,273 synthesized (estimated 65,000 / 25,000; runs/unit_cells.rst) | s24, t24 sign-off |
+| Slice utilization | 66% | 65.9% | s24 own checks |
+| SLVT share | 32% of cells | slice 23.9%, top level 5.8%, all levels 17.5% | s24, t24 own checks |
+| Hold buffers | under 7% of cell area | slice 3.2%, top level 3.2%, all levels 3.2% | s24, t24 own checks |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.83% | s24, t24 sign-off |
+| Insertion delay | 650 ps to every sink, 380 ps in a slice | 474.1 ps, 210.5 ps at SS | t24, s24 own checks |
+| Skew in a slice / the spine | 60 ps | 42.9 / 52.5 ps at SS, 32.6 / 43.0 ps at FF | s24, t24 own checks |
+| Skew, spine to slice port registers | 120 ps | 62.2 ps at SS, 45.6 ps at FF | t24 own checks |
+| Scan chains | every chain shifts | 4 in a slice, 20 at the top | s24, t24 scan shift |
+| Sign-off | SIGNOFF PASS | slice PASS, top PASS | s24, t24 |
 
 ## Building and testing
 
@@ -58,7 +61,7 @@ each final netlist against the RTL.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI run above |
-| `make signoff` | rebuilds every level from a clean checkout to GDS and runs the sign-off command and the project's own checks |
+| `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command, flat timing and the project's own checks, and fails at the end if any step failed; add `SIGNOFF_FLAGS=--record` after a design change to write the figures to runs/signoff.csv |
 | `make slice`, `make top` | the layout of one level, stage by stage, each stage from the saved database of the one before |
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
 | `make own-checks` | SLVT and hold-buffer shares, utilization, clock insertion and skew, scan shift and the four-state reset check |
@@ -68,8 +71,9 @@ each final netlist against the RTL.
 The project needs the installed sign-off command `signoff`, which is the
 sign-off of both levels, and the synthesis, layout, simulation and
 equivalence tools that tools/README.rst names with their versions and the
-step that each runs. OpenROAD and KLayout draw the pictures, and Python 3
-runs the reference model and the report checks. `build/` is where every
+step that each runs. KLayout merges the GDS of each level and, with
+OpenROAD, draws the pictures, and Python 3 runs the reference model and the
+report checks. `build/` is where every
 result goes; make it a link to a scratch folder if you like.
 
 ## Documents
