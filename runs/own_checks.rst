@@ -115,6 +115,9 @@ Results
    * - CI gate, slice
      - ``13_final.rpt`` without its unconstrained-endpoints line
      - ``FAIL unconstrained endpoints: not in the report``
+   * - CI gate, missing pending list (new)
+     - top run t24's ``finish.rpt`` with ``--pending`` naming a file that does not exist
+     - ``FAIL pending list /tmp/none is missing``
    * - unconstrained count, ``gate.tcl`` (new)
      - slice database without constraints, with the warning of ``check_setup`` reworded
      - ``gate: check_setup gave no count of unconstrained endpoints: Warning: Found 13406 endpoints without constraints.``

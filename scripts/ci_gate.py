@@ -22,14 +22,11 @@ RULES = [
 # Read the pending list: the first word of each row is its key
 def read_pending(path):
     keys = []
-    try:
-        with open(path) as handle:
-            for line in handle:
-                line = line.strip()
-                if line and not line.startswith("#"):
-                    keys.append(line.split()[0])
-    except FileNotFoundError:
-        pass
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
     return keys
 
 
@@ -71,7 +68,11 @@ def main():
             print("FAIL log %s is missing" % log)
             return 1
     figures["unmatched constraints"] = unmatched
-    pending = read_pending(arguments.pending)
+    try:
+        pending = read_pending(arguments.pending)
+    except FileNotFoundError:
+        print("FAIL pending list %s is missing" % arguments.pending)
+        return 1
     failures = 0
     for name, kind, bound, key in RULES:
         pending_key = "flow_%s_%s" % (arguments.level, key)
