@@ -109,6 +109,9 @@ Results
      - top DEF, ``u_slice0`` 5.4 um higher and one hold buffer moved into the east channel
      - ``FAIL channel between u_slice0 and u_slice2 is 13.51 um wide, over 10.0 um`` and
        ``FAIL channel between u_slice1 and u_slice3 holds 1 cells``
+   * - floorplan, master without LEF (new)
+     - top run t24's DEF without ``--lef`` for the slice
+     - ``FAIL macros: master fbc_slice of u_slice0 has no LEF``
    * - CI gate, top (``ci_gate.py``)
      - ``finish.rpt`` with ``hold WNS fast: -3.2 ps``
      - ``FAIL hold WNS fast: -3.2, not listed in signoff/pending as flow_mattagami_fbc_hold_fast``

@@ -175,7 +175,10 @@ def check_macros(design, macros, halo_um, level):
     boxes = []
     for name, component in design["components"].items():
         master = macros.get(component["master"])
-        if master is None or not master["class"].startswith("BLOCK"):
+        if master is None:
+            fail("macros: master %s of %s has no LEF" % (component["master"], name))
+            continue
+        if not master["class"].startswith("BLOCK"):
             continue
         if component["status"] == "UNPLACED":
             fail("macro %s is not placed" % name)

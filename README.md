@@ -56,7 +56,9 @@ self-test, the sign-off command's function checks (testbench, coverage and
 mutants) at both levels, the layout flow at full size through detailed
 routing at both levels with a gate on its reports, the floorplan and scan
 check, the early sign-off of each placed level, and the equivalence check of
-each final netlist against the RTL.
+each final netlist against the RTL. On this machine, a run from a clean
+clone of commit 1f77121 with an empty HOME took 14 minutes 16 seconds
+(2026-12-24).
 
 | Command | What it does |
 |---|---|
