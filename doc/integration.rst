@@ -112,13 +112,16 @@ takes ``4 T H TB`` bytes from ``FRAME_BASE`` (``H`` lines), which must be
 AHB-Lite slave
 --------------
 
-The register file is a zero-wait-state AHB-Lite slave. It decodes only
-``HADDR[7:2]`` (port ``ahb_haddr``), so the fabric's decoder must give it a
-256-byte window through ``ahb_hsel``. The block has no ``HSIZE``,
-``HBURST``, ``HPROT`` or ``HMASTLOCK`` inputs, and every access is taken as
-a 32-bit access to the addressed word. Use word accesses only. Connect the
-bus's ``HREADY`` to ``ahb_hready``. ``ahb_hreadyout`` is always 1 and
-``ahb_hresp`` always OKAY. Unmapped words read 0 and ignore writes.
+The register file is an AHB-Lite slave without wait states, except for a
+transfer that arrives in the first two ``hclk`` cycles after ``hresetn``
+rises. That transfer waits, two wait states at most, until the register
+file is out of reset. It decodes only ``HADDR[7:2]`` (port ``ahb_haddr``),
+so the fabric's decoder must give it a 256-byte window through
+``ahb_hsel``. The block has no ``HSIZE``, ``HBURST``, ``HPROT`` or
+``HMASTLOCK`` inputs, and every access is taken as a 32-bit access to the
+addressed word. Use word accesses only. Connect the bus's ``HREADY`` to
+``ahb_hready``. ``ahb_hresp`` is always OKAY. Unmapped words read 0 and
+ignore writes.
 
 ``irq`` is a registered level on ``hclk``, high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set. The register map is in

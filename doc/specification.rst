@@ -443,7 +443,9 @@ reset synchronizers are the only asynchronous-reset registers, and
        synchronizers on ``hclk``
 
 While a domain is in reset no port of it takes a transfer: ``pix*_tready``
-is 0, no AXI valid is raised, and no AHB transfer is sampled.
+is 0, no AXI valid is raised, and an AHB transfer that arrives while the
+register file is in reset waits with ``HREADYOUT`` at 0 until it is out of
+reset.
 ``core_rst_n`` is also the ARESETn of the AXI port, so the fabric's port
 must reset with it. The outcome of a reset of one domain alone is given in
 *Mattagami-FBC interface*, section *Resets*.
