@@ -102,28 +102,23 @@ Results
    * - Model self-test, ``model/check_model.py``
      - pass
      - CI
-   * - Top testbench, 12 runs
+   * - Top testbench, 12 runs, both levels
      - pass, 16.000 pixels and 256.000 write bits a cycle
-     - ``signoff run --only lock,design,bench,coverage,mutants`` on the top,
-       output folder ``/var/cache/mattagami-tb/so_full``
-   * - Slice level, the same testbench with its 11 runs
-     - pass. Coverage and mutants at this level were not run again after
-       the testbench changed.
-     - ``signoff run --only lock,design,bench`` on the slice, output folder
-       ``/var/cache/mattagami-tb/so_slice_bench``
+     - sign-off of slice run s24 and top run t24 (runs/fbc_slice.signoff.txt,
+       runs/mattagami_fbc.signoff.txt)
    * - Top testbench, 12 runs in Verilator and in the simulator
      - pass, 1.8 s in Verilator and 8.1 s in the simulator for all runs
-     - ``BENCH_BUILD=/var/cache/mattagami-tb/bench tests/run_bench.sh all
-       both``
-   * - Coverage of lines and branches, top
-     - pass, lines 100% (757 of 757) and branches 100% (396 of 396), bar
-       90%
-     - the top's sign-off run in ``/var/cache/mattagami-tb/so_full``
-   * - Mutants, top
-     - pass, 29 of 30 caught (bar 26) and 19 of 20 in control logic (bar
-       14). One was proved equivalent and one set aside by rule. The two
-       survivors are the first two in the list below.
-     - the top's sign-off run in ``/var/cache/mattagami-tb/so_full``
+     - ``tests/run_bench.sh all both``
+   * - Coverage of lines and branches
+     - pass at both levels, lines 100% and branches 100% (top: 757 of 757
+       lines, 396 of 396 branches), bar 90%
+     - sign-off of runs s24 and t24
+   * - Mutants
+     - pass at both levels. Slice: all drawn mutants caught, 95% of those
+       in control logic. Top: 29 of 30 caught (bar 26), 19 of 20 in control
+       logic (bar 14). The three survivors are the first three in the list
+       below.
+     - sign-off of runs s24 and t24
    * - Slice testbench, four lanes (``+lanes=4``)
      - pass, every case, latency 10 cycles
      - ``tests/run_bench.sh all both``, Verilator and the simulator
