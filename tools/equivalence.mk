@@ -28,10 +28,10 @@ define equiv_check
 	  || { tail -20 $$work/ref.log; echo "equiv-$(1): FAIL, no reference"; exit 1; }; \
 	grep -v -E '^(wire|module|memory|file|box) ' $$work/in/ref.findings | sed 's/^/equiv-$(1): finding: /' || true; \
 	echo "equiv-$(1): copying $(4) without scan_out"; \
-	python3 tools/eqcheck/remove_ports.py $(4) $$work/in/net.v --top $(2) --port scan_out; \
+	python3 tools/equivalence/remove_ports.py $(4) $$work/in/net.v --top $(2) --port scan_out; \
 	libraries=$$(printf "'%s', " $(5)); \
 	sed -e "s|@LIBERTY@|$${libraries%, }|" -e "s|@THREADS@|$(THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	  tools/eqcheck/$(1).yaml > $$work/job.yaml; \
+	  tools/equivalence/$(1).yaml > $$work/job.yaml; \
 	echo "equiv-$(1): running eqcheck in $$work"; \
 	cd $$work; \
 	start=$$(date +%s); \
