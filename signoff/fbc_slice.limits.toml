@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.5
+
+# Outline at RTL freeze: 3,774 um2 of cells and 4,213 um2 of SRAM at 66% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12900
