@@ -32,6 +32,11 @@ synth: $(SLICE)/synth.v $(TOP)/synth.v
 # Keep stamps and stage databases between runs
 .SECONDARY:
 
+# Make passes a target's variables on to the prerequisites that it builds, so every stamp
+# names its own words. Otherwise a stage's stamp would change with the goal that asked for it.
+SLICE_STAMP_WORDS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE)
+$(SLICE)/%.stamp: STAMP_WORDS = $(SLICE_STAMP_WORDS)
+
 # Synthesis of the slice
 $(SLICE)/synth.stamp: STAMP_WORDS = $(SLICE_RTL) $(SLOW_LIBS) $(DONT_USE)
 $(SLICE)/synth.stamp: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
