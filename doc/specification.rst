@@ -398,6 +398,22 @@ sticky ``AXI_ERROR`` status. The frame-done event of frame *n* comes with
 the write response of the last burst of the frame's last tile, counting
 bursts rather than tiles.
 
+The W path holds four beats: the merge reads a word from a burst buffer only
+while fewer than four beats are in its read stage and the AXI master's W
+queue together, and the head of the W queue drives the W channel. Because a
+slot is freed when the merge has read the tile's last data word, the first
+tile that the merge takes while ``WREADY`` is low frees its slot. At 2:1
+its four beats fill the W path. At 8:3 the fourth beat is the first word of
+the next tile, which frees that slot too only if the tile holds one data
+word. ``AWREADY`` does not change this, because the master queues the
+addresses of four tiles and W beats may run ahead of their address.
+
+With ``WREADY`` held low from the start of a frame, the block idle before
+it and every stream offering beats, each stream takes exactly 258 beats:
+256 for the 16 tiles in its burst buffer and two in its register slice. The
+stream whose tile went into the W path takes 16 beats more, 274 in all. At
+2:1 exactly one stream does, so the four streams take 1,048 beats together.
+
 Clocks, resets and modes
 ------------------------
 
@@ -445,7 +461,14 @@ reset synchronizers are the only asynchronous-reset registers, and
 While a domain is in reset no port of it takes a transfer: ``pix*_tready``
 is 0, no AXI valid is raised, and an AHB transfer that arrives while the
 register file is in reset waits with ``HREADYOUT`` at 0 until it is out of
-reset.
+reset. ``HREADYOUT`` itself is 1 for as long as ``hresetn`` is low, also
+when the reset falls while such a transfer waits, because AHB-Lite asks that
+of every slave in reset.
+
+A slice registers its ``rst_n`` once more inside, so a beat in the first
+cycle after ``rst_n`` rises would be lost. The spine never sends a beat in
+that cycle, and the runs that offer beats in the first cycle after a core
+reset check that every beat reaches memory exactly once.
 ``core_rst_n`` is also the ARESETn of the AXI port, so the fabric's port
 must reset with it. The outcome of a reset of one domain alone is given in
 *Mattagami-FBC interface*, section *Resets*.

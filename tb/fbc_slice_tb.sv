@@ -141,6 +141,19 @@ module fbc_slice_tb #(
     end
   end
 
+  // Fail on a line-store read of a word whose write is held in the write buffer. A line has at
+  // least 16 groups, and at most six lie between a group's read at edge 2 and its write at edge 8,
+  // so the buffer's read bypass can only fire when the read or write addressing is wrong.
+  int bypass_reads = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_line_store.read_held === 1'b1) begin
+      bypass_reads++;
+      fail($sformatf("line store read word %0d while its write was held, the bypass fired",
+                     dut.u_line_store.read_word));
+    end
+  end
+
   task automatic wait_drained();
     int guard;
     guard = 0;
@@ -286,6 +299,7 @@ module fbc_slice_tb #(
     end
     if (latency < 0)
       fail("no code seen");
+    $display("line store reads of a held write: %0d", bypass_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else

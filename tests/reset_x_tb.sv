@@ -1,4 +1,4 @@
-// Control outputs known after reset
+// Control outputs in and after reset
 `timescale 1ns / 1ps
 
 module reset_x_tb;
@@ -11,6 +11,11 @@ module reset_x_tb;
   localparam FABRIC_RESET_CYCLES = 4;
   localparam IDLE_CYCLES = 300;
   localparam FRAME_LIMIT = 4000;
+
+  // Allow a core reset this many core_clk rising edges to clear the slice outputs. At the top it
+  // passes the spine's port stages, then the slice's input and output registers, and one edge is
+  // added as margin at both levels.
+  localparam SLICE_RESET_EDGES = TOP ? 4 : 3;
 
   reg core_clk;
   reg hclk;
@@ -75,6 +80,15 @@ module reset_x_tb;
   wire [3:0]  slice_scan_out;
   integer     codes;
 
+  // Control outputs of every slice, at the top seen inside the design
+  wire [3:0]  slice_valid;
+  wire [3:0]  slice_tile_end;
+  wire [3:0]  slice_sof;
+  wire [3:0]  slice_error;
+  integer     reset_edges = 0;
+  integer     reset_checks = 0;
+  integer     reset_faults = 0;
+
   // Checking
   reg     checking;
   integer unknown_count;
@@ -136,6 +150,15 @@ module reset_x_tb;
         .scan_in       (20'd0),
         .scan_out      (scan_out)
       );
+
+      assign slice_valid = {u_dut.u_slice3.pk_valid, u_dut.u_slice2.pk_valid,
+                            u_dut.u_slice1.pk_valid, u_dut.u_slice0.pk_valid};
+      assign slice_tile_end = {u_dut.u_slice3.pk_tile_end, u_dut.u_slice2.pk_tile_end,
+                               u_dut.u_slice1.pk_tile_end, u_dut.u_slice0.pk_tile_end};
+      assign slice_sof = {u_dut.u_slice3.pk_sof, u_dut.u_slice2.pk_sof,
+                          u_dut.u_slice1.pk_sof, u_dut.u_slice0.pk_sof};
+      assign slice_error = {u_dut.u_slice3.st_frame_err, u_dut.u_slice2.st_frame_err,
+                            u_dut.u_slice1.st_frame_err, u_dut.u_slice0.st_frame_err};
     end else begin : g_slice
       fbc_slice u_dut (
         .core_clk     (core_clk),
@@ -158,6 +181,11 @@ module reset_x_tb;
         .scan_in      (4'd0),
         .scan_out     (slice_scan_out)
       );
+
+      assign slice_valid = {3'd0, pk_valid};
+      assign slice_tile_end = {3'd0, pk_tile_end};
+      assign slice_sof = {3'd0, pk_sof};
+      assign slice_error = {3'd0, st_frame_err};
     end
   endgenerate
 
@@ -205,6 +233,10 @@ module reset_x_tb;
         expect_known("ahb_hresp", {255'd0, hresp}, 1);
         expect_known("irq", {255'd0, irq}, 1);
         expect_known("scan_out", {236'd0, scan_out}, 20);
+        expect_known("slice pk_valid", {252'd0, slice_valid}, 4);
+        expect_known("slice pk_tile_end", {252'd0, slice_tile_end}, 4);
+        expect_known("slice pk_sof", {252'd0, slice_sof}, 4);
+        expect_known("slice st_frame_err", {252'd0, slice_error}, 4);
       end else begin
         expect_known("pk_valid", {255'd0, pk_valid}, 1);
         expect_known("pk_tile_end", {255'd0, pk_tile_end}, 1);
@@ -217,9 +249,35 @@ module reset_x_tb;
     end
   end
 
-  // Count the traffic of the frame
+  // Count the rising edges of each core reset
+  always @(posedge core_clk)
+    reset_edges <= core_rst_n ? 0 : reset_edges + 1;
+
+  // Expect no code and no framing error from any slice once a core reset has reached it
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0 && reset_edges >= SLICE_RESET_EDGES) begin
+      for (int s = 0; s < (TOP ? 4 : 1); s++) begin
+        reset_checks++;
+        if (slice_valid[s] !== 1'b0 || slice_error[s] !== 1'b0 || $isunknown({slice_tile_end[s], slice_sof[s]})) begin
+          reset_faults++;
+          if (reset_faults <= 10)
+            $display("FAIL slice %0d gives pk_valid %b st_frame_err %b pk_tile_end %b pk_sof %b at %0.3f ns, %0d edges into a core reset (%0s)",
+                     s, slice_valid[s], slice_error[s], slice_tile_end[s], slice_sof[s], $realtime, reset_edges, phase);
+        end
+      end
+    end
+  end
+
+  // Count the traffic, cleared with the core reset like the fabric's port
   always @(posedge core_clk) begin
-    if (checking) begin
+    if (!core_rst_n) begin
+      for (int s = 0; s < 4; s++)
+        sent[s] <= 0;
+      addresses <= 0;
+      last_beats <= 0;
+      responses <= 0;
+      codes <= 0;
+    end else if (checking) begin
       if (TOP) begin
         for (int s = 0; s < 4; s++)
           if (tvalid[s] === 1'b1 && tready[s] === 1'b1)
@@ -259,6 +317,73 @@ module reset_x_tb;
     hwrite = 1'b0;
     hwdata = value;
     @(negedge hclk);
+  endtask
+
+  // Offer the first count beats of frame 0 on every stream
+  task automatic send_frame(input integer count);
+    for (int s = 0; s < 4; s++)
+      sent[s] = 0;
+    addresses = 0;
+    last_beats = 0;
+    responses = 0;
+    codes = 0;
+    if (TOP) begin
+      for (int k = 0; k < FRAME_LIMIT && (sent[0] < count || sent[1] < count || sent[2] < count || sent[3] < count); k++) begin
+        for (int s = 0; s < 4; s++) begin
+          tvalid[s] = sent[s] < count;
+          if (sent[s] < count) begin
+            tdata[s] = beats[s][sent[s]][127:0];
+            tlast[s] = beats[s][sent[s]][128];
+            tuser[s] = beats[s][sent[s]][129];
+          end
+        end
+        @(negedge core_clk);
+      end
+      tvalid = 4'd0;
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        pix_valid = 1'b1;
+        pix_data = beats[0][i][127:0];
+        pix_last = beats[0][i][128];
+        pix_sof = beats[0][i][129];
+        @(negedge core_clk);
+      end
+      pix_valid = 1'b0;
+      pix_sof = 1'b0;
+      pix_last = 1'b0;
+    end
+  endtask
+
+  // Expect the whole frame at the outputs
+  task automatic check_frame();
+    if (TOP) begin
+      for (int k = 0; k < FRAME_LIMIT && responses < bursts; k++)
+        @(negedge core_clk);
+      $display("reset x: %0d %0d %0d %0d beats sent, %0d burst ends, %0d responses",
+               sent[0], sent[1], sent[2], sent[3], last_beats, responses);
+      if (responses < bursts) begin
+        $display("reset x: FAIL, the %0s wrote %0d of %0d bursts", phase, responses, bursts);
+        unknown_count++;
+      end
+    end else begin
+      core_cycles(100);
+      $display("reset x: %0d codes out for %0d beats", codes, groups);
+      if (codes != groups) begin
+        $display("reset x: FAIL, the %0s gave %0d of %0d codes", phase, codes, groups);
+        unknown_count++;
+      end
+    end
+  endtask
+
+  // Hold the core reset for its minimum length, with the streams stopped
+  task automatic core_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    slice_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    slice_rst_n = 1'b1;
   endtask
 
   initial begin
@@ -341,9 +466,7 @@ module reset_x_tb;
     $display("reset x: resets released at %0.3f ns, %0d idle cycles", $realtime, IDLE_CYCLES);
     core_cycles(IDLE_CYCLES);
 
-    // One small frame
-    phase = "frame";
-    $display("reset x: sending one frame of %0d tiles by %0d lines", tiles, lines);
+    // Program the top
     if (TOP) begin
       reg_write(8'h04, cfg_words[0]);
       reg_write(8'h08, cfg_words[1]);
@@ -352,42 +475,30 @@ module reset_x_tb;
       reg_write(8'h14, cfg_words[4]);
       reg_write(8'h20, 32'h3F);
       reg_write(8'h00, 32'h1);
-      for (int k = 0; k < FRAME_LIMIT && responses < bursts; k++) begin
-        for (int s = 0; s < 4; s++) begin
-          tvalid[s] = sent[s] < groups;
-          if (sent[s] < groups) begin
-            tdata[s] = beats[s][sent[s]][127:0];
-            tlast[s] = beats[s][sent[s]][128];
-            tuser[s] = beats[s][sent[s]][129];
-          end
-        end
-        @(negedge core_clk);
-      end
-      tvalid = 4'd0;
-      $display("reset x: %0d %0d %0d %0d beats sent, %0d burst ends, %0d responses",
-               sent[0], sent[1], sent[2], sent[3], last_beats, responses);
-      if (responses < bursts) begin
-        $display("reset x: FAIL, the frame wrote %0d of %0d bursts", responses, bursts);
-        unknown_count++;
-      end
-    end else begin
-      for (int i = 0; i < groups; i++) begin
-        pix_valid = 1'b1;
-        pix_data = beats[0][i][127:0];
-        pix_last = beats[0][i][128];
-        pix_sof = beats[0][i][129];
-        @(negedge core_clk);
-      end
-      pix_valid = 1'b0;
-      pix_sof = 1'b0;
-      pix_last = 1'b0;
-      core_cycles(100);
-      $display("reset x: %0d codes out for %0d beats", codes, groups);
-      if (codes != groups) begin
-        $display("reset x: FAIL, the frame gave %0d of %0d codes", codes, groups);
-        unknown_count++;
-      end
     end
+
+    // One small frame
+    phase = "first frame";
+    $display("reset x: sending one frame of %0d tiles by %0d lines", tiles, lines);
+    send_frame(groups);
+    check_frame();
+    core_cycles(IDLE_CYCLES);
+
+    // The same frame cut by a core reset halfway
+    phase = "frame cut";
+    $display("reset x: sending %0d beats of the frame, then a core reset", groups / 2);
+    send_frame(groups / 2);
+    phase = "mid-frame";
+    core_reset();
+    phase = "idle after the core reset";
+    $display("reset x: core reset released at %0.3f ns, %0d idle cycles", $realtime, IDLE_CYCLES);
+    core_cycles(IDLE_CYCLES);
+
+    // The whole frame again
+    phase = "frame after the reset";
+    $display("reset x: sending the frame again");
+    send_frame(groups);
+    check_frame();
 
     // Idle after the frame
     phase = "idle after the frame";
@@ -396,11 +507,13 @@ module reset_x_tb;
 
     foreach (unknown_by_name[name])
       $display("FAIL %s unknown in %0d checks, the last at %0.3f ns", name, unknown_by_name[name], last_unknown[name]);
-    if (unknown_count || checks == 0) begin
-      $display("reset x: FAIL, %0d unknown outputs in %0d checks", unknown_count, checks);
+    $display("reset x: %0d checks of the slice outputs in core resets, %0d not cleared", reset_checks, reset_faults);
+    if (unknown_count || checks == 0 || reset_faults || reset_checks == 0) begin
+      $display("reset x: FAIL, %0d unknown outputs in %0d checks, %0d slice outputs not cleared in reset",
+               unknown_count, checks, reset_faults);
       $fatal(1);
     end
-    $display("reset x: PASS, %0d checks of the control outputs, none unknown", checks);
+    $display("reset x: PASS, %0d checks of the control outputs, none unknown, slice outputs cleared in reset", checks);
     $finish;
   end
 
