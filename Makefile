@@ -102,6 +102,7 @@ slice_early: $(SLICE)/9_post_tree.odb
 # Top level, the project's own checks and the equivalence check
 include flow/top/top.mk
 include scripts/checks.mk
+include scripts/paths.mk
 include tools/equivalence.mk
 
 # Continuous integration: the README's test command

@@ -348,3 +348,8 @@ was made on. It was rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` from
 a clean clone of commit 1f77121, with the GDS of both levels merged by
 KLayout. Its DEF is the same, byte for byte, as that of the trial t23.
 release_checks.txt holds the flat timing and own check lines of that run.
+
+worst_paths.rst names the worst setup path at SS and the worst hold path at
+FF of the slice, the top and flat timing in runs s24 and t24, with what
+limits each, and worst_paths.txt holds their path tables, written by ``make
+worst-paths`` from the sign-off reports and the flat timing report.

@@ -127,6 +127,11 @@ Results
    * - ``own-checks``
      - the SLVT database of the slice, every other check on good inputs
      - ``own checks: FAIL: check-cells-slice``
+   * - worst paths (``worst-paths``, new)
+     - a copy of the sign-off folder of runs s24 and t24 with the top's
+       ``timing/func/FF/hold.rpt`` cut after 30 lines
+     - ``worst paths: FAIL, .../mattagami_fbc/timing/func/FF/hold.rpt: line 1:
+       the last path has no slack line``
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
