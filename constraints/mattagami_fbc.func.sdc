@@ -76,6 +76,11 @@ set_false_path -hold -from $reset_ports
 set_false_path -from $reset_ports -to [concat [all_registers -data_pins] \
     [get_ports {pix*_tready m_axi_awvalid m_axi_wvalid m_axi_bready}]]
 
+# HREADYOUT rises as hresetn falls, whatever the register file holds. By the release the
+# held-transfer flops have cleared, so the path carries no edge that the fabric samples.
+# The testbench checks HREADYOUT at every release of hresetn.
+set_false_path -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+
 # Clock-domain crossings
 # The configuration handshake and the status and event synchronizers join the two
 # asynchronous clocks. The bound keeps the skew between the bits of a Gray count and of

@@ -714,6 +714,7 @@ module mattagami_fbc (
   // Register file
   fbc_regs u_regs (
     .hclk           (hclk),
+    .hresetn        (hresetn),
     .hrst_n         (ahb_reset_n),
     .core_clk       (core_clk),
     .core_rst_n     (reset_regs_n),

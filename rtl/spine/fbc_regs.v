@@ -1,6 +1,7 @@
 // AHB-Lite register file and configuration crossing
 module fbc_regs (
   input  wire        hclk,
+  input  wire        hresetn,
   input  wire        hrst_n,
   input  wire        core_clk,
   input  wire        core_rst_n,
@@ -329,7 +330,9 @@ module fbc_regs (
   end
 
   assign ahb_hrdata    = read_data;
-  assign ahb_hreadyout = ~early_held;
+  // HREADYOUT is 1 as soon as hresetn falls, also while a transfer is held. The hold flops
+  // have no reset and clear only on the idle cycles that follow, which the reset outlasts.
+  assign ahb_hreadyout = ~early_held | ~hresetn;
   assign ahb_hresp     = 1'b0;
 
   // Core side of the handshake
