@@ -89,10 +89,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # The chains shift only in shift mode and carry nothing here. The ports get 100 ps
 # outside the block, so that the rest of the period is left for the wires across
 # the die to and from the north slices (about 360 ps of buffers from the south edge).
-# Chain 18 holds the falling-edge port registers, so its ports count from the falling edge.
+# Chains 27 and 28 hold the falling-edge port registers, so their ports count from the
+# falling edge. Chain 29 holds the hclk registers.
 set scan_core_inputs {}
 set scan_core_outputs {}
-for {set chain 0} {$chain < 18} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend scan_core_inputs [get_ports scan_in[$chain]]
     lappend scan_core_outputs [get_ports scan_out[$chain]]
 }
@@ -100,11 +101,13 @@ set_input_delay {*}$core_edge -max 100 $scan_core_inputs
 set_input_delay {*}$core_edge -min 0 $scan_core_inputs
 set_output_delay {*}$core_edge -max 100 $scan_core_outputs
 set_output_delay {*}$core_edge -min 0 $scan_core_outputs
-set_input_delay {*}$core_edge -clock_fall -max 100 [get_ports scan_in[18]]
-set_input_delay {*}$core_edge -clock_fall -min 0 [get_ports scan_in[18]]
-set_output_delay {*}$core_edge -clock_fall -max 100 [get_ports scan_out[18]]
-set_output_delay {*}$core_edge -clock_fall -min 0 [get_ports scan_out[18]]
-set_input_delay {*}$fabric_edge -max 100 [get_ports scan_in[19]]
-set_input_delay {*}$fabric_edge -min 0 [get_ports scan_in[19]]
-set_output_delay {*}$fabric_edge -max 100 [get_ports scan_out[19]]
-set_output_delay {*}$fabric_edge -min 0 [get_ports scan_out[19]]
+set scan_fall_inputs [get_ports {scan_in[27] scan_in[28]}]
+set scan_fall_outputs [get_ports {scan_out[27] scan_out[28]}]
+set_input_delay {*}$core_edge -clock_fall -max 100 $scan_fall_inputs
+set_input_delay {*}$core_edge -clock_fall -min 0 $scan_fall_inputs
+set_output_delay {*}$core_edge -clock_fall -max 100 $scan_fall_outputs
+set_output_delay {*}$core_edge -clock_fall -min 0 $scan_fall_outputs
+set_input_delay {*}$fabric_edge -max 100 [get_ports scan_in[29]]
+set_input_delay {*}$fabric_edge -min 0 [get_ports scan_in[29]]
+set_output_delay {*}$fabric_edge -max 100 [get_ports scan_out[29]]
+set_output_delay {*}$fabric_edge -min 0 [get_ports scan_out[29]]

@@ -44,12 +44,12 @@ set fabric_edge [at_mean_arrival hclk]
 set core_inputs [get_ports {pix*_tdata[*] pix*_tvalid pix*_tlast pix*_tuser
     m_axi_awready m_axi_wready m_axi_bvalid m_axi_bresp[*]
     core_rst_n scan_en test_mode}]
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend core_inputs [get_ports scan_in[$chain]]
 }
 set core_outputs [get_ports {pix*_tready m_axi_awaddr[*] m_axi_awlen[*] m_axi_awvalid
     m_axi_wdata[*] m_axi_wlast m_axi_wvalid m_axi_bready}]
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 29} {incr chain} {
     lappend core_outputs [get_ports scan_out[$chain]]
 }
 set_input_delay {*}$core_edge -max 4000 $core_inputs
@@ -57,10 +57,10 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
-# Tester ports on hclk, with chain 19 (bit 0 of htrans drives nothing)
+# Tester ports on hclk, with chain 29 (bit 0 of htrans drives nothing)
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[1] ahb_hwrite ahb_hwdata[*]
-    ahb_hready hresetn scan_in[19]}]
-set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq scan_out[19]}]
+    ahb_hready hresetn scan_in[29]}]
+set fabric_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq scan_out[29]}]
 set_input_delay {*}$fabric_edge -max 4000 $fabric_inputs
 set_input_delay {*}$fabric_edge -min 0 $fabric_inputs
 set_output_delay {*}$fabric_edge -max 4000 $fabric_outputs

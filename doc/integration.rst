@@ -249,7 +249,8 @@ Scan and test
 The block has full scan. Every register except those of the reset
 synchronizers is a scan flop, and the chains are stitched by location
 after placement.
-Each chain holds registers of one clock and one edge.
+Each chain holds registers of one clock and one edge, so no chain needs a
+lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -258,22 +259,30 @@ Each chain holds registers of one clock and one edge.
      - Registers
      - Clock
      - Edge
+     - Flops a chain
    * - 0 to 15
      - slice *s* holds chains ``4s`` to ``4s+3``
      - ``core_clk``
      - rising
-   * - 16, 17
+     - 1,068 or 1,069
+   * - 16 to 26
      - spine registers
      - ``core_clk``
      - rising
-   * - 18
+     - 1,047 or 1,048
+   * - 27, 28
      - spine port registers next to the slices
      - ``core_clk``
      - falling
-   * - 19
+     - 570
+   * - 29
      - register file
      - ``hclk``
      - rising
+     - 250
+
+No chain is longer than the slice's longest, so a full load or unload takes
+1,069 shift cycles. The flop counts are those of run t25.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
 (100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the
@@ -309,7 +318,7 @@ that made them.
        ``build/mattagami_fbc/finish.latency.rpt``
    * - scan chain lengths
      - ``build/fbc_slice/final.scan.rpt`` for the slice's four chains,
-       ``build/h_checks/scan_top.lengths`` for the top's 20 chains, written
+       ``build/h_checks/scan_top.lengths`` for the top's 30 chains, written
        by ``make scan-shift-top``
    * - results of the project's own checks
      - ``runs/own_checks.rst``

@@ -159,7 +159,7 @@ Top-level ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
+     - 30, 30
      -
      - scan chains (below)
 
@@ -168,8 +168,8 @@ is 5 (32 bytes), ``AWBURST`` INCR, ``WSTRB`` all ones, ``AWID`` and ``BID``
 a single ID, ``AWCACHE``, ``AWPROT``, ``AWLOCK`` and ``AWQOS`` 0.
 
 Scan chains 0 to 15 run through the slices (slice *s* holds chains ``4s``
-to ``4s+3``), 16 and 17 through the spine's rising-edge ``core_clk``
-registers, 18 through the spine's falling-edge port registers, and 19
+to ``4s+3``), 16 to 26 through the spine's rising-edge ``core_clk``
+registers, 27 and 28 through the spine's falling-edge port registers, and 29
 through the ``hclk`` registers.
 
 Slice ports

@@ -488,6 +488,34 @@ synchronizers and SRAMs stand behind wrappers (``fbc_clock_gate``,
 ``fbc_sync``, ``fbc_reset_sync``, ``fbc_sram_*``). The clock gates take
 ``test_mode`` on their test enable.
 
+Shift time is set by the longest chain, so no chain of the top may be
+longer than the slice's longest. The slice's 4,274 flops form four chains
+of 1,068 or 1,069 (run s24). The spine's registers are split by clock and
+edge, and each group by location into chains of equal length, as many as
+keep them within 1,069 flops. No chain then mixes clocks or edges, and no
+chain needs a lockup latch. With the counts of run t25 the spine needs 14
+chains, and the top has 30 with the 16 of the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Chains
+     - Numbers
+   * - rising edge of ``core_clk``
+     - 11,527
+     - 11 (11,527 / 1,069 rounded up)
+     - 16 to 26
+   * - falling edge of ``core_clk``, the port registers
+     - 1,140
+     - 2
+     - 27, 28
+   * - ``hclk``
+     - 250
+     - 1
+     - 29
+
 Floorplan
 ---------
 
@@ -811,7 +839,7 @@ corners.
      - 164.296 to 215.728
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``core_rst_n``
-     - 43
+     - 63
      - 2 to 49.624, west of the spine
    * - south
      - ``m_axi_*`` (300 out, 5 in)
@@ -959,8 +987,8 @@ skew limit, for clock-to-output, wire and setup. The long runs along the
 spine start and end at rising-edge registers next to the port registers,
 so only the short hop across the boundary, and the hop between those
 registers and the port registers, is a half cycle. The slice's port budgets
-count from the falling edge. The falling-edge registers form scan chain 18
-of their own.
+count from the falling edge. The falling-edge registers form scan chains 27
+and 28 of their own.
 
 Power
 -----

@@ -54,8 +54,8 @@ module mattagami_fbc (
 
   input  wire         scan_en,
   input  wire         test_mode,
-  input  wire [19:0]  scan_in,
-  output wire [19:0]  scan_out
+  input  wire [29:0]  scan_in,
+  output wire [29:0]  scan_out
 );
 
   // Pixels a slice takes a cycle; must match the default inside fbc_slice
@@ -743,8 +743,8 @@ module mattagami_fbc (
   );
 
   // Spine chains are stitched after placement
-  assign scan_out[19:16] = 4'd0;
+  assign scan_out[29:16] = 14'd0;
 
-  wire [3:0] unused_scan_in = scan_in[19:16];
+  wire [13:0] unused_scan_in = scan_in[29:16];
 
 endmodule

@@ -342,6 +342,16 @@ Top (``mattagami_fbc``)
      - ``make signoff`` from a clean clone: the same DEF as t23, SIGNOFF
        PASS, flat timing and own checks met, mattagami_fbc.signoff.txt,
        release_checks.txt
+   * - t25
+     - final, sign-off slack
+     - +6.3 (flow), +12.8 (sign-off slack)
+     - 0
+     - +5.1 (flow), +4.5 (sign-off slack)
+     - none
+     - 0
+     - 67,881 with macros
+     - scan ports widened to 30, the spine's registers in 14 chains of at
+       most 1,048 flops, top_scan_split.rst
 
 Run t24 is the top that the sign-off report in mattagami_fbc.signoff.txt
 was made on. It was rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` from

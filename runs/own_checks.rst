@@ -109,6 +109,12 @@ Results
      - top DEF, ``u_slice0`` 5.4 um higher and one hold buffer moved into the east channel
      - ``FAIL channel between u_slice0 and u_slice2 is 13.51 um wide, over 10.0 um`` and
        ``FAIL channel between u_slice1 and u_slice3 holds 1 cells``
+   * - longest scan chain (``check_floorplan.py``, new)
+     - top run t24's DEF, whose spine chains were not yet split, with
+       ``--chains 20``, and a copy of the slice DEF whose nets move the last
+       flop of chain 0 to the head of chain 1
+     - ``FAIL longest scan chain holds 5787 flops, over 1069 (the slice's longest chain)`` (top) and
+       ``FAIL longest scan chain holds 1070 flops, over 1069 (4274 flops in 4 balanced chains)`` (slice)
    * - floorplan, master without LEF (new)
      - top run t24's DEF without ``--lef`` for the slice
      - ``FAIL macros: master fbc_slice of u_slice0 has no LEF``

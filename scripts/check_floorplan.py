@@ -12,6 +12,7 @@ PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 
 LEGAL_MACRO_ORIENTS = {"N", "FN", "S", "FS"}
 SLICE_ORIENTS = {"u_slice0": "FN", "u_slice1": "N", "u_slice2": "FN", "u_slice3": "N"}
+SLICE_CHAINS = 4
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 failures = []
@@ -351,8 +352,9 @@ def next_link(design, loads, output_net, net, end, scan_prefix):
     return None
 
 
-# Follow each scan chain from its input port to its output port
-def check_chains(design, macros, chain_count, scan_prefix):
+# Follow each scan chain from its input port to its output port. A chain that passes
+# through a hardened block counts the block's chain of that port, from block_lengths.
+def check_chains(design, macros, chain_count, scan_prefix, block_lengths=None, label="scan chain"):
     drivers = {}
     loads = defaultdict(list)
     for net, connections in design["nets"].items():
@@ -384,6 +386,7 @@ def check_chains(design, macros, chain_count, scan_prefix):
             continue
         net = design["pins"][port]["net"]
         flops = 0
+        block_flops = 0
         edges = set()
         seen = set()
         reached = False
@@ -401,15 +404,42 @@ def check_chains(design, macros, chain_count, scan_prefix):
                 edges.add("fall" if design["components"][inst]["master"].startswith("SDFL") else "rise")
             else:
                 edges.add("block")
+                block_chain = int(re.search(r"\[(\d+)\]", pin).group(1))
+                if block_lengths is None or block_chain >= len(block_lengths):
+                    fail("%s %d passes %s/%s, whose chain length is not known" % (label, index, inst, pin))
+                else:
+                    block_flops += block_lengths[block_chain]
             net = output_net.get((inst, pin))
         if not reached:
-            fail("scan chain %d does not reach %s" % (index, end))
+            fail("%s %d does not reach %s" % (label, index, end))
             continue
         if len(edges - {"block"}) > 1:
-            fail("scan chain %d mixes clock edges" % index)
-        lengths.append(flops)
-        passed("scan chain %d holds %d scan flops (%s)" % (index, flops, ",".join(sorted(edges)) or "none"))
+            fail("%s %d mixes clock edges" % (label, index))
+        lengths.append(flops + block_flops)
+        inside = " and %d in blocks" % block_flops if "block" in edges else ""
+        passed("%s %d holds %d scan flops%s (%s)" % (label, index, flops, inside, ",".join(sorted(edges)) or "none"))
     return lengths
+
+
+# Check the longest chain against its limit, which shift time depends on
+def check_longest(lengths, chain_count, limit, reason):
+    if len(lengths) != chain_count:
+        fail("scan: %d of %d chains traced, so the longest is not known" % (len(lengths), chain_count))
+        return
+    longest = max(lengths)
+    if longest > limit:
+        fail("longest scan chain holds %d flops, over %d (%s)" % (longest, limit, reason))
+    else:
+        passed("longest scan chain holds %d flops, limit %d (%s)" % (longest, limit, reason))
+
+
+# Find the slice's final DEF beside the LEF that describes it
+def slice_def_beside(lef_paths, macro="fbc_slice"):
+    for path in lef_paths:
+        with open(path) as handle:
+            if any(line.split()[:2] == ["MACRO", macro] for line in handle):
+                return os.path.join(os.path.dirname(path), "final.def")
+    return None
 
 
 def main():
@@ -423,6 +453,8 @@ def main():
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel between slices, um")
     parser.add_argument("--chains", type=int, default=None)
     parser.add_argument("--no-chains", action="store_true")
+    parser.add_argument("--slice-def", default=None,
+                        help="the slice's DEF for its chain lengths, by default final.def beside its LEF")
     arguments = parser.parse_args()
 
     print("check_floorplan: reading %s" % arguments.def_file)
@@ -443,12 +475,12 @@ def main():
     if arguments.level == "slice":
         top_layer = "M6"
         pin_rules = [(r".*", "west")]
-        chains = 4 if arguments.chains is None else arguments.chains
+        chains = SLICE_CHAINS if arguments.chains is None else arguments.chains
         utilization = 66.0 if arguments.utilization is None else arguments.utilization
     else:
         top_layer = "M7"
         pin_rules = [(r"pix\d_t\w+", "north"), (r".*", "south")]
-        chains = 20 if arguments.chains is None else arguments.chains
+        chains = 30 if arguments.chains is None else arguments.chains
         utilization = arguments.utilization
 
     width = unit(design, design["die"][2] - design["die"][0])
@@ -461,8 +493,24 @@ def main():
         check_channels(design, macros, arguments.channel)
     check_pins(design, pin_rules, top_layer)
     check_layers(design, top_layer)
-    if not arguments.no_chains:
-        check_chains(design, macros, chains, "scan")
+    if not arguments.no_chains and arguments.level == "slice":
+        lengths = check_chains(design, macros, chains, "scan")
+        if lengths:
+            balanced = -(-sum(lengths) // chains)
+            check_longest(lengths, chains, balanced, "%d flops in %d balanced chains" % (sum(lengths), chains))
+    elif not arguments.no_chains:
+        # The top's chains shift no longer than the slices' own
+        slice_def = arguments.slice_def or slice_def_beside(arguments.lef)
+        if slice_def is None or not os.path.exists(slice_def):
+            fail("scan: the slice's DEF %s is missing, so the top's chain limit is not known" % slice_def)
+        else:
+            print("check_floorplan: reading %s for the slice's chains" % slice_def)
+            slice_lengths = check_chains(read_def(slice_def), macros, SLICE_CHAINS, "scan", label="slice scan chain")
+            if len(slice_lengths) == SLICE_CHAINS:
+                lengths = check_chains(design, macros, chains, "scan", block_lengths=slice_lengths)
+                check_longest(lengths, chains, max(slice_lengths), "the slice's longest chain")
+            else:
+                fail("scan: the slice's chains could not all be traced, so the top's chain limit is not known")
 
     if failures:
         print("check_floorplan: FAIL (%d)" % len(failures))

@@ -90,7 +90,7 @@ scan-shift-slice: $(CHECK_BUILD)/cell_models.v
 	  $(CHECK_BUILD)/scan_slice.log); $(call sim_judge,$(CHECK_BUILD)/scan_slice.log,scan shift)
 
 scan-shift-top: $(CHECK_BUILD)/cell_models.v
-	SCAN_DESIGN=mattagami_fbc SCAN_CHAINS=20 SCAN_NETLISTS="$(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v" \
+	SCAN_DESIGN=mattagami_fbc SCAN_CHAINS=30 SCAN_NETLISTS="$(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v" \
 	SCAN_LENGTHS=$(CHECK_BUILD)/scan_top.lengths $(CHECK_TOP_LIBS) \
 	$(call check_run,scan_chains_top,scripts/scan_chains.tcl)
 	printf '%s\n' $(CHECK_BUILD)/cell_models.v $(SIM_MODELS) $(CHECK_SLICE)/final.v $(CHECK_TOP)/final.v \

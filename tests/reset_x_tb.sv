@@ -58,7 +58,7 @@ module reset_x_tb;
   wire       hreadyout;
   wire       hresp;
   wire       irq;
-  wire [19:0] scan_out;
+  wire [29:0] scan_out;
 
   // Slice ports
   reg [127:0] pix_data;
@@ -133,7 +133,7 @@ module reset_x_tb;
         .irq           (irq),
         .scan_en       (1'b0),
         .test_mode     (1'b0),
-        .scan_in       (20'd0),
+        .scan_in       (30'd0),
         .scan_out      (scan_out)
       );
     end else begin : g_slice
@@ -204,7 +204,7 @@ module reset_x_tb;
         expect_known("ahb_hreadyout", {255'd0, hreadyout}, 1);
         expect_known("ahb_hresp", {255'd0, hresp}, 1);
         expect_known("irq", {255'd0, irq}, 1);
-        expect_known("scan_out", {236'd0, scan_out}, 20);
+        expect_known("scan_out", {226'd0, scan_out}, 30);
       end else begin
         expect_known("pk_valid", {255'd0, pk_valid}, 1);
         expect_known("pk_tile_end", {255'd0, pk_tile_end}, 1);

@@ -5,7 +5,7 @@ module scan_shift_tb;
 
   // TOP selects the level: 0 for the slice, 1 for the top
   parameter TOP = 0;
-  localparam CHAINS = TOP ? 20 : 4;
+  localparam CHAINS = TOP ? 30 : 4;
   localparam MAX_CYCLES = 16384;
   localparam PERIOD = 10.0;
 

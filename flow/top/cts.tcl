@@ -254,13 +254,16 @@ foreach name [dict values $leaf_by_stripe] {
 # The scan input makes the first flop a port register, so on the core_clk chains the flop
 # clocked nearest the port registers' aim takes that place. No synchronizer's first stage
 # is chosen. The hclk chain keeps its first flop.
-foreach chain {16 17 18 19} {
+set fabric_registers [lmap cell [all_registers -clock hclk -cells] { $block findInst [get_full_name $cell] }]
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*\]}]]
+for {set chain 16} {$chain < $scan_ports} {incr chain} {
     set flops [chain_flops "scan_in\[$chain\]"]
     set input_net [[[lindex $flops 0] findITerm SI] getNet]
     set first [lindex $flops 0]
+    set fabric [expr {$first in $fabric_registers}]
     set best_error 1e9
     foreach inst [lrange $flops 0 end-1] {
-        if {$chain == 19 || [string match *stage1* [$inst getName]]} {
+        if {$fabric || [string match *stage1* [$inst getName]]} {
             continue
         }
         set error [expr {abs([get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] - $target)}]

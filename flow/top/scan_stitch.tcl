@@ -1,10 +1,10 @@
 # Scan chain stitching by location
 
-# Chains of the spine: 16 and 17 on the rising edge of core_clk, split at the spine's
-# middle, 18 on its falling-edge port registers, 19 on hclk. Chains 0 to 15 run in
-# the slices and are wired to their ports already.
+# Chains 0 to 15 run in the slices and are wired to their ports already. The spine
+# keeps one clock edge to a chain: 16 to 26 on the rising edge of core_clk, 27 and 28
+# on its falling-edge port registers, 29 on hclk. Each group is split by location into
+# chains of equal length, as many as keep them within the slice's longest chain.
 set block [ord::get_db_block]
-set centre_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set_mode func
 
 proc scan_cells {registers} {
@@ -18,18 +18,23 @@ proc scan_cells {registers} {
     return $cells
 }
 
-set west {}
-set east {}
-foreach inst [scan_cells [all_registers -rise_clock core_clk -edge_triggered -cells]] {
-    if {[lindex [$inst getLocation] 0] < $centre_x} {
-        lappend west $inst
-    } else {
-        lappend east $inst
+# First chain and chain count of each group
+set groups [list \
+    [list 16 11 [scan_cells [all_registers -rise_clock core_clk -edge_triggered -cells]]] \
+    [list 27 2 [scan_cells [all_registers -fall_clock core_clk -edge_triggered -cells]]] \
+    [list 29 1 [scan_cells [all_registers -rise_clock hclk -edge_triggered -cells]]]]
+
+# Check that the groups take every spine port and no more
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr ports
     }
 }
-set chains [dict create 16 $west 17 $east \
-    18 [scan_cells [all_registers -fall_clock core_clk -edge_triggered -cells]] \
-    19 [scan_cells [all_registers -rise_clock hclk -edge_triggered -cells]]]
+lassign [lindex $groups end] last_first last_count
+if {$last_first + $last_count != $ports} {
+    error "scan: the groups end at chain [expr {$last_first + $last_count - 1}], the design has $ports scan inputs"
+}
 
 # Order a chain as a snake over bands 10 um tall, so that each hop stays short
 proc snake_order {cells} {
@@ -42,6 +47,51 @@ proc snake_order {cells} {
         lappend keyed [list $band $key $inst]
     }
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Measure the cells' spread in x and y, in database units
+proc extent {cells} {
+    set xs {}
+    set ys {}
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Estimate the wire of a snake through cells from their spread
+proc snake_length {cells} {
+    lassign [extent $cells] width height
+    expr {double($height) / [ord::microns_to_dbu 10.0] * $width + $height}
+}
+
+# Split cells into count chains of equal length, cutting each set across x or y,
+# whichever gives the shorter snakes. Halves come west or south first.
+# The falling-edge port registers stand in two lanes on either side of the spine,
+# where a cut across y would make every band of the snake cross the spine.
+proc split_by_location {cells count} {
+    if {$count == 1} {
+        return [list $cells]
+    }
+    set low_count [expr {$count / 2}]
+    set cut [expr {([llength $cells] * $low_count + $count / 2) / $count}]
+    set best ""
+    foreach axis {0 1} {
+        set sorted [lmap entry [lsort -integer -index $axis \
+            [lmap inst $cells { concat [$inst getLocation] [list $inst] }]] { lindex $entry 2 }]
+        set low [lrange $sorted 0 [expr {$cut - 1}]]
+        set high [lrange $sorted $cut end]
+        set cost [expr {[snake_length $low] + [snake_length $high]}]
+        if {$best eq "" || $cost < $best} {
+            set best $cost
+            set halves [list $low $high]
+        }
+    }
+    concat [split_by_location [lindex $halves 0] $low_count] \
+        [split_by_location [lindex $halves 1] [expr {$count - $low_count}]]
 }
 
 # Net on a port, made if the port has none
@@ -66,10 +116,20 @@ proc output_net {inst} {
     return $net
 }
 
-dict for {chain cells} $chains {
-    if {![llength $cells]} {
-        error "scan chain $chain has no flops"
+set chains {}
+foreach group $groups {
+    lassign $group first count cells
+    if {[llength $cells] < $count} {
+        error "scan: [llength $cells] flops for chains $first to [expr {$first + $count - 1}]"
     }
+    set chain $first
+    foreach part [split_by_location $cells $count] {
+        dict set chains $chain $part
+        incr chain
+    }
+}
+
+dict for {chain cells} $chains {
     # End the chain on the last flop that is no synchronizer's first stage, since the
     # chain's end also drives its scan output. The bits of one synchronizer sit side by
     # side, so the flops behind that one move to the chain's start.
@@ -99,5 +159,7 @@ dict for {chain cells} $chains {
         error "scan_out\[$chain\] is not driven by a buffer"
     }
     [$driver findITerm A] connect $previous
-    puts "scan: chain $chain holds [llength $cells] flops"
+    lassign [extent $cells] width height
+    puts [format "scan: chain %d holds %d flops over %.0f x %.0f um" $chain [llength $cells] \
+        [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]]
 }

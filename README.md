@@ -46,7 +46,7 @@ their sign-off reports, the flat timing and own checks of the same
 | Insertion delay | 650 ps to every sink, 380 ps in a slice | 474.1 ps, 210.5 ps at SS | t24, s24 own checks |
 | Skew in a slice / the spine | 60 ps | 42.9 / 52.5 ps at SS, 32.6 / 43.0 ps at FF | s24, t24 own checks |
 | Skew, spine to slice port registers | 120 ps | 62.2 ps at SS, 45.6 ps at FF | t24 own checks |
-| Scan chains | every chain shifts | 4 in a slice, 20 at the top | s24, t24 scan shift |
+| Scan chains | every chain shifts, none longer than the slice's longest | 4 in a slice, 30 at the top, at most 1,069 flops at both | s24, t25 scan shift |
 | Sign-off | SIGNOFF PASS | slice PASS, top PASS | s24, t24 |
 
 ## Building and testing
