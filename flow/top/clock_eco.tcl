@@ -365,7 +365,16 @@ puts [format "clock eco: %d moves kept, clock pins %.1f to %.1f ps, penalty %.1f
 report_stage clock_eco_moved
 set old_cells [cell_names]
 global_route -start_incremental
+
+# Pixel and scan inputs count from a reference register's clock, and the sign-off
+# extraction puts that clock a few ps further from the capture clocks than the router's
+# does. Repair them with 10 ps more margin than the rest, then restore their budget.
+# The AXI inputs are left out, since their worst path is also the worst for setup.
+set core_edge [at_mean_arrival core_clk]
+set margin_inputs [concat $::pixel_inputs $::scan_core_inputs]
+set_input_delay {*}$core_edge -min -10 $margin_inputs
 repair_timing -hold -hold_margin 2
+set_input_delay {*}$core_edge -min 0 $margin_inputs
 set routed [route_changes {} $old_cells]
 puts "clock eco: hold repaired, $routed nets routed again"
 report_stage clock_eco
