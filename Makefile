@@ -96,6 +96,7 @@ slice_early: $(SLICE)/9_post_tree.odb
 
 # Top level, the project's own checks and the equivalence check
 include flow/top/top.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include tools/equivalence.mk
 

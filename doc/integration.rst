@@ -12,30 +12,276 @@ its 1.11 GHz core clock.
 
 The block is built in ASAP7 as a top level (``mattagami_fbc``) that contains
 the spine logic and four copies of one hardened slice (``fbc_slice``). You
-receive both levels as layouts, netlists and parasitics, and the slice also
-as LEF and Liberty views. The ports, registers and behaviour are given in
-*Mattagami-FBC interface*, and the coding, floorplan, clocking and budgets
-in *Mattagami-FBC specification*.
+receive each level as a layout, a netlist with its parasitics and
+constraints, a LEF abstract and Liberty timing models. The ports, registers
+and behaviour are given in *Mattagami-FBC interface*, and the coding,
+floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Clocks and resets
------------------
+Figures below name the run that made them: slice run s24 and top run t24.
+Each comes from a make target, so a later run refreshes them.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels from the final layouts that
+``make signoff`` leaves in ``build/``, without running the layout again. It
+collects them in ``build/handoff/fbc_slice/`` and
+``build/handoff/mattagami_fbc/``, as hard links to the files in ``build/``
+where the file system allows. For the top, use the files of
+``build/handoff/mattagami_fbc/``. The slice's files are what the top was
+built and timed with.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Period or kind
-     - Minimum reset length
+   * - View
+     - File (``LEVEL`` is the level's name)
+     - What it holds
+   * - GDS
+     - ``LEVEL.gds``
+     - the full layout, with the cells' and the slice's layouts merged
+       in. The SRAMs are abstract views without a drawn layout.
+   * - LEF
+     - ``LEVEL.lef``
+     - outline, signal pins with their layer and place, the ``VDD`` and
+       ``VSS`` pins, and obstructions over every layer that the level uses
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+     - timing model at SS (0.63 V, 100 C), FF and typical. The clock
+       latency is in every arc and in the clock pins' clock tree path.
+   * - netlist
+     - ``LEVEL.v``
+     - the final gate netlist with the scan chains stitched. The top's
+       netlist also lists its fill and tap cells.
+   * - SPEF
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typ.spef``
+     - parasitics extracted from the final layout. The kit has one set of
+       extraction rules, so the three files hold the same extraction.
+   * - SDC
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - each mode's constraints as the timer holds them on the extracted
+       layout, with every port budget resolved. They need no other file.
+   * - clock report
+     - ``LEVEL.clock.rpt``
+     - insertion delay, skew, tree cells and transition at SS and FF
+       (section *Clocks and latency*)
+
+Each Liberty view was written in a session with its corner alone, because
+with several corners loaded a fast view takes the slow corner's
+clock-to-output. It was written from the mission-mode constraints without
+their driving cells, so that no driver's delay is counted into the arcs.
+
+``make handoff`` reads every view back and stops if one fails. Each LEF is
+placed alone in an empty floorplan, and its pins must match the netlist's
+ports, with both supply pins and its obstructions present. Each Liberty
+view is loaded into the timer and instantiated with the netlist's ports,
+and every port must take part in an arc or a check, but for the ports
+listed under *Ports without timing*. The results are in
+runs/handoff_checks.txt (``make handoff-record``).
+
+The top timed with the slice views gives the slack of flat timing at the
+slices' pins to within 0.8 ps for setup at SS and 0.5 ps for hold at FF
+(runs/abstract_vs_flat.rst). You can therefore time the top with its slices
+as Liberty views, as the top's own flow does, or flat, with each slice's
+netlist and its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
+
+Placing the block
+-----------------
+
+The block is a rectangle. Its pins are on the north and south edges only,
+on M5 and M7:
+
+- north: the four pixel streams, streams 0 and 2 above the west half and
+  streams 1 and 3 above the east half
+- south: the AXI and AHB-Lite ports, ``irq``, the clocks, resets and test
+  ports, with ``core_clk`` at the centre
+
+Place the block so that the GPU's render output reaches its north edge and
+the fabric its south edge, and bring ``core_clk`` to the south centre pin.
+The block's clock tree is balanced from that pin. The block routes signals
+on M2 to M7 and carries its power grid on M8 and M9 across its whole area,
+so route no chip signal over it.
+
+Ports and budgets
+-----------------
+
+Each input and output of the top is constrained by a budget that your chip
+must meet on the other side of the port. A budget counts from the mean
+arrival of the block's clock at its own registers, not from the edge at the
+block's clock pin. In chip timing, the block's edge is therefore its clock
+pin's edge plus the mean register latency of section *Clocks and latency*.
+In the block's own constraints every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output drives 10 fF. The timing models leave
+the driver out, and their arcs are tables on your transition and load.
+
+.. list-table:: Budgets of the top in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock and edge
+     - Input delay, late and early
+     - Output delay, late and early
+   * - ``pix*_tdata``, ``pix*_tvalid``, ``pix*_tlast``, ``pix*_tuser``,
+       and ``pix*_tready`` out
+     - ``core_clk``, rising
+     - 405 ps, 0 ps
+     - 405 ps, 0 ps
+   * - ``m_axi_awready``, ``m_axi_wready``, ``m_axi_bvalid``,
+       ``m_axi_bresp`` in, the other ``m_axi_*`` out
+     - ``core_clk``, rising
+     - 360 ps, 0 ps
+     - 450 ps, 0 ps
+   * - ``ahb_*`` and ``irq``
+     - ``hclk``, rising
+     - 1.0 ns, 0 ps
+     - 1.0 ns, 0 ps
+   * - ``scan_in``, ``scan_out``
+     - the clock and edge of the port's chain
+     - 100 ps, 0 ps
+     - 100 ps, 0 ps
+   * - ``core_rst_n``, ``hresetn``
+     - none
+     - at most 900 ps to the reset synchronizers, no hold check
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     -
+
+In ``shift`` both clocks run at 10 ns, and every port has 4.0 ns in and out
+against its clock.
+
+The slice's views assume the budgets of its own constraints, which the
+top's spine meets. The spine's port registers work on the falling edge of
+``core_clk``, so the boundary paths are half-cycle paths (*Mattagami-FBC
+specification*, section *Boundary paths*). In the slice's constraints every
+data input is driven by a ``BUFx4_ASAP7_75t_L``, ``core_clk`` by a
+``BUFx8_ASAP7_75t_L``, and every output drives 4 fF.
+
+.. list-table:: Budgets of the slice in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock and edge
+     - Delay, late and early
+   * - ``rst_n``, ``pix_*``, ``cfg_*`` in
+     - ``core_clk``, falling
+     - 220 ps, -85 ps
+   * - ``pk_*``, ``st_*`` out
+     - ``core_clk``, falling
+     - 185 ps, -130 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - ``core_clk``, rising
+     - 450 ps, 0 ps
+
+Ports without timing
+~~~~~~~~~~~~~~~~~~~~
+
+These ports have no arc in the Liberty views, and the read-back check
+requires exactly them to be without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Why
+   * - both
+     - ``scan_en``, ``test_mode``
+     - held at 0 in mission mode
+   * - top
+     - ``ahb_htrans[0]``
+     - drives nothing, since a transfer is told by bit 1 alone
+   * - top
+     - ``ahb_hresp``
+     - tied to OKAY
+   * - top
+     - ``m_axi_awaddr[4:0]``, ``m_axi_awlen[7:2]``
+     - tied to 0, since every burst is 32-byte aligned and at most 4 beats
+       long
+   * - slice
+     - ``pk_bits[0]`` to ``pk_bits[3]``, ``pk_bits[7]``, ``pk_code[8]``
+     - tied, since the code format fixes these bits of the code length and
+       width
+
+Clocks and latency
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
      - Drives
    * - ``core_clk``
      - 900 ps (1.11 GHz)
-     -
      - slices, burst buffers, merge, AXI master, core side of the register
        file
    * - ``hclk``
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``
-     -
      - AHB-Lite register file
+
+Each level balances its own tree from its clock pin. Balance your tree so
+that the registers that exchange data with the block see the clock when
+the block's registers do, which is the latency below after the block's
+clock pin. The top's figures count from its own ``core_clk`` pin and the
+slice's from the slice's. The register figures are the late latency of
+each register's active edge, with the constraints' driver on the clock pin,
+from ``make clock-reports``. The view figures are the early and late
+latency that each Liberty view publishes, at zero input transition, as
+``make handoff`` reads them back.
+
+.. list-table:: Latency of ``core_clk`` (runs s24 and t24)
+   :header-rows: 1
+
+   * - Sinks
+     - SS: range, mean
+     - FF: range, mean
+   * - top: spine registers
+     - 421.6 to 474.1 ps, 451.0 ps
+     - 281.6 to 324.6 ps, 301.7 ps
+   * - top: spine SRAM clock pins
+     - 437.9 to 447.4 ps
+     - 290.1 to 301.4 ps
+   * - top: slice registers, four slices
+     - 401.3 to 464.4 ps, 415.5 to 444.1 ps
+     - 265.9 to 310.1 ps, 278.1 to 292.8 ps
+   * - top: slice SRAM clock pins
+     - 393.0 to 432.2 ps
+     - 262.7 to 284.1 ps
+   * - top: slice clock pins
+     - 225.7 to 255.3 ps
+     - 165.5 to 180.7 ps
+   * - top: view, early and late
+     - 348.0 ps, 440.9 ps
+     - 234.4 ps, 299.1 ps
+   * - slice: registers
+     - 176.0 to 210.5 ps, 190.2 ps
+     - 100.7 to 130.1 ps, 112.9 ps
+   * - slice: SRAM clock pins
+     - 167.7 to 178.3 ps
+     - 97.5 to 104.1 ps
+   * - slice: view, early and late
+     - 145.5 ps, 194.7 ps
+     - 85.9 ps, 121.2 ps
+
+The top's view publishes ``hclk`` at 158.1 ps early and 188.2 ps late at
+SS, and 97.1 ps and 125.7 ps at FF. The clock reports cover ``core_clk``
+only. They also give the skew within each slice and the spine and between
+the spine's and each slice's port registers, the tree's cells by type and
+its depth, and the worst transition over every pin of the tree at SS and
+FF (runs/fbc_slice.clock.txt, runs/mattagami_fbc.clock.txt).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Minimum length
+     - Clears
    * - ``core_rst_n``
      - asynchronous, active low
      - 16 ``core_clk`` cycles, with ``core_clk`` running
@@ -47,9 +293,10 @@ Clocks and resets
 
 Each reset is synchronized inside the block in its own domain, so you can
 assert and release it at any time, provided its clock runs for the minimum
-length. While a domain is in reset, no port of it takes a transfer:
-``pix*_tready`` is 0, no AXI valid is raised, and no AHB transfer is
-sampled.
+length. The two resets need no order, and either can be asserted alone.
+While a domain is in reset, no port of it takes a transfer: ``pix*_tready``
+is 0, no AXI valid is raised, and an AHB transfer waits with
+``ahb_hreadyout`` at 0.
 
 ``core_rst_n`` is also the ARESETn of the block's AXI port. The fabric's
 port that the block writes into must be reset by the same signal. A core
@@ -68,14 +315,6 @@ stripe, so the GPU should restart its streams at a frame start.
 An ``hclk`` reset alone returns the registers to their reset values, and
 acts on the core as ``ENABLE`` falling. Frames that have started finish,
 and no new frame starts until software enables the block again.
-
-Port budgets
-------------
-
-The block's ports are constrained against input and output delays that
-the chip's timing must meet on the other side of each port, in ``func``
-and in ``shift``. They are listed in *Mattagami-FBC specification*, section
-*Budgets*, and the SDC views carry them.
 
 AXI4 write master
 -----------------
@@ -158,163 +397,86 @@ After an ``hclk`` reset alone, wait for ``STATUS.IDLE``, then program every
 register again and set ``ENABLE``. After a core reset alone no software
 action is needed beyond clearing the framing errors it may cause.
 
-Hand-off views
---------------
+Power
+-----
 
-``make`` builds each level's views from the repository, under
-``build/fbc_slice/`` and ``build/mattagami_fbc/``. ``make slice`` lays out
-the slice, ``make slice_views`` writes its LEF and Liberty views, and
-``make top`` lays out the top. Each GDS is a target of its own
-(``make build/fbc_slice/final.gds build/mattagami_fbc/final.gds``). The
-flow writes no LEF and no Liberty view of the top.
+The block's supply pins are ``VDD`` and ``VSS`` on its M8 and M9 grid,
+which covers the whole block. Connect the chip's grid to them there. The
+block keeps its static drop within 2% of the supply on each rail, from
+those pins to any cell or SRAM pin. That budget is shared between the
+levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
+at the top. Sign-off gave 0.403% for the slice (s24) and 0.835% for the top
+(t24), from the sign-off command's IR check in ``make signoff``
+(runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The drop of
+your grid ahead of the block's pins comes on top.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - What it contains
-     - Slice
-     - Top
-   * - GDS
-     - the full layout, for the chip's merge
-     - ``build/fbc_slice/final.gds``
-     - ``build/mattagami_fbc/final.gds``
-   * - LEF
-     - outline, pins with their layer and place, and routing obstructions
-       on M1 to M6
-     - ``build/fbc_slice/fbc_slice.lef``
-     - not built
-   * - Liberty, slow and fast
-     - timing model at SS (0.63 V, 100 C) and at FF, one file for each
-       corner. The clock latency from the clock pin to the port registers
-       is inside the arcs, and the input and output constraints are the
-       level's port budgets.
-     - ``build/fbc_slice/fbc_slice_slow.lib``,
-       ``build/fbc_slice/fbc_slice_fast.lib``
-     - not built
-   * - Liberty, typical
-     - the same model at the typical corner, for power and IR
-     - ``build/fbc_slice/fbc_slice_typ.lib``
-     - not built
-   * - netlist
-     - the final Verilog of the level, scan stitched
-     - ``build/fbc_slice/final.v``
-     - ``build/mattagami_fbc/final.v``
-   * - SPEF
-     - parasitics extracted from the final layout, one file that serves
-       both corners
-     - ``build/fbc_slice/final.spef``
-     - ``build/mattagami_fbc/final.spef``
-   * - SDC
-     - constraints for ``func`` and ``shift``
-     - ``constraints/fbc_slice.func.sdc``,
-       ``constraints/fbc_slice.shift.sdc``, and
-       ``build/fbc_slice/views_slow.sdc`` (``_fast``, ``_typ``), the
-       ``func`` constraints that each Liberty view was timed with
-     - ``constraints/mattagami_fbc.func.sdc``,
-       ``constraints/mattagami_fbc.shift.sdc``, and
-       ``build/mattagami_fbc/final.sdc``, written by the final stage
-
-The slice's Liberty and LEF are what the top was built against. Timing
-closure of the block is judged flat, across both levels, at both corners.
-To time it flat, read the top's netlist and each slice's netlist, and each
-slice's SPEF with ``-path u_slice0`` to ``-path u_slice3``. Until the top
-has Liberty views, read the block the same way in your chip-level timing.
-
-Placing the block
------------------
-
-The block is a rectangle. Its pins are on the north and south edges only,
-on M5 and M7:
-
-- north: the four pixel streams, streams 0 and 2 above the west half and
-  streams 1 and 3 above the east half
-- south: the AXI and AHB-Lite ports, ``irq``, the clocks, resets and test
-  ports, with ``core_clk`` at the centre
-
-Place the block so that the GPU's render output reaches its north edge and
-the fabric its south edge, and bring ``core_clk`` to the south centre pin.
-The block's clock tree is balanced from that pin.
-
-The block routes signals on M2 to M7 and carries its power grid on M8 and
-M9 across its whole area, so route no chip signal over it. Connect the
-chip's supply to the block's supply pins on the M8 and M9 grid. The block
-keeps its static drop within 2% of the supply on each rail, counted from
-those pins (0.5% inside a slice and 1.5% at the top). The drop of the
-chip's own grid ahead of the pins is not included.
+The analysis took the power of the cells from the sustained workload run
+of the testbench, and the power of each SRAM from *Mattagami-FBC
+specification*, section *Power*, since the SRAM models state none.
 
 Scan and test
 -------------
 
 The block has full scan. Every register except those of the reset
-synchronizers is a scan flop, and the chains are stitched by location
-after placement.
-Each chain holds registers of one clock and one edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Registers
-     - Clock
-     - Edge
-   * - 0 to 15
-     - slice *s* holds chains ``4s`` to ``4s+3``
-     - ``core_clk``
-     - rising
-   * - 16, 17
-     - spine registers
-     - ``core_clk``
-     - rising
-   * - 18
-     - spine port registers next to the slices
-     - ``core_clk``
-     - falling
-   * - 19
-     - register file
-     - ``hclk``
-     - rising
+synchronizers is a scan flop, the chains are stitched by location after
+placement, and each chain holds registers of one clock and one edge. The
+chains, their ports ``scan_in`` and ``scan_out`` and their lengths are
+given in *Mattagami-FBC specification*, section *Scan and clock gating*.
+``make scan-shift-top`` shifts every chain of the final netlists and
+writes the lengths to ``build/h_checks/scan_top.lengths``. A slice holds
+four chains of its own, which the top stitches into its chains.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
-(100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset ports reach the
-registers directly, and drives the test enable of every clock gate. Tie or
-drive ``scan_en`` and ``test_mode`` to 0 in functional use.
+(100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset
+ports reach the registers directly, and it drives the test enable of every
+clock gate. Tie or drive ``scan_en`` and ``test_mode`` to 0 in functional
+use.
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128`` and ``fakeram_256x64`` in each slice,
+``fakeram7_64x256`` in the spine) have abstract views: a typical Liberty
+view without power, a LEF and no drawn layout. So:
+
+- every timing figure of a path that starts or ends at an SRAM is an
+  estimate at SS and FF, which the constraints cover with a 10% derate on
+  the SRAMs in place of 5%
+- the latency of the SRAM clock pins rests on their typical pin load
+- the power and IR drop figures rest on the SRAM power assumed above
+- the GDS holds no SRAM layout, so DRC and LVS of the chip see the SRAMs
+  as empty boxes until the real macros replace them
 
 Figures from the runs
 ---------------------
 
-Sizes, timing and drop figures come from the block's own runs. The
-committed ones are in runs/, and the rest stay in ``build/`` after the run
-that made them.
+Figures in runs/ are committed with the run that made them. The rest stay
+in ``build/`` after the make target that made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - File
-   * - cells after synthesis, cell, core and die area, setup and hold
-       slack, power and wire length of each level
+     - Target
+   * - cells, area, setup and hold slack, power and wire length of each
+       level
      - ``runs/signoff.csv``
-   * - sign-off result of each level, the static IR check among its steps
+     - ``make signoff SIGNOFF_FLAGS=--record``
+   * - sign-off result of each level, the static IR drop among its steps
      - ``runs/fbc_slice.signoff.txt``, ``runs/mattagami_fbc.signoff.txt``
-   * - static drop on each rail
-     - ``build/signoff/fbc_slice/ir/`` and ``build/signoff/mattagami_fbc/ir/``
-       (``VDD.log``, ``VSS.log``), written by ``make signoff``
-   * - insertion delay and skew of the slice
-     - ``runs/fbc_slice.clock.txt``
-   * - slice clock latency at each corner
-     - ``build/fbc_slice/fbc_slice_slow.clock.rpt`` (``_fast``, ``_typ``)
-   * - insertion delay and skew of the top
-     - ``runs/mattagami_fbc.clock.txt``, made from
-       ``build/mattagami_fbc/finish.latency.rpt``
-   * - scan chain lengths
-     - ``build/fbc_slice/final.scan.rpt`` for the slice's four chains,
-       ``build/h_checks/scan_top.lengths`` for the top's 20 chains, written
-       by ``make scan-shift-top``
+     - ``make signoff``
+   * - read-back of the views, and the views against flat timing
+     - ``runs/handoff_checks.txt``, ``build/handoff/checks/``,
+       ``build/mattagami_fbc/abstract_vs_flat.rpt``
+     - ``make handoff``, then ``make handoff-record SLICE_RUN=... TOP_RUN=...``
+   * - insertion delay, skew, tree and transition of each level
+     - ``runs/fbc_slice.clock.txt``, ``runs/mattagami_fbc.clock.txt``,
+       ``build/handoff/LEVEL/LEVEL.clock.rpt``
+     - ``make clock-reports``, then ``make handoff-record``
    * - results of the project's own checks
      - ``runs/own_checks.rst``
+     - ``make own-checks``
    * - cells of each unit
      - ``runs/unit_cells.rst``
-
-The SRAM views have a typical corner only and an estimated power, so the
-timing of paths through them and the drop figures are estimates.
+     - the synthesis of each unit that the record describes

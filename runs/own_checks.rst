@@ -127,6 +127,22 @@ Results
    * - ``own-checks``
      - the SLVT database of the slice, every other check on good inputs
      - ``own checks: FAIL: check-cells-slice``
+   * - constraints of the timing models (``build/fbc_slice/views.sdc``, new)
+     - slice constraints with the clock's driving cell written as ``eval set_driving_cell``
+     - ``build/bad_views/slice/views.sdc: a driving cell is left``
+   * - LEF read-back (``build/handoff/checks/fbc_slice.lef.check``, new)
+     - slice LEF without its ``VDD`` pin
+     - ``FAIL LEF supply pins, power: none``
+   * - Liberty read-back (``build/handoff/checks/fbc_slice_slow.lib.check``, new)
+     - slice SS view with the timing groups of ``pix_valid`` taken out
+     - ``FAIL Liberty ports with timing: 287 of 296 ports, untimed pix_valid, scan_en, test_mode, pk_bits[7], pk_bits[3] and 4 more, of them not listed pix_valid, listed but timed none``
+   * - clock report (``clock-reports``, new)
+     - slice SPEF, R of net ``core_clk`` times 1,500
+     - ``FAIL insertion delay, slice from its clock port, slow: 523.3 ps (limit 380 ps)``, then
+       ``clock-reports: FAIL, see build/bad_views/clk/clocks``, and no report written
+   * - views against flat timing (``abstract-vs-flat``, new)
+     - flat timing's slack table without the row of ``u_slice3/pix_data[7]``
+     - ``abstract timing: FAIL, the two tables list different slice pins``
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
@@ -139,6 +155,25 @@ parasitics. The drivers that it lists and that drive nothing (70 ``CON``
 outputs of full adders in a slice, 336 in the flat design) are left out.
 The reworded-warning run of ``gate.tcl`` before the change printed
 ``gate: unconstrained endpoints: 0``, and the unchanged warning gives 13406.
+
+The hand-off checks (the last five rows) were run later, in a worktree
+whose ``build/`` held copies of slice run s24 and top run t24, with each bad
+input in ``build/bad_views``. The targets were pointed at it
+through ``HANDOFF``, ``SLICE``, ``SLICE_SDC`` and ``CHECK_SLICE``, for
+example::
+
+   make build/bad_views/checks/fbc_slice.lef.check HANDOFF=build/bad_views
+   make build/bad_views/clk/fbc_slice/fbc_slice.clock.rpt HANDOFF=build/bad_views/clk \
+     CHECK_SLICE=build/bad_views/slice_skew
+
+The comparison with flat timing was run as the script
+``scripts/abstract_timing.tcl`` in the router, with ``TOP_BUILD`` set to
+``build/bad_views/top`` and the libraries that make exports, since its make
+target would run flat timing again in the folder that ``TOP_BUILD`` names.
+On the good inputs ``make handoff`` ended with ``handoff: views, read-back
+checks and clock reports of both levels in build/handoff``, every read-back
+line was a PASS (runs/handoff_checks.txt), and ``own-checks`` ended with
+``own checks: PASS`` after the changes below.
 
 Changes
 -------
@@ -160,6 +195,13 @@ drivers with a load and no parasitics: 0``. The top's own SPEF is therefore
 counted alone first, with the drivers inside the slices left out, and each
 slice output pin whose driver has no parasitics there is counted as a top
 net that lacks them.
+
+``check_cells.tcl``, ``check_clocks.tcl``, ``scan_chains.tcl`` and the new
+``check_views.tcl`` take their result line and their input checks from
+``scripts/check_common.tcl``. ``check_clocks.tcl`` now also reports the mean
+latency of each group, the tree's cells by type and its depth for each part
+of the level, and the worst transition on the tree, the last whether or not
+an SDC limits it.
 
 ``check_floorplan.py`` checks the channel between the north and south slice
 of each side at the top (at most 10 um, ``--channel``) and that it holds no

@@ -1,28 +1,8 @@
 # Cell mix and utilization
 
-set failures 0
+set check check_cells
+source scripts/check_common.tcl
 set limits {slvt 32.0 hold 7.0 utilization 66.0 tolerance 3.0}
-
-proc result {ok item figure} {
-    puts [format "%-4s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
-    if {!$ok} {
-        incr ::failures
-    }
-}
-
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "check_cells: $name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        error "check_cells: input $path is missing or empty"
-    }
-    return $path
-}
 
 # Masters that are not counted as cells: fill, decap, taps and macros
 proc counted {master} {

@@ -1,28 +1,8 @@
 # Clock insertion delay, skew and slew
 
-set failures 0
+set check check_clocks
+source scripts/check_common.tcl
 set limits {insertion 650.0 slice_insertion 380.0 skew 60.0 port_skew 120.0}
-
-proc result {ok item figure} {
-    puts [format "%-4s %s: %s" [expr {$ok ? "PASS" : "FAIL"}] $item $figure]
-    if {!$ok} {
-        incr ::failures
-    }
-}
-
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "check_clocks: $name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        error "check_clocks: input $path is missing or empty"
-    }
-    return $path
-}
 
 # Read a number that the timer gives, and stop on anything else
 proc figure {value what} {
@@ -72,7 +52,8 @@ proc judge_group {label pins limit} {
     }
     foreach {kind group} [list registers $flops SRAMs $macros] {
         if {[llength $group]} {
-            puts [format "clocks:   %-9s %6d pins, %.1f to %.1f ps" $kind [llength $group] {*}[lrange [spread $group] 0 1]]
+            puts [format "clocks:   %-9s %6d pins, %.1f to %.1f ps, mean %.1f ps" $kind [llength $group] \
+                {*}[lrange [spread $group] 0 1] [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]]
         }
     }
     result [expr {$high <= $limit}] "insertion delay, $label" [format "%.1f ps (limit %.0f ps)" $high $limit]
@@ -131,6 +112,15 @@ proc slice_registers {pin direction} {
     return $found
 }
 
+# The slice instance that holds a cell or pin, or the level's own part
+proc part_of {name} {
+    set slice [slice_of $name]
+    if {$slice ne ""} {
+        return $slice
+    }
+    expr {$::level eq "slice" ? "slice" : "spine"}
+}
+
 proc slice_of {name} {
     foreach slice $::slices {
         if {[string first $slice/ $name] == 0} {
@@ -164,22 +154,31 @@ proc clock_slew_limit {folder} {
     return $limit
 }
 
-# Every pin of the tree from the clock port, forward through buffers and gates
+# Every pin of the tree from the clock port, forward through buffers and gates. Each cell of the tree
+# goes into tree_cells with its master and its depth in cells from the port, and each sink into
+# sink_depth with the depth of the cell that drives it.
 proc tree_pins {port} {
     set seen {}
     set pins {}
-    set queue [leaf_pins $port input]
+    set queue [lmap pin [leaf_pins $port input] { list $pin 1 }]
     while {[llength $queue]} {
-        set queue [lassign $queue pin]
+        set queue [lassign $queue entry]
+        lassign $entry pin depth
         set name [get_full_name $pin]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
         lappend pins $pin
         set inst [get_cells -of_objects $pin]
-        if {[dict exists $::registers [get_full_name $inst]]} continue
+        if {[dict exists $::registers [get_full_name $inst]]} {
+            dict set ::sink_depth $name [expr {$depth - 1}]
+            continue
+        }
+        dict set ::tree_cells [get_full_name $inst] [list [get_property $inst ref_name] $depth]
         foreach output [get_pins -of_objects $inst -filter "direction == output"] {
             lappend pins $output
-            lappend queue {*}[leaf_pins $output input]
+            foreach next [leaf_pins $output input] {
+                lappend queue [list $next [expr {$depth + 1}]]
+            }
         }
     }
     return $pins
@@ -443,23 +442,50 @@ if {$level eq "slice"} {
     }
 }
 
+# Tree cells by kind, the depth to the sinks, and the worst transition on the tree
+set tree_cells {}
+set sink_depth {}
+set pins [tree_pins $port]
+set kinds {}
+dict for {name entry} $tree_cells {
+    dict incr kinds [list [part_of $name] [lindex $entry 0]]
+}
+set depths {}
+dict for {name depth} $sink_depth {
+    dict lappend depths [part_of $name] $depth
+}
+foreach part [lsort [dict keys $depths]] {
+    set counts {}
+    set total 0
+    dict for {key count} $kinds {
+        lassign $key owner master
+        if {$owner eq $part} {
+            lappend counts "$master $count"
+            incr total $count
+        }
+    }
+    puts [format "clocks: tree cells, %s, %s: %d (%s)" $part $corner $total [join [lsort $counts] {, }]]
+    lassign [spread [dict get $depths $part]] low high
+    puts [format "clocks: tree depth to the sinks, %s, %s: %d to %d cells from core_clk" $part $corner $low $high]
+}
+set worst 0.0
+set worst_pin ""
+foreach pin $pins {
+    foreach side {rise fall} {
+        set slew [figure [get_property $pin slew_max_$side] "the slew at [get_full_name $pin]"]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+puts [format "clocks: worst transition on the tree, %s: %.1f ps at %s over %d pins" $corner $worst $worst_pin [llength $pins]]
+
 # Clock-pin slew, where the constraints limit it
 set slew_limit [clock_slew_limit [required CHECK_SDC_DIR]]
 if {$slew_limit eq ""} {
     puts "SKIP clock-pin slew: no SDC in [required CHECK_SDC_DIR] sets set_max_transition -clock_path"
 } else {
-    set worst 0.0
-    set worst_pin ""
-    set pins [tree_pins $port]
-    foreach pin $pins {
-        foreach side {rise fall} {
-            set slew [figure [get_property $pin slew_max_$side] "the slew at [get_full_name $pin]"]
-            if {$slew > $worst} {
-                set worst $slew
-                set worst_pin [get_full_name $pin]
-            }
-        }
-    }
     result [expr {$worst <= $slew_limit}] "clock-pin slew of the tree, $corner" \
         [format "%.1f ps at %s over %d pins (limit %s ps)" $worst $worst_pin [llength $pins] $slew_limit]
 }

@@ -195,6 +195,10 @@ foreach scene [get_scenes] {
     }
 }
 
+# Slack at the slices' pins, for the comparison with the top timed on the slices' views
+source scripts/boundary_slack.tcl
+write_boundary_table $build/flat_timing.$mode.boundary $slices slow fast
+
 # Judge the report as written
 set failed 0
 set text [read [set channel [open $report]]]

@@ -1,18 +1,7 @@
 # Scan chain lengths from a final netlist
 
-proc required {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "scan chains: $name is not set"
-    }
-    return $::env($name)
-}
-
-proc input_file {path} {
-    if {![file isfile $path] || [file size $path] == 0} {
-        error "scan chains: input $path is missing or empty"
-    }
-    return $path
-}
+set check "scan chains"
+source scripts/check_common.tcl
 
 # Leaf pins and ports on the net of a pin, across hierarchy
 proc net_members {pin} {

@@ -1,7 +1,7 @@
 # Slice hand-off views, one a session
 
 set view $::env(VIEW)
-if {$view ne "lef"} {
+if {$view ni {lef func shift}} {
     set ::env(CORNERS) $view
 }
 source flow/common/setup.tcl
@@ -13,22 +13,19 @@ if {$view eq "lef"} {
     exit
 }
 
-# Drop the driving cells, which name the slow library, from the constraints
-set source [open $::env(DESIGN_SDC)]
-set lines [split [read $source] \n]
-close $source
-set constraints $design_dir/views_$view.sdc
-set target [open $constraints w]
-foreach line $lines {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $target $line
-    }
+# Write a mode's constraints as the timer holds them, the port budgets chosen on extracted wires
+if {$view in {func shift}} {
+    read_spef $design_dir/final.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $design_dir/fbc_slice.$view.sdc
+    exit
 }
-close $target
 
-# Time the routed slice at this corner alone
+# Time the routed slice at this corner alone, against the constraints without driving cells
 set ::clock_tree_built 1
-read_sdc $constraints
+read_sdc $::env(VIEW_SDC)
 set_wire_values
 set_propagated_clock [all_clocks]
 read_spef $design_dir/final.spef

@@ -66,6 +66,8 @@ clone of commit 1f77121 with an empty HOME took 14 minutes 16 seconds
 | `make signoff` | rebuilds every level from a clean checkout to GDS, runs the sign-off command, flat timing and the project's own checks, and fails at the end if any step failed; add `SIGNOFF_FLAGS=--record` after a design change to write the figures to runs/signoff.csv |
 | `make slice`, `make top` | the layout of one level, stage by stage, each stage from the saved database of the one before |
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
+| `make handoff` | after `make signoff`: the views of both levels (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC of each mode) in build/handoff/, each read back, the clock reports (`make clock-reports`) and the slice views against flat timing (`make abstract-vs-flat`); doc/integration.rst describes them |
+| `make handoff-record SLICE_RUN=s24 TOP_RUN=t24` | the excerpts of those reports in runs/, naming the runs |
 | `make own-checks` | SLVT and hold-buffer shares, utilization, clock insertion and skew, scan shift and the four-state reset check |
 | `make pictures` | the layout pictures in runs/ |
 | `tests/run_bench.sh` | every testbench run in Verilator and in the simulator |
