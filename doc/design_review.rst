@@ -8,9 +8,9 @@ counts against the floorplan, timing budgets across the slice boundary and
 the corners, the clock and power plans, and the design's own hazards. They
 recomputed its budgets and reported only faults that they could show with a
 failing case. Every finding was held and the plan was fixed.
-*Mattagami-FBC specification* states each fix. Row R19 was raised after
-the RTL was written, not in the review of the plan, and *Mattagami-FBC
-interface*, section *Resets*, states its fix.
+*Mattagami-FBC specification* states each fix. Rows R19 to R25 were raised
+after the RTL was written, not in the review of the plan. *Mattagami-FBC
+interface*, section *Resets*, states the fixes of R19 to R21.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
@@ -263,3 +263,77 @@ run shows the fix still unmet.
        ``hclk`` cycle)
      - covered: ``registers``, ``hreset``, ``resets``, ``sweep`` and
        ``frame_start`` pass
+   * - R20
+     - A transfer was held in its data phase after an ``hclk`` reset, and
+       ``hresetn`` fell again. The flops that hold it have no reset, so
+       ``HREADYOUT`` stayed 0 for up to two ``hclk`` cycles of the new
+       reset, while AHB-Lite asks every slave to drive it high in reset.
+       The ``HREADYOUT`` monitor did not sample those cycles.
+     - serious
+     - ``HREADYOUT`` is forced to 1 while ``hresetn`` is low. The hold
+       flops clear on the idle cycles of the reset, which lasts at least
+       four ``hclk`` cycles, so nothing is replayed after it.
+     - ``hreset``: 80 writes held in the first or second cycle after an
+       ``hclk`` reset, each cut by ``hresetn`` falling in its address phase
+       or in one of the four cycles after it. ``HREADYOUT`` is checked at
+       both ``hclk`` edges of the reset and just after ``hresetn`` falls,
+       and no held write may be replayed. On the RTL before the fix this
+       check fails in every run of the bench.
+     - covered: ``hreset`` and every other run pass
+   * - R21
+     - Every power-on in the testbench released ``hresetn`` before
+       ``core_rst_n``, so a configuration transfer or a pixel beat in the
+       first cycle after the core reset, with the other side already
+       running, was never seen.
+     - serious
+     - None needed in the RTL, if the runs pass. The specification states
+       that ``tready`` is 0 until the logic behind it is out of reset.
+     - ``resets``: a power-on from a random start with ``core_rst_n``
+       released first, then both resets released with ``hresetn`` first
+       and together, each with a write and reads of reset values in the
+       first ``hclk`` cycle and a beat offered on every stream from the first
+       ``core_clk`` cycle. Each stream's handshakes must equal its frame's
+       beats, which must reach memory as the model gives them, and
+       ``tready`` must be 0 at the first two edges after the release.
+     - covered: ``resets`` passes
+   * - R22
+     - The spine's rising-edge ``core_clk`` flops sat in two chains of
+       5,740 and 5,787 flops, while every slice chain holds 1,068 or
+       1,069, so the block's shift time was 5.4 times the slices'.
+     - serious for test time
+     - The spine's flops are split by clock, edge and location into 14
+       chains of at most 1,069 flops (30 chains at the top), with the new
+       scan ports on the south edge.
+     - ``check_floorplan.py`` holds each level's longest chain to the
+       slice's; ``scan-shift-top`` shifts all 30 chains (runs/top_scan_split.rst)
+     - covered: both pass
+   * - R23
+     - The records gave the worst slacks but not the paths behind them,
+       and the top's hold margin of +3.8 ps at FF had no named cause.
+     - moderate
+     - ``make worst-paths`` writes the worst setup path at SS and hold
+       path at FF of each level and of flat timing. The top's thin hold
+       was on the pixel inputs, which the clock ECO stage now repairs with
+       10 ps more margin.
+     - runs/worst_paths.rst, and the sign-off of the top after the change
+     - covered: the top's worst hold at FF is now +9.2 ps
+   * - R24
+     - Mutant survivors: slice 0's reset held high, the line-store read
+       bypass that never fires, and a burst buffer with 15 tile slots,
+       which the specification gave no depth for the W path to check
+       against.
+     - moderate
+     - The four-state reset run checks every slice's outputs through each
+       core reset. The slice bench fails if the bypass ever fires, since a
+       line has at least 16 groups. The specification gives the beats each
+       stream takes with W held (section *Merge and AXI write master*).
+     - ``make reset-x``, the slice testbench, ``stalls``
+     - covered: each fails on a copy of the RTL with its mutant and passes
+       on the RTL
+   * - R25
+     - The Makefile included the equivalence step by the name of a tool,
+       outside ``tools/``.
+     - minor
+     - The include is named after its step.
+     - ``git grep`` of the four tools' names outside ``tools/``
+     - covered: no match

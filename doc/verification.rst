@@ -18,13 +18,17 @@ memory with ``mem.hex``. Throughout it checks the AXI rules (valid held
 until the handshake, ``WLAST`` on the last beat, no 4 KB crossing, W in AW
 order), the interrupt and ``STATUS``. The AHB master follows wait states.
 It extends a data phase while ``HREADY`` is 0 and holds the next address
-phase and ``HWDATA``. In every ``hclk`` cycle the testbench checks that
-``HREADYOUT`` is 1 during reset and is 0 only for the wait states of a
-transfer that arrives in the first two cycles after ``hresetn`` rises. A
-frame can be sent to a moved ``FRAME_BASE``, and its tiles are then checked
-at the moved addresses and kept out of the final memory image. The
-sign-off command runs it in Verilator, and tests/run_bench.sh runs it in
-Verilator and in the simulator.
+phase and ``HWDATA``. The testbench checks that ``HREADYOUT`` is 1 while
+``hresetn`` is low, at both ``hclk`` edges and a few picoseconds after
+``hresetn`` falls, and that it is 0 only for the wait states of a transfer
+that arrives in the first two cycles after ``hresetn`` rises. In the same
+way ``pix*_tready``, the AXI valids and ``BREADY`` must be 0 just after
+``core_rst_n`` falls and at every ``core_clk`` edge in reset, and
+``tready`` must stay 0 at the first two ``core_clk`` edges after
+``core_rst_n`` rises. A frame can be sent to a moved ``FRAME_BASE``, and
+its tiles are then checked at the moved addresses and kept out of the final
+memory image. The sign-off command runs it in Verilator, and
+tests/run_bench.sh runs it in Verilator and in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -59,14 +63,27 @@ Verilator and in the simulator.
      - ``ENABLE`` falling in mid-frame, an ``hclk`` reset alone in
        mid-traffic with a write in the first cycle after it and five
        transfers queued behind, and an ``hclk`` reset while idle with a read
-       in its first cycle
+       in its first cycle. Then 80 writes held in the first or second cycle
+       after an ``hclk`` reset, each cut by ``hresetn`` falling in its
+       address phase or in one of the four cycles after it, early or late in
+       the cycle, for the minimum 4 cycles or for 5 to 9. After each reset
+       comes either a write in the first cycle (two wait states) or two idle
+       cycles with the held data still on ``HWDATA``, and every register
+       must read its reset value (``FRAME_COUNT`` its count since the core
+       reset), so that a replayed write shows
    * - ``core_reset``
      - a core reset alone in mid-frame and in mid-burst, with the AXI slave
        reset with it, then a whole frame written correctly
    * - ``resets``
-     - both resets at their minimum lengths, alone and together, from a
-       random start state, with a write (``hclk`` reset alone) and a read
-       (both resets) in the first cycle after ``hresetn`` rises
+     - a power-on from a random start state with ``core_rst_n`` released
+       first, then both resets asserted together and released with
+       ``hresetn`` first and at the same moment. After each release a beat
+       is offered on every stream from the first ``core_clk`` cycle, and each
+       stream's handshakes must equal the frame's beats, which must reach
+       memory as the model gives them. A write and reads of reset values go
+       in the first ``hclk`` cycle. Then both resets at their minimum
+       lengths, alone and together, with a write (``hclk`` reset alone) and
+       a read (both resets) in the first cycle after ``hresetn`` rises
    * - ``sweep``
      - 114 resets whose start is swept over a configuration transfer
        between the clocks, and after each ``hclk`` reset alone a write in
@@ -138,37 +155,47 @@ when the slice is built with two lanes.
 Survivors and weaknesses
 ------------------------
 
-Each survivor below was examined and no test at the ports can show it.
+Each survivor below was examined. The first three are what the sign-off
+command's mutant check still lists or has listed, and the others are
+weaknesses found by reasoning.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant or weakness
-     - Why no test shows it
+     - Test, or why no test at the ports shows it
    * - The stripe-0 framing-error count in ``fbc_regs`` keeps its value
        through a core reset
      - The receiver on ``hclk`` follows the count only while the core is
        out of reset, and takes a new value without an event, so a count
        that is not cleared looks the same as one that is.
-   * - ``rst_n`` to slice 0 held high
-     - A core reset lasts at least 16 cycles, longer than the slice's
-       10-cycle pipeline, and the next frame restarts every position
-       counter and the budget at its first beat. Nothing the slice held
-       before the reset reaches memory.
+   * - ``rst_n`` to slice 0 held high (``u_port0.out_reset_f`` stuck at 1)
+     - No port shows it, because a core reset outlasts the slice's
+       pipeline and the next frame restarts the slice's counters. The
+       four-state reset run (``make reset-x``) shows it: it checks that
+       every slice's ``pk_valid`` and ``st_frame_err`` are 0, and
+       ``pk_tile_end`` and ``pk_sof`` are known, from the fourth
+       ``core_clk`` edge of a core reset to its end, at power-on and for a
+       core reset in mid-frame. A copy of the RTL with slice 0's ``rst_n``
+       tied high fails it at both resets. The sign-off command's mutant
+       check runs only the testbench, so it still lists the mutant.
    * - The error SRAM of odd groups written in every cycle
      - The extra writes put a word that the next odd group overwrites
        before any line reads it.
    * - A burst buffer with 15 tile slots in place of 16
-     - The W path holds a tile beyond the slots, so with W stalled a
-       stream takes 274 beats either way. The specification gives no depth
-       for the W path to check against.
+     - With W held, a stream takes 274 beats at 2:1 and the mutant 258.
+       *Mattagami-FBC specification*, section *Merge and AXI write master*,
+       gives the figure, and ``stalls`` checks it.
    * - The echo term of ``STATUS.IDLE``
      - With ``ENABLE`` low required as well, a stale quiet level is always
        0 while the echo is 1, so the term never decides the result.
    * - The line-store write buffer's read bypass
-     - A line has at least 16 groups, so a buffered write always reaches
-       its SRAM long before the next line reads that word. The bypass never
-       fires in any run.
+     - A line has at least 16 groups, and at most six lie between a
+       group's read and its write, so the bypass cannot fire. The slice
+       testbench fails if it does, and a copy of the RTL with four-group
+       lines fails it. A frame that ends partway through a line could fire
+       it, which the spine rules out, since each stream takes exactly
+       ``G H`` beats a frame. That case was not simulated.
 
 Not covered by any run: an EXOKAY response, ``PIXEL_LANES`` = 2 at the top
 level (it is simulated at slice level only), and scan capture.

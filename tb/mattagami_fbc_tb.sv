@@ -85,8 +85,8 @@ module mattagami_fbc_tb;
   wire ahb_hresp;
   wire irq;
 
-  // Scan
-  wire [19:0] scan_out;
+  // Scan, wide enough for 20 or 30 chains
+  wire [29:0] scan_out;
 
   mattagami_fbc dut (
     .core_clk      (core_clk),
@@ -136,7 +136,7 @@ module mattagami_fbc_tb;
     .irq           (irq),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (20'd0),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 
@@ -145,6 +145,7 @@ module mattagami_fbc_tb;
   string case_name = "workload";
   int seed = 1;
   int errors = 0;
+  int error_limit = 20;
   real watchdog_ns = 200000.0;
 
   // Case tables
@@ -251,7 +252,7 @@ module mattagami_fbc_tb;
   task automatic fail(input string text);
     errors = errors + 1;
     $display("[%0t] ERROR %s", $time, text);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL %0d errors, stopping", errors);
       $finish;
     end
@@ -957,8 +958,8 @@ module mattagami_fbc_tb;
     if (!hresetn) begin
       if (hclk_low_edges >= 1 && hclk_started && irq !== 1'b0)
         fail("irq high while hresetn is low");
-      if (hclk_started && ahb_hreadyout !== 1'b1)
-        fail($sformatf("HREADYOUT %b while hresetn is low", ahb_hreadyout));
+      if (ahb_hreadyout !== 1'b1)
+        fail($sformatf("HREADYOUT %b at a rising hclk edge while hresetn is low", ahb_hreadyout));
       if (hclk_started && transfer)
         fail("AHB transfer driven while hresetn is low");
       hclk_high_edges <= 0;
@@ -985,6 +986,49 @@ module mattagami_fbc_tb;
     end
     if (hclk_started && ahb_hresp !== 1'b0)
       fail($sformatf("HRESP %b, expected 0", ahb_hresp));
+  end
+
+  // Sample HREADYOUT a few ps after hresetn falls and at every falling hclk edge in reset. The
+  // reset asserts asynchronously, and the rising-edge check above misses a reset that lands in
+  // mid-cycle, where HREADYOUT must already be 1.
+  always @(negedge hresetn) begin
+    #0.002;
+    if (!hresetn && ahb_hreadyout !== 1'b1)
+      fail($sformatf("HREADYOUT %b just after hresetn fell", ahb_hreadyout));
+  end
+
+  always @(negedge hclk)
+    if (!hresetn && ahb_hreadyout !== 1'b1)
+      fail($sformatf("HREADYOUT %b at a falling hclk edge while hresetn is low", ahb_hreadyout));
+
+  // Core ports as core_rst_n falls and in the first two core_clk cycles after it rises
+  int core_high_edges = 0;
+  int handshakes [0:3] = '{0, 0, 0, 0};
+
+  always @(negedge core_rst_n) begin
+    #0.002;
+    if (!core_rst_n && (pix_tready !== 4'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 ||
+                        m_axi_bready !== 1'b0))
+      fail($sformatf("just after core_rst_n fell: tready %b, AWVALID %b, WVALID %b, BREADY %b", pix_tready,
+                     m_axi_awvalid, m_axi_wvalid, m_axi_bready));
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (pix_tready !== 4'b0 || m_axi_bready !== 1'b0)
+        fail($sformatf("tready %b, BREADY %b at a core_clk edge while core_rst_n is low", pix_tready,
+                       m_axi_bready));
+      core_high_edges <= 0;
+    end else begin
+      if (core_high_edges < 2 && pix_tready !== 4'b0)
+        fail($sformatf("tready %b at core_clk edge %0d after core_rst_n rose, expected 0", pix_tready,
+                       core_high_edges + 1));
+      for (int s = 0; s < 4; s++)
+        if (pix_tvalid[s] && pix_tready[s] === 1'b1)
+          handshakes[s] <= handshakes[s] + 1;
+      if (core_high_edges < 1000)
+        core_high_edges <= core_high_edges + 1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1468,6 +1512,308 @@ module mattagami_fbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Held transfers cut by a reset, and the order of release
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] reset_value_of(input int word);
+    case (word)
+      2: return 32'd15;
+      5: return 32'haa;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Drop hresetn at once; the master resets with it and drives IDLE
+  task automatic hclk_reset_now();
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'd0;
+    last_hclk_reset = $realtime;
+    ctrl_value = 32'd0;
+    irq_enable_value = 32'd0;
+  endtask
+
+  // One held write: hresetn falls offset cycles after its address phase, inside the cycle at the
+  // given fraction, and stays low for the given cycles. An offset of -1 cuts the address phase.
+  task automatic held_write_reset(input int address_edge, input int offset, input int cycles,
+                                  input real fraction, input bit first_cycle, input logic [5:0] target,
+                                  input logic [31:0] value, input string where);
+    logic [5:0] other;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    real when;
+
+    // Reset, then the write in the first or second cycle after the release
+    @(posedge hclk);
+    #(hclk_period * 0.5);
+    hclk_reset_now();
+    release_hclk_at_edge(5);
+    if (address_edge == 2) begin
+      @(posedge hclk);
+      #(hclk_drive);
+    end
+    ahb_hsel = 1'b1;
+    ahb_haddr = target;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+
+    // Drop hresetn while the write is held, or later
+    if (offset < 0) begin
+      #(hclk_period * fraction - hclk_drive);
+      hclk_reset_now();
+    end else begin
+      @(posedge hclk);
+      if (ahb_hready !== 1'b1)
+        fail($sformatf("%s: HREADY %b at the held write's address phase", where, ahb_hready));
+      #(hclk_drive);
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_hwrite = 1'b0;
+      ahb_hwdata = value;
+      repeat (offset) @(posedge hclk);
+      #(hclk_period * fraction - ((offset == 0) ? hclk_drive : 0.0));
+      hclk_reset_now();
+    end
+    #(hclk_period * cycles);
+    hresetn = 1'b1;
+    last_hclk_reset = $realtime;
+
+    // A write in the first cycle after the release, then the held word at its reset value. A
+    // transfer in the first cycle would overwrite a stale held address, so the other cases leave
+    // the bus idle with the held data on HWDATA, where a replay would write it.
+    other = (target == REG_IRQ_ENABLE) ? REG_HEIGHT : REG_IRQ_ENABLE;
+    other_value = (target == REG_IRQ_ENABLE) ? 32'h7 : 32'h1;
+    if (!first_cycle) begin
+      ahb_hwdata = value;
+      repeat (2) @(posedge hclk);
+      #(hclk_drive);
+    end
+    ahb_start_now = 1'b1;
+    ahb_clear();
+    ahb_add(1'b1, other, other_value, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, target, 32'd0, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, other, 32'd0, HTRANS_NONSEQ, 1'b1);
+    ahb_run();
+    if (first_cycle)
+      expect_first_cycle(where);
+    else
+      expect_early_waits(where);
+    if (other == REG_IRQ_ENABLE)
+      irq_enable_value = other_value;
+    if (ahb_op_rdata[1] !== reset_value_of(target))
+      fail($sformatf("%s: held write of %h to word 0x%02h replayed, it reads %h", where, value,
+                     {target, 2'b00}, ahb_op_rdata[1]));
+    if (ahb_op_rdata[2] !== other_value)
+      fail($sformatf("%s: word 0x%02h reads %h, written %h after the release", where, {other, 2'b00},
+                     ahb_op_rdata[2], other_value));
+
+    // No other word changed; FRAME_COUNT counts from the last core reset
+    for (int w = 0; w < 10; w++) begin
+      if (w == REG_STATUS || w == other)
+        continue;
+      reg_read(w[5:0], data, when);
+      if (w == REG_FRAME_COUNT && data !== (done_since_reset & 255))
+        fail($sformatf("%s: FRAME_COUNT %0d, expected %0d", where, data, done_since_reset & 255));
+      else if (w != REG_FRAME_COUNT && data !== reset_value_of(w))
+        fail($sformatf("%s: word 0x%02h reads %h, expected its reset value %h", where, w * 4, data,
+                       reset_value_of(w)));
+    end
+  endtask
+
+  // Writes from the first two cycles after an hclk reset, each cut by another hclk reset
+  task automatic held_write_sweep();
+    int cycles;
+    int held;
+    real fraction;
+    logic [5:0] target [0:5];
+    logic [31:0] value [0:5];
+    string after;
+    string where;
+
+    target[0] = REG_HEIGHT; value[0] = 32'h5a5;
+    target[1] = REG_WEIGHTS; value[1] = 32'h1b;
+    target[2] = REG_IRQ_ENABLE; value[2] = 32'h3e;
+    target[3] = REG_FRAME_BASE; value[3] = 32'h12345660;
+    target[4] = REG_STRIPE; value[4] = 32'h3;
+    target[5] = REG_RATE; value[5] = 32'h1;
+    irq_status_unknown = 1'b1;
+    held = 0;
+    for (int address_edge = 1; address_edge <= 2; address_edge++) begin
+      for (int offset = -1; offset <= 3; offset++) begin
+        for (int length = 0; length < 2; length++) begin
+          for (int variant = 0; variant < 4; variant++) begin
+            cycles = (length == 0) ? 4 : 5 + ctl_random(5);
+            if (variant[0])
+              fraction = 0.6 + 0.35 * ctl_random(100) / 100.0;
+            else
+              fraction = 0.3 + 0.15 * ctl_random(100) / 100.0;
+            after = variant[1] ? "bus idle after" : "transfer at once";
+            where = $sformatf("write at edge %0d, hresetn low from %0.2f into cycle %0d after it for %0d cycles, %s",
+                              address_edge, fraction, offset, cycles, after);
+            note(where);
+            held_write_reset(address_edge, offset, cycles, fraction, !variant[1], target[held % 6],
+                             value[held % 6], where);
+            held++;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d held writes cut by an hclk reset", held));
+  endtask
+
+  real hclk_rise_time = 0.0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  // Release core_rst_n at the drive point of the given core_clk edge from now, with a beat offered
+  // on every stream from the same moment
+  task automatic release_core_with_beats(input int edges);
+    repeat (edges - 1) @(posedge core_clk);
+    for (int s = 0; s < 4; s++)
+      src_hold[s] = 1'b0;
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    last_core_reset = $realtime;
+    note($sformatf("core_rst_n released at %0.3f ns", $realtime));
+
+    // Check that the first edge saw a beat on every stream
+    @(posedge core_clk);
+    if (pix_tvalid !== 4'b1111)
+      fail($sformatf("tvalid %b at the first core_clk edge after core_rst_n rose, a beat was due on every stream",
+                     pix_tvalid));
+  endtask
+
+  // The first hclk cycle: write HEIGHT and read it back with two reset values
+  task automatic first_hclk_access(input int f, input string where);
+    ahb_start_now = 1'b1;
+    ahb_clear();
+    ahb_add(1'b1, REG_HEIGHT, cfg_field(f, 2), HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, REG_STRIPE, 32'd0, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, REG_HEIGHT, 32'd0, HTRANS_NONSEQ, 1'b1);
+    ahb_add(1'b0, REG_WEIGHTS, 32'd0, HTRANS_NONSEQ, 1'b1);
+    ahb_run();
+    expect_first_cycle(where);
+    if (ahb_op_rdata[1] !== 32'd15 || ahb_op_rdata[2] !== cfg_field(f, 2) || ahb_op_rdata[3] !== 32'haa)
+      fail($sformatf("%s: STRIPE, HEIGHT, WEIGHTS read %h %h %h, expected f %h aa", where, ahb_op_rdata[1],
+                     ahb_op_rdata[2], ahb_op_rdata[3], cfg_field(f, 2)));
+  endtask
+
+  // Both resets low (from power-on, or dropped here), then released in the given order, with a
+  // beat of frame f on every stream in the first core_clk cycle and an AHB access in the first
+  // hclk cycle. The frame must come out whole, each beat taken once.
+  task automatic reset_order_phase(input string order, input int f, input bit power_up);
+    int k;
+    int wait_edges;
+    int taken_before [0:3];
+    real fall_time;
+    real release_time;
+    real position;
+    string where;
+
+    // Both resets low, the frame waiting behind held sources
+    if (power_up) begin
+      wait (core_rst_n === 1'b0 && hresetn === 1'b0);
+    end else begin
+      @(posedge core_clk);
+      #(core_period * (0.3 + 0.4 * ctl_random(100) / 100.0));
+      core_reset_begin();
+      hclk_reset_now();
+    end
+    fall_time = $realtime;
+    note($sformatf("resets low at %0.3f ns, released %s", fall_time, order));
+    for (int s = 0; s < 4; s++) begin
+      src_hold[s] = 1'b1;
+      taken_before[s] = handshakes[s];
+    end
+    k = open_frame(f);
+    irq_status_unknown = 1'b1;
+
+    // Release, at least 17 core_clk and 5 hclk edges after the fall
+    case (order)
+      "core_first": begin
+        fork
+          release_core_with_beats(17 + ctl_random(4));
+          begin
+            wait (core_rst_n === 1'b1);
+            release_hclk_at_edge(1 + ctl_random(4));
+            note($sformatf("hresetn released at %0.3f ns", $realtime));
+            first_hclk_access(f, "first hclk cycle, core_rst_n released first");
+          end
+        join
+      end
+      "hclk_first": begin
+        fork
+          begin
+            release_hclk_at_edge(5 + ctl_random(2));
+            note($sformatf("hresetn released at %0.3f ns", $realtime));
+            first_hclk_access(f, "first hclk cycle, hresetn released first");
+          end
+          begin
+            wait (hresetn === 1'b1);
+            wait_edges = 1 + ctl_random(6);
+            while ($realtime + (wait_edges - 1) * core_period < fall_time + 16.0 * core_period)
+              wait_edges++;
+            release_core_with_beats(wait_edges);
+          end
+        join
+      end
+      "together": begin
+        // Pick a core_clk edge whose drive point lies well inside an hclk cycle
+        repeat (16 + ctl_random(4)) @(posedge core_clk);
+        forever begin
+          release_time = $realtime + core_period + core_drive;
+          position = (release_time - hclk_rise_time) / hclk_period;
+          position = position - $floor(position);
+          if (release_time - fall_time > 5.0 * hclk_period && position > 0.2 && position < 0.8)
+            break;
+          @(posedge core_clk);
+        end
+        fork
+          release_core_with_beats(1);
+          begin
+            @(posedge core_clk);
+            #(core_drive);
+            hresetn = 1'b1;
+            last_hclk_reset = $realtime;
+            note($sformatf("hresetn released at %0.3f ns, %0.2f into the hclk cycle", $realtime, position));
+            first_hclk_access(f, "first hclk cycle, both resets released together");
+          end
+        join
+      end
+      default: begin
+        fail($sformatf("unknown release order %s", order));
+        return;
+      end
+    endcase
+
+    // Every stream takes its first beat once the register slices are out of reset
+    where = $sformatf("resets released %s", order);
+    core_wait(10);
+    for (int s = 0; s < 4; s++)
+      if (handshakes[s] == taken_before[s])
+        fail($sformatf("%s: stream %0d took no beat in the first 10 core_clk cycles", where, s));
+
+    // Program and enable: the frame offered from the first cycle comes out whole
+    reg_write(REG_IRQ_ENABLE, 32'h01);
+    wait_idle(where, 500);
+    program_config(f);
+    enable_core();
+    wait_instance(k, 20000);
+    for (int s = 0; s < 4; s++)
+      if (handshakes[s] - taken_before[s] != frame_end[s][f] - frame_begin[s][f] ||
+          inst_taken[k][s] != frame_groups(f))
+        fail($sformatf("%s: stream %0d had %0d handshakes for a frame of %0d beats", where, s,
+                       handshakes[s] - taken_before[s], frame_end[s][f] - frame_begin[s][f]));
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle(where, 500);
+    note($sformatf("%s: frame %0d taken once on every stream and written", where, f));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -1845,7 +2191,7 @@ module mattagami_fbc_tb;
     check_memory(1'b1);
   endtask
 
-  // ENABLE falls in mid-frame, then an hclk reset in mid-frame
+  // ENABLE falls in mid-frame, an hclk reset in mid-frame, and hclk resets that cut held writes
   task automatic test_hreset();
     int k;
     logic [31:0] value;
@@ -1925,6 +2271,9 @@ module mattagami_fbc_tb;
     reg_write(REG_CTRL, 32'd0);
     wait_idle("end of hreset", 500);
 
+    // hclk resets that cut writes held after an hclk reset
+    held_write_sweep();
+
     // hclk reset while idle, with a read in its first cycle
     hclk_reset_pulse(4);
     ahb_start_now = 1'b1;
@@ -1980,16 +2329,23 @@ module mattagami_fbc_tb;
     check_memory(1'b1);
   endtask
 
-  // Resets at their minimum lengths from a random start, alone and together
+  // Power-on from a random start with core_rst_n released first, both resets again released
+  // hresetn first and together, then resets at their minimum lengths, alone and together
   task automatic test_resets();
     int k;
+    int first;
     logic [31:0] value;
     real when;
+    reset_order_phase("core_first", 0, 1'b1);
+    reset_order_phase("hclk_first", 1 % frames, 1'b0);
+    reset_order_phase("together", 2 % frames, 1'b0);
+
     start_case_frames(32'h01);
+    first = inst_count;
     for (int i = 0; i < 3; i++)
       for (int f = 0; f < frames; f++)
         k = open_frame(f);
-    wait_taken(1, 0, 5 + ctl_random(20), 50000);
+    wait_taken(first + 1, 0, 5 + ctl_random(20), 50000);
 
     // Core alone
     core_reset_pulse(16, 0, frames - 1);
@@ -2361,8 +2717,6 @@ module mattagami_fbc_tb;
 
   initial begin
     real period;
-    int core_edges;
-    int hclk_edges;
 
     for (int s = 0; s < 4; s++) begin
       pix_tdata[s] = 128'd0;
@@ -2388,6 +2742,8 @@ module mattagami_fbc_tb;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("error_limit=%d", error_limit))
       ;
     rng_ctl = xorshift(32'h9E3779B9 ^ seed);
     rng_axi = xorshift(32'h85EBCA6B ^ (seed << 3));
@@ -2418,15 +2774,9 @@ module mattagami_fbc_tb;
                    test_name, case_name, seed, core_period, hclk_period, hclk_phase));
     load_case(case_name);
 
-    // Both resets together from time 0, at the minimum lengths in the reset run
-    if (test_name == "resets") begin
-      core_edges = 16;
-      hclk_edges = 4;
-    end else begin
-      core_edges = 20;
-      hclk_edges = 6;
-    end
-    power_on(core_edges, hclk_edges);
+    // Both resets together from time 0; the reset run releases them itself
+    if (test_name != "resets")
+      power_on(20, 6);
 
     case (test_name)
       "workload": test_workload();
