@@ -277,8 +277,8 @@ run shows the fix still unmet.
        ``hclk`` reset, each cut by ``hresetn`` falling in its address phase
        or in one of the four cycles after it. ``HREADYOUT`` is checked at
        both ``hclk`` edges of the reset and just after ``hresetn`` falls,
-       and no held write may be replayed. On the RTL before the fix this
-       check fails in every run of the bench.
+       and no held write may be replayed. On the RTL before the fix the
+       new check failed in ``hreset`` and in most other runs.
      - covered: ``hreset`` and every other run pass
    * - R21
      - Every power-on in the testbench released ``hresetn`` before

@@ -11,43 +11,50 @@ master and the AHB-Lite register file.
 
 ![Top layout: four slices and the burst-buffer SRAMs in blue, cell density in green](runs/mattagami_fbc.png)
 
-**Status.** Both levels give SIGNOFF PASS in one `make signoff` run from a
-clean checkout (slice run s24, top run t24; runs/fbc_slice.signoff.txt,
-runs/mattagami_fbc.signoff.txt), flat timing closes at both corners in both
-modes, and the project's own checks meet their targets
-(runs/release_checks.txt), so signoff/pending lists nothing. The RTL is
-frozen: a change to it needs a reason from a report, a review or a failing
-test. One change was made after freeze, for review row R19 in
-doc/design_review.rst: an AHB transfer that arrives while the register
-file is still in reset now waits instead of being lost. The slice holds
-3,774 um² of cells and 4,213 um² of SRAM, which at 66% gives it a core of
-48.38 x 252.72 um and a die of 50.54 x 254.88 um; the top's die is
-217.73 x 571.32 um.
+## Release 1.0
+
+Release 1.0 is signed off at both levels: one `make signoff` from a clean
+clone of commit RELEASE_COMMIT gives SIGNOFF PASS for the slice (run
+RUN_SLICE) and the top (run RUN_TOP), flat timing closes at SS and FF in
+both modes, and every one of the project's own checks passes
+(runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt,
+runs/release_checks.txt). signoff/pending lists nothing. `make handoff`
+then builds the views of both levels that doc/release.rst lists.
+doc/release.rst also gives the release's known limits. The figures that
+rest on the SRAMs' abstract, typical-only views are estimates: the timing
+of paths at an SRAM, the SRAM power and the IR drop.
+
+The RTL is frozen, and every change after the freeze carries a row of
+doc/design_review.rst as its reason (R19 to R25). The slice holds 3,774 um²
+of cells and 4,213 um² of SRAM, which at 66% gives it a die of 50.54 x
+254.88 um (12,883 um², within the outline goal of 12,900 um²). The top's die
+is 217.73 x 571.32 um.
 
 ## Targets and results
 
-Every figure comes from slice run s24 and top run t24 (runs/README.rst):
+Every figure comes from slice run RUN_SLICE and top run RUN_TOP (runs/README.rst):
 their sign-off reports, the flat timing and own checks of the same
 `make signoff` run (runs/release_checks.txt), and the testbench's runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +18.9 ps, flat +26.0 ps | s24, t24 sign-off; t24 flat timing |
-| Hold at FF, flat, both levels | met | func +9.6 ps, shift +9.6 ps | t24 flat timing |
-| Hold at FF, each level | met | slice +11.0 ps, top +3.8 ps | s24, t24 sign-off |
-| Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload run in s24 and t24 sign-off |
-| Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload run in s24 and t24 sign-off |
+| Core clock, setup at SS | 900 ps | slice +50.2 ps, top +65.8 ps, flat +36.1 ps | sign-off; flat timing |
+| Hold at FF, flat, both levels | met | func +9.5 ps, shift +9.5 ps | flat timing |
+| Hold at FF, each level | met | slice +11.0 ps, top +9.2 ps | sign-off |
+| Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload run in sign-off |
+| Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload run in sign-off |
 | Beat to group code | 12 cycles | 10 at four lanes, 12 at two | slice testbench in CI (ci_model) |
-| Cells a slice / spine | 130,000 / 50,000 | 21,070 / 41,273 synthesized (estimated 65,000 / 25,000; runs/unit_cells.rst) | s24, t24 sign-off |
-| Slice utilization | 66% | 65.9% | s24 own checks |
-| SLVT share | 32% of cells | slice 23.9%, top level 5.8%, all levels 17.5% | s24, t24 own checks |
-| Hold buffers | under 7% of cell area | slice 3.2%, top level 3.2%, all levels 3.2% | s24, t24 own checks |
-| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.83% | s24, t24 sign-off |
-| Insertion delay | 650 ps to every sink, 380 ps in a slice | 474.1 ps, 210.5 ps at SS | t24, s24 own checks |
-| Skew in a slice / the spine | 60 ps | 42.9 / 52.5 ps at SS, 32.6 / 43.0 ps at FF | s24, t24 own checks |
-| Skew, spine to slice port registers | 120 ps | 62.2 ps at SS, 45.6 ps at FF | t24 own checks |
-| Scan chains | every chain shifts, none longer than the slice's longest | 4 in a slice, 30 at the top, at most 1,069 flops at both | s24, t25 scan shift |
-| Sign-off | SIGNOFF PASS | slice PASS, top PASS | s24, t24 |
+| Cells a slice / spine | 130,000 / 50,000 | 21,070 / 40,788 synthesized (estimated 65,000 / 25,000; runs/unit_cells.rst) | sign-off |
+| Slice outline | 12,900 um² | 12,883 um² | sign-off |
+| Slice utilization | 66% | 65.9% | own checks |
+| SLVT share | 32% of cells | slice 23.9%, top level 8.2%, all levels 18.3% | own checks |
+| Hold buffers | under 7% of cell area | slice 3.2%, top level 3.5%, all levels 3.3% | own checks |
+| Static IR drop | 0.5% slice, 1.5% top | slice 0.40%, top 0.83% | sign-off |
+| Insertion delay | 650 ps to every sink, 380 ps in a slice | 489.6 ps, 211.8 ps at SS | own checks |
+| Skew in a slice / the spine | 60 ps | 42.9 / 45.6 ps at SS, 32.7 / 40.5 ps at FF | own checks |
+| Skew, spine to slice port registers | 120 ps | 43.7 ps at SS, 30.0 ps at FF | own checks |
+| Scan chains | every chain shifts, none longer than the slice's longest | 4 in a slice, 30 at the top, at most 1,069 flops at both | scan shift |
+| Sign-off | SIGNOFF PASS | slice PASS, top PASS | sign-off |
 
 ## Building and testing
 
@@ -68,6 +75,7 @@ clone of commit 1f77121 with an empty HOME took 14 minutes 16 seconds
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
 | `make handoff` | after `make signoff`: the views of both levels (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC of each mode) in build/handoff/, each read back, the clock reports (`make clock-reports`) and the slice views against flat timing (`make abstract-vs-flat`); doc/integration.rst describes them |
 | `make handoff-record SLICE_RUN=s24 TOP_RUN=t24` | the excerpts of those reports in runs/, naming the runs |
+| `make worst-paths` | the worst setup and hold paths of each level and of flat timing, from the sign-off and flat timing reports, in build/paths/ |
 | `make own-checks` | SLVT and hold-buffer shares, utilization, clock insertion and skew, scan shift and the four-state reset check |
 | `make pictures` | the layout pictures in runs/ |
 | `tests/run_bench.sh` | every testbench run in Verilator and in the simulator |
@@ -89,5 +97,7 @@ result goes; make it a link to a scratch folder if you like.
 - doc/design_review.rst: the review of the plan and its fixes
 - doc/verification.rst: the testbenches, their results and the survivors
 - doc/integration.rst: notes for the chip team
+- doc/release.rst: the contents of release 1.0, its views and its known
+  limits
 - runs/README.rst: the table of layout runs and the records
 - signoff/pending: what is not met yet, with its figure
