@@ -337,8 +337,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer
 in its own domain, two edges of its clock after the pin rises. The minimum
-lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 4 ``hclk``
-cycles for ``hresetn``, with both clocks running.
+lengths are 16 rising ``core_clk`` edges while ``core_rst_n`` is low and 4
+rising ``hclk`` edges while ``hresetn`` is low, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,9 @@ cycles for ``hresetn``, with both clocks running.
        starts until then. ``FRAME_COUNT`` restarts from 0. Registers on
        ``hclk`` keep their values, and no interrupt is raised by the reset.
    * - ``hresetn`` alone
-     - Every register returns to its reset value, so ``ENABLE`` is 0. The
+     - Every register returns to its reset value, so ``ENABLE`` is 0.
+       ``FRAME_COUNT`` is kept by the core and still counts the frames
+       since the last core reset. The
        core acts as if ``ENABLE`` had fallen: frames already started
        complete and are written, and no new frame starts. The register
        file then sends its reset configuration to the core once the core
@@ -370,7 +372,9 @@ after ``hresetn`` rises is held, because the register file is still in
 reset. Its data phase is extended with ``HREADYOUT`` at 0 until the third
 ``hclk`` edge after ``hresetn`` rises, two wait states at most, and then
 completes as usual. ``HREADYOUT`` is 1 while ``hresetn`` is low and at all
-other times. A pixel beat offered in the first two ``core_clk`` cycles
+other times. A held transfer that ``hresetn`` cuts is dropped, as AHB-Lite
+drops every transfer in flight at a reset, and the master must drive
+``HTRANS`` IDLE while ``hresetn`` is low. A pixel beat offered in the first two ``core_clk`` cycles
 after ``core_rst_n`` rises sees ``tready`` at 0 and waits, so no beat is
 lost.
 

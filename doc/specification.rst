@@ -450,18 +450,20 @@ reset synchronizers are the only asynchronous-reset registers, and
      - Minimum length
      - What it clears
    * - ``core_rst_n``
-     - 16 ``core_clk`` cycles, with ``core_clk`` running
+     - 16 rising ``core_clk`` edges, with ``core_clk`` running
      - every core register, the slices, burst buffers, merge, AXI master
        and the core side of the handshake; the configuration becomes invalid
    * - ``hresetn``
-     - 4 ``hclk`` cycles, with ``hclk`` running
+     - 4 rising ``hclk`` edges, with ``hclk`` running
      - the register file, the handshake request and the status
        synchronizers on ``hclk``
 
 While a domain is in reset no port of it takes a transfer: ``pix*_tready``
 is 0, no AXI valid is raised, and an AHB transfer that arrives while the
-register file is in reset waits with ``HREADYOUT`` at 0 until it is out of
-reset. ``HREADYOUT`` itself is 1 for as long as ``hresetn`` is low, also
+register file is still held by its synchronized reset, in the two ``hclk``
+cycles after ``hresetn`` rises, waits with ``HREADYOUT`` at 0 until the
+register file is out of reset. ``HREADYOUT`` itself is 1 for as long as
+``hresetn`` is low, also
 when the reset falls while such a transfer waits, because AHB-Lite asks that
 of every slave in reset.
 
