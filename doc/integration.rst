@@ -284,11 +284,11 @@ Resets
      - Clears
    * - ``core_rst_n``
      - asynchronous, active low
-     - 16 ``core_clk`` cycles, with ``core_clk`` running
+     - 16 rising ``core_clk`` edges, with ``core_clk`` running
      - every core register, and the AXI port (ARESETn)
    * - ``hresetn``
      - asynchronous, active low
-     - 4 ``hclk`` cycles, with ``hclk`` running
+     - 4 rising ``hclk`` edges, with ``hclk`` running
      - the register file
 
 Each reset is synchronized inside the block in its own domain, so you can
