@@ -49,8 +49,10 @@ tests/run_bench.sh runs it in Verilator and in the simulator.
      - flat, gradient and noisy pictures at both rates, and a configuration
        written while ``ENABLE`` is 1
    * - ``stalls``
-     - bubbles on the streams, long ``AWREADY`` and ``WREADY`` stalls, and
-       one stream active until its 16 tile slots are full
+     - ``WREADY`` held from a frame start with every stream offering
+       beats, where three streams must take 258 beats and one 274, 1,048 in
+       all; bubbles on the streams, long ``AWREADY`` and ``WREADY`` stalls,
+       and one stream active until its 16 tile slots are full
    * - ``framing``
      - beats without ``tuser`` between frames, a wrong ``tlast`` and a
        ``tuser`` in mid-frame, against the ``FRAME_ERROR`` bits of

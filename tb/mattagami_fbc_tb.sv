@@ -1940,18 +1940,67 @@ module mattagami_fbc_tb;
     check_memory(1'b1);
   endtask
 
-  // One stream runs while three wait and W is held: the slice must hold 16 tiles
+  // Wait until no stream has taken a beat of instance k for 400 core_clk cycles
+  task automatic wait_intake_stopped(input int k);
+    int still;
+    int last_taken [0:3];
+    bit moved;
+    for (int s = 0; s < 4; s++)
+      last_taken[s] = -1;
+    still = 0;
+    while (still < 400) begin
+      @(posedge core_clk);
+      moved = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (inst_taken[k][s] != last_taken[s])
+          moved = 1'b1;
+        last_taken[s] = inst_taken[k][s];
+      end
+      still = moved ? 0 : still + 1;
+    end
+  endtask
+
+  // W held from a frame start on all four streams, then one stream alone with W held, then long
+  // W stalls
   task automatic test_stalls();
     int k;
     int held;
-    int still;
-    int last_taken;
+    int total;
+    int plain;
+    int extended;
     start_case_frames(32'h01);
     aw_ready_percent = 80;
     w_ready_percent = 80;
+
+    // Hold WREADY low from the first frame's start, with every stream offering beats
+    w_force_low = 1'b1;
     k = open_frame(0);
+    wait_intake_stopped(k);
+    total = 0;
+    plain = 0;
+    extended = 0;
+    for (int s = 0; s < 4; s++) begin
+      total = total + inst_taken[k][s];
+      if (inst_taken[k][s] == 258)
+        plain++;
+      else if (inst_taken[k][s] == 274)
+        extended++;
+    end
+    note($sformatf("streams took %0d %0d %0d %0d beats of frame 0 with W held from its start, %0d in all",
+                   inst_taken[k][0], inst_taken[k][1], inst_taken[k][2], inst_taken[k][3], total));
+    if (plain != 3 || extended != 1)
+      fail($sformatf("streams took %0d %0d %0d %0d beats with W held from the frame start, expected 258 on three and 274 on one",
+                     inst_taken[k][0], inst_taken[k][1], inst_taken[k][2], inst_taken[k][3]));
+    if (total != 1048)
+      fail($sformatf("streams took %0d beats together with W held from the frame start, expected 1048", total));
+    if (inst_beats_left[k] != exp_count[0])
+      fail("W beats of frame 0 written while WREADY was low");
+
+    // Release W and let the frame drain
+    w_force_low = 1'b0;
     wait_instance(k, 100000);
 
+    // Stream 0 alone with W and AW held
     w_force_low = 1'b1;
     aw_force_low = 1'b1;
     for (int s = 1; s < 4; s++) begin
@@ -1959,16 +2008,7 @@ module mattagami_fbc_tb;
       src_pause_cycles[s] = 6000;
     end
     k = open_frame(1);
-    still = 0;
-    last_taken = -1;
-    while (still < 400) begin
-      @(posedge core_clk);
-      if (inst_taken[k][0] == last_taken)
-        still++;
-      else
-        still = 0;
-      last_taken = inst_taken[k][0];
-    end
+    wait_intake_stopped(k);
     held = inst_taken[k][0];
     note($sformatf("stream 0 took %0d beats of frame 1 with W held (16 tiles are %0d beats)", held,
                    16 * 16));
