@@ -10,7 +10,11 @@ recomputed its budgets and reported only faults that they could show with a
 failing case. Every finding was held and the plan was fixed.
 *Mattagami-FBC specification* states each fix. Rows R19 to R25 were raised
 after the RTL was written, not in the review of the plan. *Mattagami-FBC
-interface*, section *Resets*, states the fixes of R19 to R21.
+interface*, section *Resets*, states the fixes of R19 to R21. Every run
+named as covering passed in release 1.0, the ``make signoff`` of slice run
+s26 and top run t27 from a clean clone of commit 6682e7b. The four-state
+reset run passed among that run's own checks, and the slice testbench runs
+in CI.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the

@@ -17,7 +17,7 @@ constraints, a LEF abstract and Liberty timing models. The ports, registers
 and behaviour are given in *Mattagami-FBC interface*, and the coding,
 floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Figures below name the run that made them: slice run s24 and top run t24.
+Figures below name the run that made them: slice run s26 and top run t27.
 Each comes from a make target, so a later run refreshes them.
 
 Views
@@ -80,7 +80,7 @@ listed under *Ports without timing*. The results are in
 runs/handoff_checks.txt (``make handoff-record``).
 
 The top timed with the slice views gives the slack of flat timing at the
-slices' pins to within 0.8 ps for setup at SS and 0.5 ps for hold at FF
+slices' pins to within 0.8 ps for setup at SS and 0.4 ps for hold at FF
 (runs/abstract_vs_flat.rst). You can therefore time the top with its slices
 as Liberty views, as the top's own flow does, or flat, with each slice's
 netlist and its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
@@ -231,30 +231,30 @@ from ``make clock-reports``. The view figures are the early and late
 latency that each Liberty view publishes, at zero input transition, as
 ``make handoff`` reads them back.
 
-.. list-table:: Latency of ``core_clk`` (runs s24 and t24)
+.. list-table:: Latency of ``core_clk`` (runs s26 and t27)
    :header-rows: 1
 
    * - Sinks
      - SS: range, mean
      - FF: range, mean
    * - top: spine registers
-     - 421.6 to 474.1 ps, 451.0 ps
-     - 281.6 to 324.6 ps, 301.7 ps
+     - 438.6 to 484.3 ps, 459.3 ps
+     - 281.0 to 321.5 ps, 299.4 ps
    * - top: spine SRAM clock pins
-     - 437.9 to 447.4 ps
-     - 290.1 to 301.4 ps
+     - 451.8 to 461.0 ps
+     - 293.2 to 296.3 ps
    * - top: slice registers, four slices
-     - 401.3 to 464.4 ps, 415.5 to 444.1 ps
-     - 265.9 to 310.1 ps, 278.1 to 292.8 ps
+     - 431.4 to 489.6 ps, 445.6 to 469.3 ps
+     - 275.6 to 315.6 ps, 287.8 to 298.4 ps
    * - top: slice SRAM clock pins
-     - 393.0 to 432.2 ps
-     - 262.7 to 284.1 ps
+     - 423.1 to 457.4 ps
+     - 272.5 to 289.6 ps
    * - top: slice clock pins
-     - 225.7 to 255.3 ps
-     - 165.5 to 180.7 ps
+     - 256.6 to 281.5 ps
+     - 175.5 to 186.7 ps
    * - top: view, early and late
-     - 348.0 ps, 440.9 ps
-     - 234.4 ps, 299.1 ps
+     - 374.7 ps, 456.9 ps
+     - 245.1 ps, 299.7 ps
    * - slice: registers
      - 176.0 to 210.5 ps, 190.2 ps
      - 100.7 to 130.1 ps, 112.9 ps
@@ -265,8 +265,8 @@ latency that each Liberty view publishes, at zero input transition, as
      - 145.5 ps, 194.7 ps
      - 85.9 ps, 121.2 ps
 
-The top's view publishes ``hclk`` at 158.1 ps early and 188.2 ps late at
-SS, and 97.1 ps and 125.7 ps at FF. The clock reports cover ``core_clk``
+The top's view publishes ``hclk`` at 129.2 ps early and 155.0 ps late at
+SS, and 94.9 ps and 111.2 ps at FF. The clock reports cover ``core_clk``
 only. They also give the skew within each slice and the spine and between
 the spine's and each slice's port registers, the tree's cells by type and
 its depth, and the worst transition over every pin of the tree at SS and
@@ -295,8 +295,13 @@ Each reset is synchronized inside the block in its own domain, so you can
 assert and release it at any time, provided its clock runs for the minimum
 length. The two resets need no order, and either can be asserted alone.
 While a domain is in reset, no port of it takes a transfer: ``pix*_tready``
-is 0, no AXI valid is raised, and an AHB transfer waits with
-``ahb_hreadyout`` at 0.
+is 0, no AXI valid is raised, and an AHB transfer that arrives in the first
+two ``hclk`` cycles after ``hresetn`` rises waits with ``ahb_hreadyout`` at
+0. While ``hresetn`` itself is low, ``ahb_hreadyout`` is 1 and the master
+must drive ``HTRANS`` IDLE. A transfer that was waiting when ``hresetn``
+fell is dropped. ``ahb_hreadyout`` follows ``hresetn`` through logic alone,
+and that path is excluded from timing and has no arc in the top's Liberty
+view, because it carries no edge that the fabric samples.
 
 ``core_rst_n`` is also the ARESETn of the block's AXI port. The fabric's
 port that the block writes into must be reset by the same signal. A core
@@ -312,7 +317,8 @@ without ``tuser`` is taken, dropped and counted as a framing error of its
 stripe, so the GPU should restart its streams at a frame start.
 ``FRAME_COUNT`` restarts from 0.
 
-An ``hclk`` reset alone returns the registers to their reset values, and
+An ``hclk`` reset alone returns the registers to their reset values, except
+``FRAME_COUNT``, which the core keeps, and
 acts on the core as ``ENABLE`` falling. Frames that have started finish,
 and no new frame starts until software enables the block again.
 
@@ -405,8 +411,8 @@ which covers the whole block. Connect the chip's grid to them there. The
 block keeps its static drop within 2% of the supply on each rail, from
 those pins to any cell or SRAM pin. That budget is shared between the
 levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
-at the top. Sign-off gave 0.403% for the slice (s24) and 0.835% for the top
-(t24), from the sign-off command's IR check in ``make signoff``
+at the top. Sign-off gave 0.403% for the slice (s26) and 0.835% for the top
+(t27), from the sign-off command's IR check in ``make signoff``
 (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The drop of
 your grid ahead of the block's pins comes on top.
 
@@ -453,7 +459,7 @@ lockup latch.
      - 250
 
 No chain is longer than the slice's longest, so a full load or unload takes
-1,069 shift cycles. The flop counts are those of run t25.
+1,069 shift cycles. The flop counts are those of run t27.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
 (100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset

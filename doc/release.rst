@@ -3,7 +3,7 @@ Mattagami-FBC release 1.0
 
 Release 1.0 is the first version of Mattagami-FBC that you can take into a
 chip. Both levels give SIGNOFF PASS in one ``make signoff`` from a clean
-clone of the release commit (slice run RUN_SLICE, top run RUN_TOP), flat
+clone of the release commit (slice run s26, top run t27), flat
 timing closes in both modes at SS and FF, and every one of the project's own
 checks passes. runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt
 and runs/release_checks.txt hold the excerpts of that run, and
@@ -85,9 +85,11 @@ Known limits
   one set of extraction rules.
 - Mutant survivors and weaknesses are listed in *Mattagami-FBC
   verification*, section *Survivors and weaknesses*. The sign-off command
-  still lists two survivors: the stripe-0 framing-error count through a core
-  reset, which no port shows, and slice 0's reset held high, which the
-  four-state reset run shows but the mutant check does not run.
+  lists two survivors at the top and one in the slice: the stripe-0
+  framing-error count through a core reset and the odd-group error SRAM
+  written in every cycle, which no port shows, and slice 0's reset held
+  high, which the four-state reset run shows but the mutant check does not
+  run.
 - No run covers an EXOKAY response, ``PIXEL_LANES`` = 2 at the top level,
   or scan capture. Scan shift is simulated through every chain.
 - The path from ``hresetn`` to ``HREADYOUT`` is excluded from timing. It
@@ -95,6 +97,8 @@ Known limits
   ``HREADYOUT`` at every release of ``hresetn``.
 - Layout results repeat exactly only at the same thread count (``THREADS``
   = 4, the default).
+- The top testbench takes about 20 minutes to build in Verilator through
+  ``tests/run_bench.sh``.
 - The spine holds 40,788 cells against the plan's first estimate of 25,000,
   and a slice 21,070 against 65,000. *Mattagami-FBC specification* gives the
   measured sizes.

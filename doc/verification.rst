@@ -123,21 +123,22 @@ Results
      - CI
    * - Top testbench, 12 runs, both levels
      - pass, 16.000 pixels and 256.000 write bits a cycle
-     - sign-off of slice run s24 and top run t24 (runs/fbc_slice.signoff.txt,
+     - sign-off of release runs s26 and t27 (runs/fbc_slice.signoff.txt,
        runs/mattagami_fbc.signoff.txt)
    * - Top testbench, 12 runs in Verilator and in the simulator
-     - pass, 1.8 s in Verilator and 8.1 s in the simulator for all runs
-     - ``tests/run_bench.sh all both``
+     - pass, 12 runs in each tool; building the testbench in Verilator takes
+       about 20 minutes there (the sign-off command's own build about one)
+     - ``tests/run_bench.sh all top``
    * - Coverage of lines and branches
      - pass at both levels, lines 100% and branches 100% (top: 757 of 757
        lines, 396 of 396 branches), bar 90%
-     - sign-off of runs s24 and t24
+     - sign-off of runs s26 and t27
    * - Mutants
      - pass at both levels. Slice: all drawn mutants caught, 95% of those
        in control logic. Top: 29 of 30 caught (bar 26), 19 of 20 in control
-       logic (bar 14). The three survivors are the first three in the list
-       below.
-     - sign-off of runs s24 and t24
+       logic (bar 14). The three survivors, two at the top and one in the
+       slice, are the first three in the list below.
+     - sign-off of runs s26 and t27
    * - Slice testbench, four lanes (``+lanes=4``)
      - pass, every case, latency 10 cycles
      - ``tests/run_bench.sh all both``, Verilator and the simulator
@@ -158,8 +159,8 @@ Survivors and weaknesses
 ------------------------
 
 Each survivor below was examined. The first three are what the sign-off
-command's mutant check still lists or has listed, and the others are
-weaknesses found by reasoning.
+command's mutant check lists in release runs s26 and t27, and the others
+are weaknesses found by reasoning.
 
 .. list-table::
    :header-rows: 1

@@ -173,6 +173,26 @@ Slice (``fbc_slice``)
      - 3,774
      - ``make signoff`` from a clean clone, GDS merged by KLayout: the same
        DEF as s23, SIGNOFF PASS, fbc_slice.signoff.txt, gds_merge.rst
+   * - s25
+     - sign-off
+     - +36.1 (flow), +50.2 (sign-off)
+     - 0
+     - +12.1 (flow), +11.0 (sign-off)
+     - none
+     - 0
+     - 3,774
+     - the same DEF as s24, signed off with the outline goal of at most
+       12,900 um² in the limits: die 12,883 um², SIGNOFF PASS
+   * - s26
+     - sign-off
+     - +36.1 (flow), +50.2 (sign-off)
+     - 0
+     - +12.1 (flow), +11.0 (sign-off)
+     - none
+     - 0
+     - 3,774
+     - release 1.0, ``make signoff`` from a clean clone of 6682e7b: the
+       same DEF as s24, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -352,14 +372,39 @@ Top (``mattagami_fbc``)
      - 67,881 with macros
      - scan ports widened to 30, the spine's registers in 14 chains of at
        most 1,048 flops, top_scan_split.rst
+   * - t26
+     - sign-off
+     - +75.0 (flow), +65.8 (sign-off)
+     - 0
+     - +7.5 (flow), +9.2 (sign-off)
+     - none
+     - 0
+     - 67,643 with macros
+     - ``HREADYOUT`` high in reset, the 30 chains of t25, and pixel and
+       scan inputs repaired with 10 ps more hold margin: every sign-off
+       check passed but ``levels`` and ``record``, top_input_hold.rst
+   * - t27
+     - sign-off
+     - +75.0 (flow), +65.8 (sign-off)
+     - 0
+     - +7.5 (flow), +9.2 (sign-off)
+     - none
+     - 0
+     - 67,643 with macros
+     - release 1.0, ``make signoff`` from a clean clone of 6682e7b: the
+       same DEF as t26, SIGNOFF PASS, flat timing and own checks met,
+       mattagami_fbc.signoff.txt, release_checks.txt
 
-Run t24 is the top that the sign-off report in mattagami_fbc.signoff.txt
-was made on. It was rebuilt by ``make signoff SIGNOFF_FLAGS=--record`` from
-a clean clone of commit 1f77121, with the GDS of both levels merged by
-KLayout. Its DEF is the same, byte for byte, as that of the trial t23.
-release_checks.txt holds the flat timing and own check lines of that run.
+Runs s26 and t27 are release 1.0, the runs that the sign-off reports in
+fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
+built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 6682e7b in 86 minutes, and their DEFs are the same, byte for byte,
+as those of s24 and t26. release_checks.txt holds the flat timing and own
+check lines of that run, and ``make handoff`` then built every view and
+wrote handoff_checks.txt and the two clock reports.
 
 worst_paths.rst names the worst setup path at SS and the worst hold path at
 FF of the slice, the top and flat timing in runs s24 and t24, with what
-limits each, and worst_paths.txt holds their path tables, written by ``make
-worst-paths`` from the sign-off reports and the flat timing report.
+limits each, and those of release runs s26 and t27. worst_paths.txt holds
+the path tables of s26 and t27, written by ``make worst-paths`` from the
+sign-off reports and the flat timing report.

@@ -120,3 +120,12 @@ Paths through the SRAMs use their typical views on both sides, so this
 comparison says nothing of how far those views are from the silicon. The
 top's own views were read back by ``make handoff``, but no chip-level
 timing used them.
+
+Release runs s26 and t27
+------------------------
+
+The same comparison on release 1.0, from ``make handoff`` after its ``make
+signoff`` run, gives a largest setup difference of -0.8 ps at
+``u_slice2/pk_code[44]`` and a largest hold difference of +0.4 ps at
+``u_slice3/pk_code[74]`` (runs/handoff_checks.txt). The interface table
+above is of runs s24 and t24.

@@ -17,16 +17,16 @@ fbc_slice,wire_length_um,305722
 mattagami_fbc,bench_cycles,4281
 mattagami_fbc,bench_pixels_per_cycle,16
 mattagami_fbc,bench_write_bits_per_cycle,256
-mattagami_fbc,cell_area_um2,9607.07
+mattagami_fbc,cell_area_um2,9608.61
 mattagami_fbc,core_area_um2,122693
 mattagami_fbc,die_area_um2,124392
-mattagami_fbc,excepted_endpoints,400
-mattagami_fbc,exceptions,19
-mattagami_fbc,hold_slack_ns,0.003812
+mattagami_fbc,excepted_endpoints,403
+mattagami_fbc,exceptions,20
+mattagami_fbc,hold_slack_ns,0.009196
 mattagami_fbc,max_delays_ns,0.9
 mattagami_fbc,period_ns,0.9
-mattagami_fbc,power_mw,196.152
-mattagami_fbc,setup_slack_ns,0.018896
-mattagami_fbc,synth_cells,41273
-mattagami_fbc,timed_endpoints,55757
-mattagami_fbc,wire_length_um,670713
+mattagami_fbc,power_mw,195.797
+mattagami_fbc,setup_slack_ns,0.065826
+mattagami_fbc,synth_cells,40788
+mattagami_fbc,timed_endpoints,55777
+mattagami_fbc,wire_length_um,665989

@@ -1,5 +1,5 @@
-Worst paths of the release (slice run s24, top run t24)
-=======================================================
+Worst paths of runs s24 and t24, and of release 1.0
+===================================================
 
 Both levels of Mattagami-FBC are clocked by ``core_clk`` at 900 ps. The
 sign-off of slice run s24 and top run t24 passed with the margins below, in
@@ -127,7 +127,9 @@ in the last hold repair of the clock ECO stage, for example through a
 minimum input delay of -10 ps on ``pix*_tdata`` in that session only. That
 is tighter than the committed constraints, which stay as they are. One more
 HB2xp67 (18.6 ps at FF on this path) on each of the six ends would cover it,
-and their 229.0 ps of setup leaves room for it. The clock side would be the second choice. Moving the
+and their 229.0 ps of setup leaves room for it. Run t26 made this change, for the
+scan inputs as well (top_input_hold.rst). The clock side would be the
+second choice. Moving the
 stream-2 skid gate's leaf nearer the reference branch takes back part of the
 18.4 ps, but the clock ECO has to keep the spine's skew within its limit.
 
@@ -208,3 +210,58 @@ an estimate. The endpoint slacks at FF and SS quoted for the SRAMs, the
 pixel inputs and ``u_writer.w_count[2]`` come from sign-off's table of end
 slacks, not from a path report. Paths that touch the SRAMs stay estimates,
 because their timing views are typical only.
+
+Release runs s26 and t27
+------------------------
+
+Release 1.0 carries the ``HREADYOUT`` fix, the 30 scan chains and the
+10 ps hold margin on the pixel and scan inputs. ``make worst-paths`` on its
+``make signoff`` run gives the paths below, whose tables are now in
+``worst_paths.txt``. The slice's layout is the same as s24's, so its two
+paths are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Slack (ps)
+     - Startpoint
+     - Endpoint
+   * - slice
+     - setup, SS
+     - +50.2
+     - ``u_quant.residual_s7[415]``
+     - ``u_line_store.g_bank[0].u_error.u_mem``, pin ``wd_in[25]``
+   * - slice
+     - hold, FF
+     - +11.0
+     - ``u_quant.residual_s6[7]``
+     - ``u_quant.residual_s7[7]``
+   * - top
+     - setup, SS
+     - +65.8
+     - port ``pix2_tdata[120]``
+     - ``u_stream2.main_data[120]``
+   * - top
+     - hold, FF
+     - +9.2
+     - ``u_port2.out_data_r[52]``
+     - ``u_port2.out_data_r[15]``, pin ``SI`` (a scan link)
+   * - flat
+     - setup, SS
+     - +36.1
+     - ``u_slice2/u_predict.residual_s4[184]``
+     - ``u_slice2/u_predict.g_mode[1].g_step[2].g_wide.width_q[2]``
+   * - flat
+     - hold, FF
+     - +9.5
+     - ``u_port1.out_data_f[102]`` (falling edge)
+     - ``u_port1.out_data_f[104]``, pin ``SI``
+
+The top's thinnest hold is now a scan link between two port registers of
+slice 2's spine port, and the thinnest flat hold a falling-edge scan link,
+both with no cell between the flops.
+A hold cell on such links would be the next step if a margin is wanted
+there. The top's worst setup path is now a pixel input, which carries the
+hold cells that the new margin added. Neither path was analysed further.

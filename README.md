@@ -14,8 +14,8 @@ master and the AHB-Lite register file.
 ## Release 1.0
 
 Release 1.0 is signed off at both levels: one `make signoff` from a clean
-clone of commit RELEASE_COMMIT gives SIGNOFF PASS for the slice (run
-RUN_SLICE) and the top (run RUN_TOP), flat timing closes at SS and FF in
+clone of commit 6682e7b gives SIGNOFF PASS for the slice (run
+s26) and the top (run t27), flat timing closes at SS and FF in
 both modes, and every one of the project's own checks passes
 (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt,
 runs/release_checks.txt). signoff/pending lists nothing. `make handoff`
@@ -32,7 +32,7 @@ is 217.73 x 571.32 um.
 
 ## Targets and results
 
-Every figure comes from slice run RUN_SLICE and top run RUN_TOP (runs/README.rst):
+Every figure comes from slice run s26 and top run t27 (runs/README.rst):
 their sign-off reports, the flat timing and own checks of the same
 `make signoff` run (runs/release_checks.txt), and the testbench's runs.
 
