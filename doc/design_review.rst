@@ -83,7 +83,7 @@ run shows the fix still unmet.
        margin.
      - flat timing with extracted parasitics at SS and FF in both modes,
        hold-buffer share of each level
-     - covered: flat timing of top run t24 with slice run s24 meets setup
+     - covered: flat timing of top run t27 with slice run s26 meets setup
        and hold in both modes at SS and FF (``make top_flat_timing``,
        runs/release_checks.txt)
    * - R5
@@ -170,8 +170,8 @@ run shows the fix still unmet.
      - Near-root sinks get a wired trunk segment like the far sinks', and
        skew is measured at SS and FF.
      - clock report at SS and FF
-     - covered: 42.9 ps at SS and 32.6 ps at FF in the slice (run s24),
-       52.5 ps and 43.0 ps in the spine after the clock ECO (run t24),
+     - covered: 42.9 ps at SS and 32.6 ps at FF in the slice (run s26),
+       45.6 ps and 40.5 ps in the spine after the clock ECO (run t27),
        ``make check-clocks-slice``, ``check-clocks-top``
    * - R13
      - The slice's cell limit of 130,000 is above the roughly 110,000 cells

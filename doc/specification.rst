@@ -1073,7 +1073,7 @@ Budgets
      - 21,070 synthesized, limit 130,000
      - sign-off size check on the synthesized slice
    * - Cells in the spine
-     - 41,273 synthesized, limit 50,000
+     - 40,788 synthesized (release run t27), limit 50,000
      - sign-off size check on the synthesized top
    * - Slice utilization
      - 66% of the slice core, cells and SRAMs
@@ -1104,7 +1104,7 @@ Budgets
 
 The cell limits are twice the customer's estimates (section *Sizes*),
 since synthesis settings alone can move a count by half. The spine's
-41,273 cells take 83% of its limit. The sign-off command runs up to about
+40,788 cells in release run t27 take 82% of its limit. The sign-off command runs up to about
 110,000 cells in one level. If the first synthesis gives a slice more than
 about 100,000 cells, ``PIXEL_LANES`` goes to 2.
 

@@ -64,8 +64,8 @@ mutants) at both levels, the layout flow at full size through detailed
 routing at both levels with a gate on its reports, the floorplan and scan
 check, the early sign-off of each placed level, and the equivalence check of
 each final netlist against the RTL. On this machine, a run from a clean
-clone of commit 1f77121 with an empty HOME took 14 minutes 16 seconds
-(2026-12-24).
+clone of commit 2d36836 (release 1.0 and its records) with an empty HOME
+took 15 minutes 3 seconds (2026-12-24).
 
 | Command | What it does |
 |---|---|
@@ -74,7 +74,7 @@ clone of commit 1f77121 with an empty HOME took 14 minutes 16 seconds
 | `make slice`, `make top` | the layout of one level, stage by stage, each stage from the saved database of the one before |
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
 | `make handoff` | after `make signoff`: the views of both levels (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC of each mode) in build/handoff/, each read back, the clock reports (`make clock-reports`) and the slice views against flat timing (`make abstract-vs-flat`); doc/integration.rst describes them |
-| `make handoff-record SLICE_RUN=s24 TOP_RUN=t24` | the excerpts of those reports in runs/, naming the runs |
+| `make handoff-record SLICE_RUN=s26 TOP_RUN=t27` | the excerpts of those reports in runs/, naming the runs |
 | `make worst-paths` | the worst setup and hold paths of each level and of flat timing, from the sign-off and flat timing reports, in build/paths/ |
 | `make own-checks` | SLVT and hold-buffer shares, utilization, clock insertion and skew, scan shift and the four-state reset check |
 | `make pictures` | the layout pictures in runs/ |
