@@ -93,3 +93,8 @@ min = 16.0
 [[goal]]
 figure = "bench_write_bits_per_cycle"
 min = 256.0
+
+# Top outline, with the burst buffers in one column of a narrower spine
+[[goal]]
+figure = "die_area_um2"
+max = 100000
