@@ -1,28 +1,8 @@
-# Routing
+# Detailed routing
 
 source $::env(TOP_FLOW)/read.tcl
 source $::env(TOP_FLOW)/report.tcl
 
-# Global routing, with capacity held back on the crowded lower layers
-set_global_routing_layer_adjustment M2-M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.2
-global_route -congestion_report_file $::env(TOP_BUILD)/route.congestion.rpt
-estimate_parasitics -global_routing
-report_stage global_route
-
-# Repair timing on the global routes, then route the changes again. Slew and load were
-# repaired at the tree: a second repair_design here also buffers against crosstalk,
-# which took 31,000 buffers and overflowed the routes.
-repair_timing -setup
-repair_timing -hold -hold_margin 2
-detailed_placement
-check_placement
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage global_route_repaired
-
-# Detailed routing
 detailed_route -output_drc $::env(TOP_BUILD)/route.drc.rpt -droute_end_iter 64
 repair_routed 0 3
 report_stage route
