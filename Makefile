@@ -134,14 +134,24 @@ ci_top_flow: $(TOP_BUILD)/finish.odb slice_views
 	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --early $(TOP_BUILD)/placed.def --out $(CI_OUT)/mattagami_fbc.early
 	$(MAKE) equiv-top
 
-# Layout pictures: macros, cell density and pins, drawn by KLayout without a display
-pictures: runs/fbc_slice.png runs/mattagami_fbc.png
+# Layout pictures: macros, cell density and pins, drawn by KLayout without a display. The large
+# pictures add the clock tree and a legend.
+pictures: runs/fbc_slice.png runs/mattagami_fbc.png runs/fbc_slice.large.png runs/mattagami_fbc.large.png
+
+LARGE_PICTURE = PICTURE_LONG_SIDE=1200 PICTURE_SHADES=8 PICTURE_CLOCK=1 PICTURE_LEGEND=1
 
 runs/fbc_slice.png: $(SLICE)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=120 $(PYTHON_EXE) scripts/layout_picture.py
 
+runs/fbc_slice.large.png: $(SLICE)/final.def scripts/layout_picture.py scripts/check_floorplan.py
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_BIN=1.08 $(LARGE_PICTURE) $(PYTHON_EXE) scripts/layout_picture.py
+
 runs/mattagami_fbc.png: $(TOP_BUILD)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=200 PICTURE_BIN=4 PICTURE_LEFS="$(SLICE)/fbc_slice.lef" \
+	  $(PYTHON_EXE) scripts/layout_picture.py
+
+runs/mattagami_fbc.large.png: $(TOP_BUILD)/final.def scripts/layout_picture.py scripts/check_floorplan.py
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_BIN=2.16 PICTURE_LEFS="$(SLICE)/fbc_slice.lef" $(LARGE_PICTURE) \
 	  $(PYTHON_EXE) scripts/layout_picture.py
 
 .PHONY: pictures

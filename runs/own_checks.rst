@@ -154,6 +154,12 @@ Results
    * - views against flat timing (``abstract-vs-flat``, new)
      - flat timing's slack table without the row of ``u_slice3/pix_data[7]``
      - ``abstract timing: FAIL, the two tables list different slice pins``
+   * - spine utilization (``check_floorplan.py --level top``, new)
+     - the release-1.0 top DEF, run t27, and a copy of it with every
+       ``DECAPx10_ASAP7_75t_L`` swapped for ``BUFx16f_ASAP7_75t_L``, a cell
+       of the same size
+     - ``FAIL spine utilization 24.3% is outside 35 to 65%`` (run t27) and
+       ``FAIL spine utilization 87.1% is outside 35 to 65%`` (the copy)
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
@@ -185,6 +191,33 @@ On the good inputs ``make handoff`` ended with ``handoff: views, read-back
 checks and clock reports of both levels in build/handoff``, every read-back
 line was a PASS (runs/handoff_checks.txt), and ``own-checks`` ended with
 ``own checks: PASS`` after the changes below.
+
+The spine utilization check was run on the release-1.0 top DEF, run t27,
+with the slice LEF that the run read (its hash is the one in the run's
+stamps). ``$T`` below is the folder of run t27's build and ``$S`` that of
+slice run s26::
+
+   python3 scripts/check_floorplan.py --level top --def $T/final.def --lef $S/fbc_slice.lef
+
+Its spine lines were::
+
+   check_floorplan: spine x 51.624 to 166.104 um, y 1.080 to 570.240 um, 65157.4 um2
+   check_floorplan: spine cells 9607.5 um2, SRAMs 6224.4 um2 (4 fakeram7_64x256)
+   FAIL spine utilization 24.3% is outside 35 to 65%
+   check_floorplan: FAIL (1)
+
+Every other line of that run passed, as before the change. A sum over the
+DEF's components with ``awk``, of the cells that lie wholly inside the
+spine, gave 24.26%. The placed DEF of the same run gives 23.3%. The check
+passed (40.0%, ``check_floorplan: PASS``) on a copy of the run's DEF with
+every fourth ``DECAPx10_ASAP7_75t_L`` swapped for ``BUFx16f_ASAP7_75t_L``.
+That run and those of the copies below were made with ``--no-chains``.
+Copies without ``ROW`` lines, with the west slices under another master name
+and with the slices moved to overlap gave ``FAIL spine utilization: no rows
+in the DEF``, ``FAIL spine utilization: found 0 west and 2 east slices of
+master fbc_slice`` and ``FAIL spine utilization: the spine between the
+slices is empty``. The floorplan check of the slice's DEF printed the same
+lines as before the change.
 
 Changes
 -------
@@ -224,6 +257,18 @@ recipe in ``$C/bad/signoff_recipe``, with each step replaced by ``false`` or
 ``true``, ran all four steps and printed ``sign-off steps: FAIL in fbc_slice
 top_flat_timing``.
 
+``check_floorplan.py`` now checks the spine's utilization at the top. The
+spine is the rectangle from the east edge of the west slices to the west
+edge of the east slices, over the full height of the core that the rows
+give. The slices are found by their master, ``fbc_slice``. Every placed
+standard cell except fillers and decaps counts by the part of its outline
+inside the spine, tap cells included, and so does every other macro (the
+four burst-buffer SRAMs). The share must lie between 35% and 65%. Below
+35% the spine is mostly empty die that the area budget pays for. Above 65%
+the cells exceed the density that the flow places at (0.65), which leaves
+the SRAM pins no room for their hold buffers. The check fails when it finds
+no rows, no slice on one side or no space between the slices.
+
 Not checked
 -----------
 
@@ -237,3 +282,8 @@ a final stage, only through the harness ``$C/bad/gate_reworded.tcl``, which
 sources it. ``lanes-check`` writes to a fixed folder under ``build`` and was
 left out of the ``own-checks`` runs. The reset check read the RTL of the
 working tree, which held uncommitted edits to ``rtl/spine/fbc_regs.v``.
+
+The release-1.0 layout fails the spine utilization check at 24.3%, so
+``ci_top_flow`` would stop at ``check_floorplan.py`` on it. On the layout of
+run t31, the one-column floorplan, the check passed at 40.6%
+(runs/top_floorplan.rst).

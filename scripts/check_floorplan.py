@@ -13,7 +13,13 @@ PLATFORM_LEF = os.path.join(FLOW_HOME, "platforms", "asap7", "lef")
 LEGAL_MACRO_ORIENTS = {"N", "FN", "S", "FS"}
 SLICE_ORIENTS = {"u_slice0": "FN", "u_slice1": "N", "u_slice2": "FN", "u_slice3": "N"}
 SLICE_CHAINS = 4
+SLICE_MASTER = "fbc_slice"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Spine utilization in percent. Below the low bound the spine is mostly empty die that the area budget pays for.
+SPINE_LOW = 35.0
+# Above the high bound the cells exceed the flow's placement density (0.65), leaving no room for the SRAM pins' hold buffers.
+SPINE_HIGH = 65.0
 
 failures = []
 
@@ -57,10 +63,25 @@ def read_lefs(paths):
     return macros
 
 
+# Split a net's routing into straight wires (layer, x1, y1, x2, y2). A star stands for
+# the coordinate of the point before, and a RECT holds offsets, not points.
+def route_segments(text):
+    segments = []
+    for piece in re.split(r"\+ (?:ROUTED|FIXED|COVER) | NEW ", text)[1:]:
+        layer = piece.split()[0]
+        last = None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: -?\d+)? \)", re.sub(r"RECT \([^)]*\)", "", piece)):
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            if last is not None and point != last:
+                segments.append((layer,) + last + point)
+            last = point
+    return segments
+
+
 # Read the parts of a DEF that the checks need
 def read_def(path):
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "routed_layers": set()}
+              "routed_layers": set(), "clock_wires": {}}
     section = None
     statement = ""
     with open(path) as handle:
@@ -122,6 +143,8 @@ def read_def(path):
                 design["nets"][words[1]] = [(inst, pin) for inst, pin in connections]
                 for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
                     design["routed_layers"].add(layer)
+                if "+ USE CLOCK" in text:
+                    design["clock_wires"][words[1]] = route_segments(text)
     return design
 
 
@@ -129,8 +152,9 @@ def unit(design, value):
     return value / design["units"]
 
 
-# Check utilization of the core by cells, taps and macros
-def check_utilization(design, macros, target, tolerance):
+# Find the core from the rows. Rows stop at the macros, so the core spans the rows and
+# the macros together.
+def core_box(design, macros):
     site_height = 0.27
     units = design["units"]
     xs = []
@@ -138,17 +162,38 @@ def check_utilization(design, macros, target, tolerance):
     for _, x, y, _, count_x, _, step_x in design["rows"]:
         xs += [x, x + count_x * step_x]
         ys += [y, y + site_height * units]
-    # Rows stop at the macros, so the core spans the rows and the macros together
+    if not xs:
+        return None
     for component in design["components"].values():
         master = macros.get(component["master"])
         if master and master["class"].startswith("BLOCK") and component["status"] != "UNPLACED":
             width, height = master["size"]
             xs += [component["x"], component["x"] + width * units]
             ys += [component["y"], component["y"] + height * units]
-    if not xs:
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+# Outline of a placed instance in DEF units
+def outline(design, component, master):
+    units = design["units"]
+    width, height = master["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width * units, component["y"] + height * units)
+
+
+def is_filler(component, master):
+    name = component["master"].upper()
+    return master["class"].startswith("CORE SPACER") or "FILL" in name or "DECAP" in name
+
+
+# Check utilization of the core by cells, taps and macros
+def check_utilization(design, macros, target, tolerance):
+    core = core_box(design, macros)
+    if core is None:
         fail("utilization: no rows in the DEF")
         return
-    left, right, bottom, top = min(xs), max(xs), min(ys), max(ys)
+    left, bottom, right, top = core
     core_area = unit(design, right - left) * unit(design, top - bottom)
     used = 0.0
     for name, component in design["components"].items():
@@ -156,8 +201,7 @@ def check_utilization(design, macros, target, tolerance):
         if master is None or master["size"] is None:
             fail("utilization: master %s of %s has no LEF size" % (component["master"], name))
             continue
-        if master["class"].startswith("CORE SPACER") or "FILL" in component["master"].upper() \
-                or "DECAP" in component["master"].upper():
+        if is_filler(component, master):
             continue
         used += master["size"][0] * master["size"][1]
     if core_area <= 0:
@@ -168,6 +212,68 @@ def check_utilization(design, macros, target, tolerance):
         fail("utilization %.1f%% is not within %.1f points of %.1f%%" % (percent, tolerance, target))
     else:
         passed("utilization %.1f%% (target %.1f%%)" % (percent, target))
+
+
+# Check how much of the spine, between the west and east slices over the core's height,
+# its cells and SRAMs cover. A cell counts by the part of it inside the spine.
+def check_spine(design, macros, low, high):
+    core = core_box(design, macros)
+    if core is None:
+        fail("spine utilization: no rows in the DEF")
+        return
+    slices = []
+    for name, component in design["components"].items():
+        if component["master"] != SLICE_MASTER:
+            continue
+        master = macros.get(component["master"])
+        if master is None or master["size"] is None or component["status"] == "UNPLACED":
+            fail("spine utilization: slice %s has no LEF size or no place" % name)
+            return
+        slices.append(outline(design, component, master))
+    centre = (core[0] + core[2]) / 2.0
+    west = [box for box in slices if box[0] + box[2] < 2 * centre]
+    east = [box for box in slices if box[0] + box[2] >= 2 * centre]
+    if not west or not east:
+        fail("spine utilization: found %d west and %d east slices of master %s" % (len(west), len(east), SLICE_MASTER))
+        return
+    spine = (max(box[2] for box in west), core[1], min(box[0] for box in east), core[3])
+    spine_area = unit(design, spine[2] - spine[0]) * unit(design, spine[3] - spine[1])
+    spine_text = "x %.3f to %.3f um, y %.3f to %.3f um" % tuple(unit(design, value) for value in
+                                                                 (spine[0], spine[2], spine[1], spine[3]))
+    if spine[2] <= spine[0] or spine[3] <= spine[1]:
+        fail("spine utilization: the spine between the slices is empty (%s)" % spine_text)
+        return
+    print("check_floorplan: spine %s, %.1f um2" % (spine_text, spine_area))
+
+    # Add up cells and macros by their part inside the spine
+    cell_area = 0.0
+    macro_area = 0.0
+    macro_masters = defaultdict(int)
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["size"] is None:
+            fail("spine utilization: master %s of %s has no LEF size" % (component["master"], name))
+            return
+        if component["status"] == "UNPLACED" or component["master"] == SLICE_MASTER or is_filler(component, master):
+            continue
+        box = outline(design, component, master)
+        width = min(box[2], spine[2]) - max(box[0], spine[0])
+        height = min(box[3], spine[3]) - max(box[1], spine[1])
+        if width <= 0 or height <= 0:
+            continue
+        area = unit(design, width) * unit(design, height)
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+            macro_masters[component["master"]] += 1
+        else:
+            cell_area += area
+    percent = 100.0 * (cell_area + macro_area) / spine_area
+    masters = ", ".join("%d %s" % (count, name) for name, count in sorted(macro_masters.items())) or "none"
+    print("check_floorplan: spine cells %.1f um2, SRAMs %.1f um2 (%s)" % (cell_area, macro_area, masters))
+    if low <= percent <= high:
+        passed("spine utilization %.1f%% (%.0f to %.0f%%)" % (percent, low, high))
+    else:
+        fail("spine utilization %.1f%% is outside %.0f to %.0f%%" % (percent, low, high))
 
 
 # Check macro orientation and keep-outs
@@ -491,6 +597,7 @@ def main():
     check_macros(design, macros, arguments.halo, arguments.level)
     if arguments.level == "top":
         check_channels(design, macros, arguments.channel)
+        check_spine(design, macros, SPINE_LOW, SPINE_HIGH)
     check_pins(design, pin_rules, top_layer)
     check_layers(design, top_layer)
     if not arguments.no_chains and arguments.level == "slice":
