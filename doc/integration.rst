@@ -88,13 +88,16 @@ netlist and its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
 Placing the block
 -----------------
 
-The block is a rectangle. Its pins are on the north and south edges only,
-on M5 and M7:
+The block is a rectangle of 177.552 x 536.22 um, the size of its LEF. Its
+pins are on the north and south edges only, on M5 and M7. Spans are measured
+from the west corner:
 
-- north: the four pixel streams, streams 0 and 2 above the west half and
-  streams 1 and 3 above the east half
-- south: the AXI and AHB-Lite ports, ``irq``, the clocks, resets and test
-  ports, with ``core_clk`` at the centre
+- north: the four pixel streams over the middle of the edge, in the order
+  0, 2, 3, 1 from the west, between 56.4 and 121.1 um
+- south: the test and reset ports between 2 and 49.6 um, the AXI ports
+  between 52.6 and 124.9 um, ``core_clk`` at the centre (88.76 um), and the
+  AHB-Lite ports, ``irq``, ``hclk`` and ``hresetn`` between 127.9 and
+  175.6 um
 
 Place the block so that the GPU's render output reaches its north edge and
 the fabric its south edge, and bring ``core_clk`` to the south centre pin.

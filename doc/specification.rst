@@ -544,8 +544,8 @@ chains, and the top has 30 with the 16 of the slices.
 Floorplan
 ---------
 
-The top is a rectangle with a vertical spine down its middle, from a north
-input band to a south band, and two slices on each side of the spine.
+The top is a rectangle with a vertical spine down its middle, from the north
+edge to a south band, and two slices on each side of the spine.
 ``u_slice0`` (north-west) and ``u_slice2`` (south-west) are mirrored about
 the vertical axis (MY). ``u_slice1`` (north-east) and ``u_slice3``
 (south-east) are placed as drawn (R0). The pins of every slice then face the
@@ -553,20 +553,24 @@ spine. The north and south slice of a side are separated by a channel of at
 most 10 um. No signal crosses the channel, and it is kept free of cells,
 because rows under 14 um beside a macro get no tap cells.
 
-The north band holds the AXI4-Stream register slice of each stream below
-its ``pix``\ *s* pins, streams 0 and 2 above the west half and streams 1
-and 3 above the east half. The burst buffers sit in the south half of the
-spine, beside ``u_slice2`` and ``u_slice3``, in two columns of two 64x256
-SRAMs. The buffers of slices 0 and 2 are in the west column and those of
-slices 1 and 3 in the east column. Both columns face a central strip, which
-holds the joiners, the merge, the AXI write master and the 256-bit W path
-down to the pins. The register file sits in the south band beside the AHB
-pins. The SRAMs obstruct M1 to M4 only, so the group codes run from the
-spine port registers to the joiners over the SRAMs on M5 to M7.
+The pixel streams enter at the north end of the spine, and the AXI4-Stream
+register slice of each stream is placed there, below its ``pix``\ *s*
+pins. The burst buffers stand in one column of four 64x256 SRAMs on the
+spine's axis, from the south band up, the buffers of the north slices
+above those of the south slices. Each SRAM faces its own slice's side, so
+that no write path crosses the column. A strip on each side of the column
+holds the joiners of its two buffers and the hold buffers of their SRAM
+inputs, and carries the read data of its two SRAMs down to the merge. The
+merge, the AXI write master and the 256-bit W path lie below the column and
+in the south band, over the AXI pins. The register file sits in the south
+band beside the AHB pins. The SRAMs obstruct M1 to M4 only, so wires from
+one strip to the other cross the column on M5 to M7.
 
-Each of the three SRAMs has its pins on its west edge, on M4. The east column of
-the spine and the slice SRAMs as drawn are placed N, and the west column is
-placed FN. Macros take N, FN, S or FS only.
+Each of the three SRAMs has its pins on its west edge, on M4. The slice SRAMs
+and the burst buffers of ``u_slice0`` and ``u_slice2`` are placed N (R0), with
+their pins to the west, and the burst buffers of ``u_slice1`` and
+``u_slice3`` FN (MY), with their pins to the east. Macros take N, FN, S or FS
+only.
 
 .. list-table::
    :header-rows: 1
@@ -743,10 +747,10 @@ Slice pins
 The slice has 296 pins, all on the spine edge. Because the edge is
 vertical, the pins are on a horizontal layer, and every pin is on M4. The
 inputs lie on the north half of the edge and the code outputs on the south
-half, since the pixel beats come from the north band and the codes go to the
-burst buffers in the south half of the spine. ``core_clk`` sits at the
-middle of the edge, for the clock tree below, and the test pins at the
-south corner. The pins of a group are spread evenly over its span, so the
+half, since the pixel beats come from the north end of the spine and the
+codes go to the burst buffers in the south half of the spine. ``core_clk``
+sits at the middle of the edge, for the clock tree below, and the test pins
+at the south corner. The pins of a group are spread evenly over its span, so the
 pitch is the span divided by the count. Heights are measured from the
 slice's south edge.
 
@@ -790,12 +794,42 @@ Top outline
 ~~~~~~~~~~~
 
 The top floorplan (flow/top/floorplan.tcl) builds the outline from the
-slice's abstract and the burst-buffer SRAM. The spine holds a lane of port
-registers 12 um wide beside each slice, an SRAM column on each side and a
-central strip of 24 um. The south band is 27 um, the north band 24.3 um and
-the channel between the slices of a side 8.1 um, within the 10 um of the
-budget. Widths are rounded to sites of 0.054 um and heights to rows of
-0.27 um.
+slice's abstract and the burst-buffer SRAM, and each part of the spine is
+sized from what it holds. Widths are rounded to sites of 0.054 um and
+heights to rows of 0.27 um.
+
+The SRAM column sets the middle of the spine. Each 64x256 SRAM is 33.25 um
+wide and takes 174 rows (46.98 um), and the four are stacked with no rows
+between them, so the column is 33.25 x 187.92 um. From north to south it
+holds the SRAMs of ``u_buffer0`` (N), ``u_buffer1`` (FN), ``u_buffer2`` (N)
+and ``u_buffer3`` (FN). The north slices' buffers are on top, nearest the
+code pins of their slices, and the sides alternate, so that each strip has
+SRAM pins beside every other SRAM and room for logic beside the others.
+
+A lane of 4.32 um beside each slice holds that slice's spine port
+registers next to its pins, so that only the short hop across the boundary
+is a half-cycle path. In run t27 the port registers of a slice and the hold
+cells on their paths took 229 um², which fills 21% of the lane along the
+slice's 254.88 um edge. The rest of the lane takes the slice's clock leaf
+and the repair buffers of the boundary paths.
+
+A strip of 16.2 um on each side of the column holds the joiners of its two
+burst buffers, the hold buffers of their SRAM inputs, and the read data of
+its two SRAMs on their way down to the merge, 512 wires. In run t28 one
+strip of 21.6 um beside a column facing one way carried all 1,024 read
+wires, and the global router found 9,218 crowded gcells and overflowed once
+hold repair had added its buffers. A strip of 16.2 um has 450 tracks on M3,
+337 on M5 and 253 on M7, so the read wires take about half of it.
+
+The south band holds the AXI write master's W queue and output registers,
+the register file and the reset synchronizers, 1,018 um² of cells in run
+t27. It is 16.2 um high, so they fill 36% of it across the die, and it is a
+whole number of strap pitches (5.4 um), which keeps the slices' edges where
+they were in the spine's M6 grid. At 13.5 um (run t29) a strap lay 0.1 um
+from the north slices' lower edge, and the router left an M6 spacing fault
+there. The north band is dropped, because the stream register slices sit
+in the spine below their pins. The channel between the slices of a side is
+8.1 um, within the 10 um of the budget.
 
 .. list-table::
    :header-rows: 1
@@ -804,39 +838,40 @@ budget. Widths are rounded to sites of 0.054 um and heights to rows of
      - Derivation
      - Size (um)
    * - spine width
-     - 2 x (12 + 33.25) + 24
-     - 114.48
+     - 2 x (4.32 + 16.2) + 33.25
+     - 74.304
    * - core width
-     - 2 x 50.544 + 114.48
-     - 215.568
+     - 2 x 50.544 + 74.304
+     - 175.392
    * - core height
-     - 27 + 2 x 254.88 + 8.1 + 24.3
-     - 569.16
+     - 16.2 + 2 x 254.88 + 8.1
+     - 534.06
    * - die
      - core with a margin of 1.08 on every side
-     - 217.728 x 571.32
+     - 177.552 x 536.22
 
-The slices are flush with the core's west and east sides, the south slices
-on the south band and the north slices one channel above them. The burst
-buffers stand on each side of the central strip, 12 um from the spine's axis
-at 108.864 um. The lower pair is 10 um above the south slices' lower edge
-and the upper pair 5.4 um above the lower pair, each on the row below.
-The placed macros' lower edges lie on multiples of 0.048 um, so in run t21
-the north slices stand at 291.072 um instead of 291.06 um, the channel is
-8.112 um and the north band 24.288 um.
+The die is 95,207 um², 23% less than the 124,392 um² of release 1.0 and
+under the top's outline goal of 100,000 um². The slices are flush with the
+core's west and east sides, the south slices on the south band and the
+north slices one channel above them. The placed macros' lower edges lie on
+multiples of 0.048 um, so in run t31 the column starts at 17.28 um, the
+north slices stand at 280.272 um instead of 280.26 um and the channel is
+8.112 um. The spine's cells and SRAMs fill 40.6% of the spine between the
+slices, against 24.3% in release 1.0 (``check_floorplan.py``, which asks for
+35 to 65%).
 
 Top pins
 ~~~~~~~~
 
 The top's pins are on its north and south edges, on the vertical layers M5
 and M7, at least two tracks apart. Each group of ports is kept to a span of
-its edge, measured from the west corner. The north edge is cut into
-quarters of 54.432 um, one stream each, with the streams of the south slices
-in the middle two since they run down the spine. A span keeps 1 um from a
-quarter line, 2 um from the edge's centre and 2 um from a corner. On the
-south edge the spine runs from 51.624 to 166.104 um. The AXI pins keep 1 um
-inside it, and the groups beside it 2 um outside it and 2 um from the
-corners.
+its edge, measured from the west corner. The pixel streams enter over the
+spine, which runs from 51.624 to 125.928 um. Between the port lanes it is
+cut into quarters of 16.416 um, one stream each, with the streams of the
+south slices in the middle two since they run down the spine. A stream's
+span keeps 0.5 um from the ends of its quarter. On the south edge the AXI
+pins keep 1 um inside the spine, and the groups beside it 2 um outside it
+and 2 um from the corners.
 
 .. list-table::
    :header-rows: 1
@@ -849,19 +884,19 @@ corners.
      - ``pix0_*``, 132 a stream (``tdata`` 128, ``tvalid``, ``tlast``,
        ``tuser``, ``tready``)
      - 132
-     - 2 to 53.432
+     - 56.444 to 71.86
    * - north
      - ``pix2_*``
      - 132
-     - 55.432 to 106.864
+     - 72.86 to 88.276
    * - north
      - ``pix3_*``
      - 132
-     - 110.864 to 162.296
+     - 89.276 to 104.692
    * - north
      - ``pix1_*``
      - 132
-     - 164.296 to 215.728
+     - 105.692 to 121.108
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``core_rst_n``
      - 63
@@ -869,19 +904,19 @@ corners.
    * - south
      - ``m_axi_*`` (300 out, 5 in)
      - 305
-     - 52.624 to 165.104, under the spine
+     - 52.624 to 124.928, under the spine
    * - south
      - ``core_clk``
      - 1
-     - 108.864, the centre
+     - 88.776, the centre
    * - south
      - ``ahb_*`` (43 in, 34 out), ``irq``, ``hclk``, ``hresetn``
      - 80
-     - 168.104 to 215.728, east of the spine
+     - 127.928 to 175.552, east of the spine
 
-The pin placer packs each stream against the quarter line, which lies just
-inside the spine's edge. In run t21 each stream's pins lie within 10 um,
-about 77 on M5 and 55 on M7, and the AXI pins between 59.6 and 120.9 um.
+In run t31 the pins of each stream lie within 15.3 um, about 75 on M5 and
+57 on M7, the AXI pins between 61.8 and 116.5 um, and ``core_clk`` at
+88.764 um, on the nearest track.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -903,15 +938,18 @@ Routing layers
 Clock tree
 ----------
 
-The root is the ``core_clk`` pin at the centre of the south edge. A trunk
-runs up the spine to the height of the channels between the north and south
-slices and splits there, on the spine's axis, into four branches of equal
-length. Each branch runs across to its spine edge and then north or south to
-the slice's clock pin. The pin is at the middle of the spine edge, because
-the north and south slices of a side are both placed without a mirror about
-the horizontal axis. Each branch then runs half the spine's width across
-and 127.44 um plus half the channel along the edge, the same for all four
-slices.
+The root is the ``core_clk`` pin at the centre of the south edge. The SRAM
+column covers the spine's axis, so the trunk runs up the middle of the strip
+east of the column, to the height of the channels between the north and
+south slices, and splits there into four branches. The trunk's two nets are
+kept from the router's repair, which laid buffers on a trunk over the SRAMs
+(four in run t29) and on one beside them (four BUFx8 and BUFx10 in run
+t31, 78 ps later at the slice clock pins than run t32 without them). Each
+branch runs across to its spine edge and
+then north or south to the slice's clock pin, and the four are routed to
+the same length within 2 um. The pin is at the middle of the spine edge,
+because the north and south slices of a side are both placed without a
+mirror about the horizontal axis.
 
 Inside a slice the tree aims at 250 ps from its clock pin to every sink, and
 the specification's requirements allow 380 ps. The total from the root is at

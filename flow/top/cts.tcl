@@ -49,11 +49,33 @@ foreach iterm $buffer_pins {
 }
 
 # Trunk from the root at the south edge up the spine to the split, with one repeater
-# halfway, on M7 so that its delay is mostly wire and holds across corners
+# halfway, on M7 so that its delay is mostly wire and holds across corners. Where an SRAM
+# column covers the spine's centre line, the trunk runs up the strip east of it, since
+# the router would buffer a clock wire laid over the SRAMs.
+set trunk_x $centre_x
+set east_edge [ord::dbu_to_microns [$die xMax]]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [ord::dbu_to_microns [$box xMin]]
+    if {[$master getName] eq "fbc_slice"} {
+        if {$west > $centre_x && $west < $east_edge} {
+            set east_edge $west
+        }
+    } elseif {$west < $centre_x && [ord::dbu_to_microns [$box xMax]] > $centre_x} {
+        set trunk_x [expr {max($trunk_x, [ord::dbu_to_microns [$box xMax]])}]
+    }
+}
+if {$trunk_x != $centre_x} {
+    set trunk_x [expr {($trunk_x + $east_edge) / 2.0}]
+}
 set root [db_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_net getName] \
-    -location [list $centre_x 4.0] -buffer_name clock_root -net_name clock_trunk_low]]
+    -location [list $trunk_x 4.0] -buffer_name clock_root -net_name clock_trunk_low]]
 set middle [db_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[[$root findITerm Y] getNet] getName] \
-    -location [list $centre_x [expr {$split_y / 2.0}]] -buffer_name clock_trunk -net_name clock_trunk_high]]
+    -location [list $trunk_x [expr {$split_y / 2.0}]] -buffer_name clock_trunk -net_name clock_trunk_high]]
 
 # Split: one driver for each slice at the split, each branch running to a leaf buffer
 # beside the slice's clock pin, the four branches matched in length. Each leaf drives its
@@ -77,7 +99,7 @@ dict for {stripe iterm} $slice_pins {
         -load_pins_on_diff_nets -location [list [expr {$pin_x + 3.0 * $side}] $pin_y] \
         -buffer_name clock_leaf$stripe -net_name clock_slice$stripe]]
     set branch [db_inst [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [list [$leaf findITerm A]] \
-        -location [list $centre_x $split_y] -buffer_name clock_split$stripe -net_name clock_branch$stripe]]
+        -location [list $trunk_x $split_y] -buffer_name clock_split$stripe -net_name clock_branch$stripe]]
     lappend branch_nets [[[$branch findITerm Y] getNet] getName]
     lappend leaf_nets [[[$leaf findITerm Y] getNet] getName]
     dict set leaf_by_stripe $stripe [$leaf getName]
@@ -89,8 +111,12 @@ steer_nets $branch_nets M6-M7 2.0
 foreach inst $clock_cells {
     set_dont_touch [get_cells [$inst getName]]
 }
+
+# Keep the router's repair off the trunk. Its wire buffers on the trunk cost about 60 ps
+# of insertion delay in every branch, and the BUFx24 drives the full length on M7.
+set_dont_touch [get_nets $trunk_nets]
 detailed_placement
-puts "clock: trunk split at y $split_y um, [llength $sinks] spine sinks shared over four leaves"
+puts "clock: trunk at x $trunk_x um, split at y $split_y um, [llength $sinks] spine sinks shared over four leaves"
 
 # Trees behind the clock gates first, so that the leaves' trees count the time behind
 # each gate when they are balanced

@@ -41,15 +41,19 @@ set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 
-# Spine width: a lane of port registers beside each slice, an SRAM column on each
-# side and the central strip for the merge and the W path
-set port_lane 12.0
-set strip_width 24.0
-set spine_width [on_sites [expr {2 * ($port_lane + $buffer_width) + $strip_width}]]
+# Spine width: a lane of port registers beside each slice, one column of burst-buffer
+# SRAMs at the centre and a strip on each side of it for the buffers' SRAM logic, the
+# merge and the W path
+set port_lane 4.32
+set strip_width 16.2
+set spine_width [on_sites [expr {2 * ($port_lane + $strip_width) + $buffer_width}]]
 
-# Heights: north input band, two slices with the channel between them, south band
-set north_band 24.3
-set south_band 27.0
+# Heights: south band, two slices with the channel between them. The south band is a
+# whole number of strap pitches (5.4 um), so that the slices' edges keep clear of the
+# spine's M6 straps. The stream register slices sit in the spine's north end under their
+# pins, so no band is kept above the north slices.
+set south_band 16.2
+set north_band 0.0
 set channel 8.1
 set margin 1.08
 set core_width [on_sites [expr {2 * $slice_width + $spine_width}]]
@@ -77,20 +81,18 @@ foreach inst $slices {
     $inst setPlacementStatus FIRM
 }
 
-# Burst buffers in the south half of the spine, two columns with their pins towards the
-# central strip, the north slices' buffers above the south slices'
+# Burst buffers in one column at the centre of the spine, stacked from the south band
+# up with the north slices' buffers on top. Each faces its own slice's side, so that
+# the strips take turns beside the SRAM pins and no write path crosses the column.
 set spine_x [expr {$margin + $slice_width}]
 set centre_x [expr {$margin + $core_width / 2.0}]
-set west_column [on_sites [expr {$centre_x - $strip_width / 2.0 - $buffer_width}]]
-set east_column [on_sites [expr {$centre_x + $strip_width / 2.0}]]
-set lower_row [on_rows [expr {$south_y + 10.0}]]
-set upper_row [on_rows [expr {$lower_row + $buffer_height + 5.4}]]
+set column_x [on_sites [expr {$centre_x - $buffer_width / 2.0}]]
+set buffer_pitch [expr {ceil($buffer_height / 0.27 - 1e-6) * 0.27}]
 foreach inst $buffers {
     set stripe [stripe_of $inst]
-    set x [expr {$stripe % 2 == 0 ? $west_column : $east_column}]
-    set y [expr {$stripe < 2 ? $upper_row : $lower_row}]
-    set orientation [expr {$stripe % 2 == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set y [on_rows [expr {$south_y + (3 - $stripe) * $buffer_pitch}]]
+    set orientation [expr {$stripe % 2 == 0 ? "R0" : "MY"}]
+    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -99,14 +101,15 @@ foreach inst $buffers {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.08 -halo_width_y [expr {$channel / 2.0 + 0.27}]
 
-# Pixel streams on the north edge, each above its side of the spine, the south
-# slices' streams nearer the middle since they run down the spine
-set quarter [expr {$die_width / 4.0}]
-set top_regions [dict create \
-    0 [list 2.0 [expr {$quarter - 1.0}]] \
-    2 [list [expr {$quarter + 1.0}] [expr {$centre_x - 2.0}]] \
-    3 [list [expr {$centre_x + 2.0}] [expr {3 * $quarter - 1.0}]] \
-    1 [list [expr {3 * $quarter + 1.0}] [expr {$die_width - 2.0}]]]
+# Pixel streams on the north edge over the spine, one quarter of it each between the
+# port lanes, the south slices' streams in the middle two since they run down the spine
+set spine_end [expr {$spine_x + $spine_width}]
+set quarter [expr {($spine_width - 2 * $port_lane) / 4.0}]
+set top_regions {}
+foreach stripe {0 2 3 1} position {0 1 2 3} {
+    set left [expr {$spine_x + $port_lane + $position * $quarter}]
+    dict set top_regions $stripe [list [expr {$left + 0.5}] [expr {$left + $quarter - 0.5}]]
+}
 dict for {stripe span} $top_regions {
     set_io_pin_constraint -pin_names [get_ports pix${stripe}_*] -region top:[join $span -]
 }
@@ -114,7 +117,6 @@ dict for {stripe span} $top_regions {
 # Core clock at the middle of the south edge, the AXI master beside it under the spine,
 # the AHB slave and hclk to the east, test and reset to the west
 place_pin -pin_name core_clk -layer M5 -location [list $centre_x 0] -force_to_die_boundary
-set spine_end [expr {$spine_x + $spine_width}]
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region bottom:[expr {$spine_x + 1.0}]-[expr {$spine_end - 1.0}]
 set_io_pin_constraint -pin_names [get_ports {ahb_* irq hclk hresetn}] -region bottom:[expr {$spine_end + 2.0}]-[expr {$die_width - 2.0}]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode core_rst_n}] -region bottom:2.0-[expr {$spine_x - 2.0}]
@@ -153,15 +155,6 @@ foreach inst $slices {
         set x1 [expr {$x2 - $lane_dbu}]
     }
     fence port_lane$stripe "^u_port${stripe}\\." $x1 [$box yMin] $x2 [$box yMax]
-}
-
-# Keep each stream's register slice in the north band, under its own pins
-set band_bottom [ord::microns_to_dbu [expr {$north_y + $slice_height + 1.08}]]
-set band_top [ord::microns_to_dbu [expr {$margin + $core_height}]]
-dict for {stripe span} $top_regions {
-    lassign $span left right
-    fence stream_band$stripe "^u_stream${stripe}\\." [ord::microns_to_dbu $left] $band_bottom \
-        [ord::microns_to_dbu $right] $band_top
 }
 
 # Keep the synchronizer that gates the ready and valid outputs at the middle of the
