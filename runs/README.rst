@@ -394,6 +394,57 @@ Top (``mattagami_fbc``)
      - release 1.0, ``make signoff`` from a clean clone of 6682e7b: the
        same DEF as t26, SIGNOFF PASS, flat timing and own checks met,
        mattagami_fbc.signoff.txt, release_checks.txt
+   * - t28
+     - global route
+     - -337.8
+     - -11,749
+     - +4.4
+     - 12,457
+     -
+     - 67,944 with macros
+     - one SRAM column facing a single strip, die 88,965 um²: the strip's
+       read wires crowd it and hold repair overflows, top_floorplan.rst
+   * - t29
+     - final
+     - +9.3
+     - 0
+     - +9.2
+     - none
+     - 1
+     - 67,852 with macros
+     - SRAMs face alternate sides, die 94,728 um²: M6 spacing fault at a
+       slice edge, trunk buffered over the SRAMs, top_floorplan.rst
+   * - t30
+     - global route
+     - +3.7
+     - 0
+     - +9.3
+     - none
+     -
+     - 67,524 with macros
+     - t29 without the stream fences: 25 crowded gcells in place of 592,
+       top_floorplan.rst
+   * - t31
+     - final
+     - +27.6 (flow), +25.7 (sign-off)
+     - 0
+     - +9.7 (flow), +9.0 (sign-off)
+     - none
+     - 0
+     - 67,668 with macros
+     - south band of 16.2 um, trunk beside the column, die 95,207 um²,
+       spine 40.6% used; sign-off's layout and timing checks pass,
+       top_floorplan.rst
+   * - t32
+     - final
+     - +34.5 (flow), +32.2 (sign-off)
+     - 0
+     - +9.0 at FF, +4.2 at SS (sign-off)
+     - none
+     - 0
+     - 67,677 with macros
+     - t31 with the clock trunk kept from the router's repair: insertion
+       493.8 ps, spine skew 51.5 ps at SS, top_floorplan.rst
 
 Runs s26 and t27 are release 1.0, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
