@@ -193,6 +193,16 @@ Slice (``fbc_slice``)
      - 3,774
      - release 1.0, ``make signoff`` from a clean clone of 6682e7b: the
        same DEF as s24, SIGNOFF PASS, fbc_slice.signoff.txt
+   * - s27
+     - sign-off
+     - +36.1 (flow), +50.2 (sign-off)
+     - 0
+     - +12.1 (flow), +11.0 (sign-off)
+     - none
+     - 0
+     - 3,774
+     - release 1.1, ``make signoff`` from a clean clone of ba7c11e: the
+       same DEF as s26, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -445,17 +455,33 @@ Top (``mattagami_fbc``)
      - 67,677 with macros
      - t31 with the clock trunk kept from the router's repair: insertion
        493.8 ps, spine skew 51.5 ps at SS, top_floorplan.rst
+   * - t33
+     - sign-off
+     - +34.5 (flow), +32.2 (sign-off)
+     - 0
+     - +10.0 at FF (flow), +9.0 at FF and +4.2 at SS (sign-off)
+     - none
+     - 0
+     - 67,677 with macros
+     - release 1.1, ``make signoff`` from a clean clone of ba7c11e: the
+       same DEF as t32, die 95,207 um², SIGNOFF PASS, flat timing and own
+       checks met, mattagami_fbc.signoff.txt, release_checks.txt,
+       release_1_1.rst
 
-Runs s26 and t27 are release 1.0, the runs that the sign-off reports in
+Runs s27 and t33 are release 1.1, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
 built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 6682e7b in 86 minutes, and their DEFs are the same, byte for byte,
-as those of s24 and t26. release_checks.txt holds the flat timing and own
+commit ba7c11e in 74 minutes, and their DEFs are the same, byte for byte,
+as those of s26 and t32. release_checks.txt holds the flat timing and own
 check lines of that run, and ``make handoff`` then built every view and
-wrote handoff_checks.txt and the two clock reports.
+wrote handoff_checks.txt and the two clock reports. release_1_1.rst
+compares the release with release 1.0 (runs s26 and t27, built the same
+way from commit 6682e7b). The pictures fbc_slice.large.png and
+mattagami_fbc.large.png show the final layouts of s27 and t33 with their
+clock trees.
 
 worst_paths.rst names the worst setup path at SS and the worst hold path at
 FF of the slice, the top and flat timing in runs s24 and t24, with what
 limits each, and those of release runs s26 and t27. worst_paths.txt holds
-the path tables of s26 and t27, written by ``make worst-paths`` from the
+the path tables of s27 and t33, written by ``make worst-paths`` from the
 sign-off reports and the flat timing report.

@@ -17,16 +17,16 @@ fbc_slice,wire_length_um,305722
 mattagami_fbc,bench_cycles,4281
 mattagami_fbc,bench_pixels_per_cycle,16
 mattagami_fbc,bench_write_bits_per_cycle,256
-mattagami_fbc,cell_area_um2,9608.61
-mattagami_fbc,core_area_um2,122693
-mattagami_fbc,die_area_um2,124392
+mattagami_fbc,cell_area_um2,9724.35
+mattagami_fbc,core_area_um2,93669.9
+mattagami_fbc,die_area_um2,95206.9
 mattagami_fbc,excepted_endpoints,403
 mattagami_fbc,exceptions,20
-mattagami_fbc,hold_slack_ns,0.009196
+mattagami_fbc,hold_slack_ns,0.004184
 mattagami_fbc,max_delays_ns,0.9
 mattagami_fbc,period_ns,0.9
-mattagami_fbc,power_mw,195.797
-mattagami_fbc,setup_slack_ns,0.065826
+mattagami_fbc,power_mw,196.48
+mattagami_fbc,setup_slack_ns,0.03222
 mattagami_fbc,synth_cells,40788
 mattagami_fbc,timed_endpoints,55777
-mattagami_fbc,wire_length_um,665989
+mattagami_fbc,wire_length_um,621620
