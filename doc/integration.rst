@@ -17,7 +17,7 @@ constraints, a LEF abstract and Liberty timing models. The ports, registers
 and behaviour are given in *Mattagami-FBC interface*, and the coding,
 floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Figures below name the run that made them: slice run s26 and top run t27.
+Figures below name the run that made them: slice run s27 and top run t33.
 Each comes from a make target, so a later run refreshes them.
 
 Views
@@ -80,8 +80,9 @@ listed under *Ports without timing*. The results are in
 runs/handoff_checks.txt (``make handoff-record``).
 
 The top timed with the slice views gives the slack of flat timing at the
-slices' pins to within 0.8 ps for setup at SS and 0.4 ps for hold at FF
-(runs/abstract_vs_flat.rst). You can therefore time the top with its slices
+slices' pins to within 0.7 ps for setup at SS and 0.4 ps for hold at FF in
+run t33 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst for the
+method). You can therefore time the top with its slices
 as Liberty views, as the top's own flow does, or flat, with each slice's
 netlist and its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
 
@@ -234,30 +235,30 @@ from ``make clock-reports``. The view figures are the early and late
 latency that each Liberty view publishes, at zero input transition, as
 ``make handoff`` reads them back.
 
-.. list-table:: Latency of ``core_clk`` (runs s26 and t27)
+.. list-table:: Latency of ``core_clk`` (runs s27 and t33)
    :header-rows: 1
 
    * - Sinks
      - SS: range, mean
      - FF: range, mean
    * - top: spine registers
-     - 438.6 to 484.3 ps, 459.3 ps
-     - 281.0 to 321.5 ps, 299.4 ps
+     - 436.8 to 488.4 ps, 460.3 ps
+     - 284.7 to 334.6 ps, 311.9 ps
    * - top: spine SRAM clock pins
-     - 451.8 to 461.0 ps
-     - 293.2 to 296.3 ps
+     - 437.0 to 453.4 ps
+     - 301.0 to 310.4 ps
    * - top: slice registers, four slices
-     - 431.4 to 489.6 ps, 445.6 to 469.3 ps
-     - 275.6 to 315.6 ps, 287.8 to 298.4 ps
+     - 418.5 to 493.8 ps, 432.8 to 473.5 ps
+     - 277.3 to 328.6 ps, 289.5 to 311.4 ps
    * - top: slice SRAM clock pins
-     - 423.1 to 457.4 ps
-     - 272.5 to 289.6 ps
+     - 410.2 to 461.5 ps
+     - 274.1 to 302.6 ps
    * - top: slice clock pins
-     - 256.6 to 281.5 ps
-     - 175.5 to 186.7 ps
+     - 242.3 to 286.0 ps
+     - 176.6 to 199.9 ps
    * - top: view, early and late
-     - 374.7 ps, 456.9 ps
-     - 245.1 ps, 299.7 ps
+     - 358.3 ps, 455.1 ps
+     - 242.8 ps, 311.8 ps
    * - slice: registers
      - 176.0 to 210.5 ps, 190.2 ps
      - 100.7 to 130.1 ps, 112.9 ps
@@ -268,8 +269,8 @@ latency that each Liberty view publishes, at zero input transition, as
      - 145.5 ps, 194.7 ps
      - 85.9 ps, 121.2 ps
 
-The top's view publishes ``hclk`` at 129.2 ps early and 155.0 ps late at
-SS, and 94.9 ps and 111.2 ps at FF. The clock reports cover ``core_clk``
+The top's view publishes ``hclk`` at 229.9 ps early and 248.5 ps late at
+SS, and 142.7 ps and 166.7 ps at FF. The clock reports cover ``core_clk``
 only. They also give the skew within each slice and the spine and between
 the spine's and each slice's port registers, the tree's cells by type and
 its depth, and the worst transition over every pin of the tree at SS and
@@ -414,8 +415,8 @@ which covers the whole block. Connect the chip's grid to them there. The
 block keeps its static drop within 2% of the supply on each rail, from
 those pins to any cell or SRAM pin. That budget is shared between the
 levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
-at the top. Sign-off gave 0.403% for the slice (s26) and 0.835% for the top
-(t27), from the sign-off command's IR check in ``make signoff``
+at the top. Sign-off gave 0.403% for the slice (s27) and 0.816% for the top
+(t33), from the sign-off command's IR check in ``make signoff``
 (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The drop of
 your grid ahead of the block's pins comes on top.
 
@@ -462,7 +463,7 @@ lockup latch.
      - 250
 
 No chain is longer than the slice's longest, so a full load or unload takes
-1,069 shift cycles. The flop counts are those of run t27.
+1,069 shift cycles. The flop counts are those of run t33.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
 (100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset

@@ -1,13 +1,86 @@
-Mattagami-FBC release 1.0
+Mattagami-FBC release 1.1
 =========================
 
-Release 1.0 is the first version of Mattagami-FBC that you can take into a
-chip. Both levels give SIGNOFF PASS in one ``make signoff`` from a clean
-clone of the release commit (slice run s26, top run t27), flat
-timing closes in both modes at SS and FF, and every one of the project's own
-checks passes. runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt
-and runs/release_checks.txt hold the excerpts of that run, and
-runs/signoff.csv its figures.
+Release 1.1 is the version of Mattagami-FBC that you take into a chip. Both
+levels give SIGNOFF PASS in one ``make signoff`` from a clean clone of the
+release commit ba7c11e (slice run s27, top run t33), flat timing closes in
+both modes at SS and FF, and every one of the project's own checks passes.
+runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
+runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
+its figures.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 (commit 6682e7b, slice run s26, top run t27) placed the four
+burst-buffer SRAMs in two columns of two, facing a central strip, with a
+north band for the stream register slices above the slices. The spine was
+114.48 um wide and 24% used, and the top's die was 124,392 um². The block's
+area budget counts the whole die, so release 1.1 takes that space back. The
+top's outline goal is now at most 100,000 um².
+
+- The four SRAMs stand in one column on the spine's axis. Each faces its
+  own slice's side, so each of the two strips beside the column carries the
+  read data of two SRAMs and no write path crosses the column. The spine is
+  74.304 um wide.
+- The north band is gone. The pixel streams enter over the spine, and their
+  register slices sit at the spine's north end.
+- The south band is 16.2 um, a whole number of strap pitches.
+- The clock trunk runs up the strip east of the column, since the router
+  buffers a clock wire laid over the SRAMs, and the trunk's nets are kept
+  from the router's repair.
+- ``check_floorplan.py`` checks that the spine is 35 to 65% used, and
+  ``make pictures`` draws a large picture of each level with its clock tree.
+
+The RTL, the constraints and the slice are unchanged. The slice's DEF, views
+and GDS are those of release 1.0. The top's pins keep their edges, but
+their places along them changed (*Mattagami-FBC integration notes*, section
+*Placing the block*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (t27)
+     - 1.1 (t33)
+   * - top die (um)
+     - 217.728 x 571.32
+     - 177.552 x 536.22
+   * - top die area (um²)
+     - 124,392
+     - 95,207
+   * - spine utilization
+     - 24.3%
+     - 40.6%
+   * - top setup at SS, sign-off (ps)
+     - +65.8
+     - +32.2
+   * - top hold at FF, sign-off (ps)
+     - +9.2
+     - +9.0
+   * - flat timing, setup at SS / hold at FF (ps)
+     - +36.1 / +9.5
+     - +36.1 / +10.0
+   * - spine skew at SS (ps)
+     - 45.6
+     - 51.5
+   * - insertion delay at SS, most (ps)
+     - 489.6
+     - 493.8
+   * - hold buffers, top level
+     - 3.5%
+     - 5.2%
+   * - power (mW) and static IR drop
+     - 195.80, 0.83%
+     - 196.48, 0.82%
+   * - wire length (um)
+     - 665,989
+     - 621,620
+
+runs/top_floorplan.rst records the trials that led to this floorplan, and
+runs/release_1_1.rst compares the releases in full. The top's setup margin
+halved, and its hold at SS is +4.2 ps (+3.4 ps in flat timing). Both are
+met.
 
 Contents
 --------
@@ -99,6 +172,10 @@ Known limits
   = 4, the default).
 - The top testbench takes about 20 minutes to build in Verilator through
   ``tests/run_bench.sh``.
+- The top's hold at SS is +4.2 ps at sign-off and +3.4 ps in flat timing,
+  on a path from the frame control to ``u_port0`` whose launch clock
+  arrives 61 ps before its capture clock. The ``hclk`` tree is about 100 ps
+  longer than in release 1.0, for a reason that was not traced.
 - The spine holds 40,788 cells against the plan's first estimate of 25,000,
   and a slice 21,070 against 65,000. *Mattagami-FBC specification* gives the
   measured sizes.
