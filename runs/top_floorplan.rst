@@ -12,7 +12,9 @@ specification's Floorplan section gives the derivation of each size.
 
 Each trial was judged on the repaired global routes (``global_route``
 stage) before detailed routing. Setup is at SS and hold at FF, on propagated
-clocks, in ps, from the flow's own reports unless marked otherwise.
+clocks, in ps, from the flow's own reports unless marked otherwise. The spine
+utilization was measured on t31 and t33 only. The placed layouts of t28 to
+t30 were overwritten by the next trial before the check existed.
 
 Run t28: one strip beside a west column
 ---------------------------------------
