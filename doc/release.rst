@@ -175,7 +175,8 @@ Known limits
 - The top's hold at SS is +4.2 ps at sign-off and +3.4 ps in flat timing,
   on a path from the frame control to ``u_port0`` whose launch clock
   arrives 61 ps before its capture clock. The ``hclk`` tree is about 100 ps
-  longer than in release 1.0, for a reason that was not traced.
+  longer than in release 1.0, most likely because the register file was
+  placed in the spine above the SRAM column, far from the ``hclk`` pin.
 - The spine holds 40,788 cells against the plan's first estimate of 25,000,
   and a slice 21,070 against 65,000. *Mattagami-FBC specification* gives the
   measured sizes.

@@ -553,17 +553,18 @@ spine. The north and south slice of a side are separated by a channel of at
 most 10 um. No signal crosses the channel, and it is kept free of cells,
 because rows under 14 um beside a macro get no tap cells.
 
-The pixel streams enter at the north end of the spine, and the AXI4-Stream
-register slice of each stream is placed there, below its ``pix``\ *s*
-pins. The burst buffers stand in one column of four 64x256 SRAMs on the
-spine's axis, from the south band up, the buffers of the north slices
-above those of the south slices. Each SRAM faces its own slice's side, so
-that no write path crosses the column. A strip on each side of the column
-holds the joiners of its two buffers and the hold buffers of their SRAM
-inputs, and carries the read data of its two SRAMs down to the merge. The
-merge, the AXI write master and the 256-bit W path lie below the column and
-in the south band, over the AXI pins. The register file sits in the south
-band beside the AHB pins. The SRAMs obstruct M1 to M4 only, so wires from
+The pixel streams enter at the north end of the spine. The AXI4-Stream
+register slices of streams 0 and 1 sit there, below their ``pix``\ *s*
+pins, and those of streams 2 and 3, which feed the south slices, halfway
+down the spine. The burst buffers stand in one column of four 64x256 SRAMs
+on the spine's axis, from the south band up, the buffers of the north
+slices above those of the south slices. Each SRAM faces its own slice's
+side, so that no write path crosses the column. A strip on each side of the
+column holds the joiners of its two buffers and the hold buffers of their
+SRAM inputs, and carries the read data of its two SRAMs to the merge. The
+placer puts the merge just above the column, the AXI write master's W queue
+in the strips beside the lower SRAMs, and the register file in the spine
+above the column (run t33). The SRAMs obstruct M1 to M4 only, so wires from
 one strip to the other cross the column on M5 to M7.
 
 Each of the three SRAMs has its pins on its west edge, on M4. The slice SRAMs
@@ -821,15 +822,19 @@ wires, and the global router found 9,218 crowded gcells and overflowed once
 hold repair had added its buffers. A strip of 16.2 um has 450 tracks on M3,
 337 on M5 and 253 on M7, so the read wires take about half of it.
 
-The south band holds the AXI write master's W queue and output registers,
-the register file and the reset synchronizers, 1,018 um² of cells in run
-t27. It is 16.2 um high, so they fill 36% of it across the die, and it is a
-whole number of strap pitches (5.4 um), which keeps the slices' edges where
-they were in the spine's M6 grid. At 13.5 um (run t29) a strap lay 0.1 um
-from the north slices' lower edge, and the router left an M6 spacing fault
-there. The north band is dropped, because the stream register slices sit
-in the spine below their pins. The channel between the slices of a side is
-8.1 um, within the 10 um of the budget.
+The south band holds the port buffers of the AXI, AHB and test pins. It
+was sized from release 1.0's south band, which held the AXI write master's
+output registers, the register file and the reset synchronizers, 1,018 um²
+of cells in run t27. At 16.2 um they would fill 36% of it across the die.
+The band is also a whole number of strap pitches (5.4 um), which keeps the
+slices' edges where they were in the spine's M6 grid. At 13.5 um (run t29)
+a strap lay 0.1 um from the north slices' lower edge, and the router left
+an M6 spacing fault there. In run t33 the placer put the W queue beside the
+column and the register file above it, so the band holds only 285 um² of
+cells (9%). A band of two strap pitches (10.8 um) would hold them and take
+a further 959 um² off the die. The north band is dropped, because the
+stream register slices sit in the spine. The channel between the slices of
+a side is 8.1 um, within the 10 um of the budget.
 
 .. list-table::
    :header-rows: 1

@@ -135,8 +135,12 @@ the east strip beside the column, 126 um north of the ``m_axi_wready`` pin,
 where 1.0 had it 31 um from the pin. The hold of +4.2 ps at SS is the path
 from ``u_frame_ctrl.stream[0].data_q[117]`` to ``u_port0.out_data_r[117]``
 (runs/top_floorplan.rst, run t32). The ``hclk`` tree is about 100 ps longer
-than in 1.0. Its cause was not traced. ``hclk`` is asynchronous to
-``core_clk`` and its latency meets every check that sign-off makes.
+than in 1.0. The register file, which holds the ``hclk`` registers, was
+placed in the spine above the column, its registers' centre about 225 um
+north of the ``hclk`` pin, where 1.0 had it about 61 um north. That longer
+reach is the likely cause, which was not traced further. ``hclk`` is
+asynchronous to ``core_clk``, and its latency meets every check that
+sign-off makes.
 Release 1.0 did not record hold at SS.
 
 Power and supply
