@@ -74,8 +74,8 @@ mutants) at both levels, the layout flow at full size through detailed
 routing at both levels with a gate on its reports, the floorplan and scan
 check, the early sign-off of each placed level, and the equivalence check of
 each final netlist against the RTL. On this machine, a run from a clean
-clone of commit 2d36836 (release 1.0 and its records) with an empty HOME
-took 15 minutes 3 seconds (2026-12-24).
+clone of commit de1a7da (release 1.1 and its records) with an empty HOME
+took 15 minutes 18 seconds (2026-12-25).
 
 | Command | What it does |
 |---|---|
