@@ -195,7 +195,7 @@ Run t32: the trunk kept from repair
 
 In run t31 the spine's clock came 60 to 80 ps later than in release 1.0,
 and the spine's skew at SS was 59.2 ps against its limit of 60 ps. The
-repair after detailed routing (``repair_routed_timing``) had put two
+repair after detailed routing (``repair_routed`` in the route stage) had put two
 buffers on each half of the trunk as long wires, so every branch carried
 four more cells. Run t32 is t31 with the trunk's two nets set
 ``dont_touch`` in the tree stage, so the BUFx24 root and repeater drive
