@@ -6,11 +6,19 @@ proc reserve_hold_cells {} {
     set_hold_only [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
 
-# Repair setup and hold on extracted wires, routing each round again
-proc repair_routed {setup_margin hold_margin} {
+# Repair setup and hold on extracted wires, routing each round again. With missed_only
+# set, hold repair pads only the ends under the margin (see repair_hold).
+proc repair_routed {setup_margin hold_margin {missed_only 0}} {
     set_extraction_rules_file $::env(RC_RULES)
+    set hold_args [expr {$missed_only ? [list -hold_missed_only] : [list]}]
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $::env(RC_RULES)]
+        -extract_args [list -ext_model_file $::env(RC_RULES)] -hold_args $hold_args
+}
+
+# Repair hold at the ends under the margin alone. By default the repair also pads ends
+# that meet the margin narrowly, at every call.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
 # Check that every routed net is whole
