@@ -202,6 +202,25 @@ Results
        figure for the latency of the registers in ... (got '---.-')``,
        ``check_clocks: unparsed line in ...`` and ``check_clocks:
        SLICE_CLOCK_REPORT is not set``
+   * - power split (``power-split``, new)
+     - release-1.2 top folder with the row of ``hold10000`` in
+       ``power/instances.tsv`` cut after 60 characters, and a copy with only
+       its total cut to ``6.56694``
+     - ``power split: FAIL, .../instances.tsv line 113812: 4 fields, not 6``
+       and ``... line 113812: internal, switching and leakage power do not
+       add up to the total``
+   * - power split, groups (new)
+     - ``power/clocks.log`` without its ``GROUP`` lines, and
+       ``instances.tsv`` without the row of ``clkbuf_0__014520_``
+     - ``power split: FAIL, .../clocks.log has no GROUP clock lines`` and
+       ``... names 1 GROUP clock instance(s) that .../instances.tsv lacks,
+       such as clkbuf_0__014520_``
+   * - power split, total (new)
+     - limits file with ``macro_mw.fakeram7_64x256 = 2.0``, a folder without
+       ``instances.tsv``, and a ``report.json`` without ``power_mw``
+     - ``power split: FAIL, the split adds up to 185.089 mW, the sign-off
+       total is 189.089 mW, a difference of -4.000 mW (limit 0.05 mW)``,
+       ``... instances.tsv is missing`` and ``... gives no figure power_mw``
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
@@ -351,6 +370,60 @@ copies of their committed versions, with the same arguments.
      - ``check_clocks: all items passed at slow``
      - the same, with four trunk branches of 242.3 to 286.0 ps against 445.5 ps
 
+Power split of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``power-split`` was run on a copy of the release-1.2 sign-off folder
+(``$RELEASE`` below), slice run s31 and top run t47, with the limits file of
+the checkout (its SRAM figure is the one of commit e9f8b3c, which the release
+was built from)::
+
+   make power-split PATHS_SIGNOFF=$RELEASE/signoff \
+     PATHS_TITLE="release 1.2, slice run s31 and top run t47"
+
+Each bad copy was made in a scratch folder outside the repository (``$B``
+below), with the files that it leaves as they were linked to the release
+folder, and was run with its own output folder, for example::
+
+   make power-split PATHS_SIGNOFF=$B/cut_fields PATHS_OUT=$B/cut_fields/out
+
+Every bad copy stopped with a FAIL line, a non-zero exit and no table
+written. On the release folder the split passed in about one second::
+
+   line                                         cells        mW     share
+   clock network (GROUP clock)                    975     6.971    3.69 %
+   sequential (GROUP sequential)                12935    11.934    6.31 %
+   combinational (other standard cells)        126860     8.785    4.65 %
+     hold buffers, in combinational              8832     0.768    0.41 %  estimate, see below
+   macros                                           8   161.399   85.36 %
+     fakeram7_64x256, Liberty                       4    12.694    6.71 %
+     fakeram7_64x256, power.macro_mw                4    12.000    6.35 %  3.000 mW each
+     fbc_slice, own run                             4   136.705   72.30 %  34.176 mW each
+   total                                       140778   189.089  100.00 %
+
+   sign-off power_mw 189.089 mW, difference +0.000 mW (limit 0.05 mW)
+   power split: PASS, 189.089 mW against the sign-off's 189.089 mW, table in build/paths/power_split.txt
+
+The top's instance table sums to 40.384 mW and gives the four slices 0 mW,
+because the slice's Liberty view states no power. The sign-off counts each
+slice with the total of its own run (34.176 mW in s31's ``report.json``) and
+adds ``power.macro_mw`` for each ``fakeram7_64x256`` from the limits file.
+The four lines agree with the figures ``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw`` and
+``macro_power_mw`` in the top's ``report.json`` to every digit printed,
+in a separate sum over the same files. The script does not read those
+figures. The sign-off's sequential
+group also lists the SRAMs and the slices, and the script counts them with
+the macros, as the sign-off's figures do.
+
+The kit's Liberty view of ``fakeram7_64x256`` states power (3.17 mW an
+SRAM on this activity), and the sign-off adds the 3.0 mW estimate of the
+limits file to it, so both count in the total. The slice's SRAMs are
+counted the same way inside its 34.176 mW (12.737 mW from Liberty and 8 mW
+of estimates). The hold-buffer line is an estimate: it sums the buffers'
+own rows of the instance table, and the load that they add to their
+drivers' nets is counted with the drivers.
+
 Changes
 -------
 
@@ -454,6 +527,14 @@ The release-1.1 layout fails the SRAM column check and the aspect check, so
 and the nearly square top are built. The new checks were not run on that
 layout, and ``make signoff`` was not run. The trunk check judges SS alone,
 and the fast corner prints no trunk lines.
+
+The power split reads the SRAM estimate from the checkout's
+``signoff/mattagami_fbc.limits.toml``, because the sign-off folder does not
+record it. Another figure there shows only as a difference from the total.
+The instance table has no closing line, so a copy that lost whole rows is
+caught only by the total, when those rows carry more than 0.05 mW. The
+split was not run on a build of the current checkout, and ``make signoff``
+was not run.
 
 The two-column layout
 ~~~~~~~~~~~~~~~~~~~~~
