@@ -77,10 +77,29 @@ set root [db_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$clock_ne
 set middle [db_inst [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [[[$root findITerm Y] getNet] getName] \
     -location [list $trunk_x [expr {$split_y / 2.0}]] -buffer_name clock_trunk -net_name clock_trunk_high]]
 
+# Stream that owns a sink: the register slice and the frame control's registers of
+# stream N feed slice N's port registers, or "" for the spine's shared logic
+proc owner_of {iterm} {
+    set name [[$iterm getInst] getName]
+    if {[regexp {^u_stream(\d)\.} $name -> stream] || [regexp {^u_frame_ctrl\.stream\\?\[(\d)\\?\]\.} $name -> stream]} {
+        return $stream
+    }
+    return ""
+}
+
 # Split: one driver for each slice at the split, each branch running to a leaf buffer
 # beside the slice's clock pin, the four branches matched in length. Each leaf drives its
 # slice and the spine's sinks in its quadrant, so the south sinks beside the root take
 # their delay from the trunk and a branch like the far ones, not from a chain of cells.
+# A stream's register slice and frame-control registers hang on the leaf of the slice
+# that they feed, wherever they stand, so that their paths into its port registers share
+# the clock up to that leaf. Hung by quadrant, stream 0's frame control shared only the
+# trunk with its port registers, 64 ps apart at SS, and kept +0.5 ps of hold (run t47).
+set owned [llength [lmap sink $sinks { expr {[owner_of $sink] ne "" ? 1 : [continue]} }]]
+if {!$owned} {
+    error "clock: no sink of a stream's register slice or frame control found"
+}
+puts "clock: $owned sinks of the streams' register slices and frame control hang on their slices' leaves"
 set branch_nets {}
 set leaf_nets {}
 set leaf_by_stripe {}
@@ -90,6 +109,13 @@ dict for {stripe iterm} $slice_pins {
     set side [expr {$pin_x < $centre_x ? 1.0 : -1.0}]
     set quadrant {}
     foreach sink $sinks {
+        set owner [owner_of $sink]
+        if {$owner ne ""} {
+            if {$owner == $stripe} {
+                lappend quadrant $sink
+            }
+            continue
+        }
         lassign [centre_of $sink] x y
         if {($x < $centre_x) == ($pin_x < $centre_x) && ($y < $split_y) == ($pin_y < $split_y)} {
             lappend quadrant $sink
@@ -368,10 +394,10 @@ foreach mode {func shift} {
 }
 set_mode func
 
-# Repair setup, then hold at both corners and in both modes
+# Repair setup, then hold at both corners and in both modes, only where it misses
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 

@@ -14,7 +14,7 @@ report_stage global_route
 # repaired at the tree: a second repair_design here also buffers against crosstalk,
 # which took 31,000 buffers and overflowed the routes.
 repair_timing -setup
-repair_timing -hold -hold_margin 2
+repair_hold 2
 detailed_placement
 check_placement
 global_route -start_incremental
