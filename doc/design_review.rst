@@ -16,7 +16,8 @@ s26 and top run t27 from a clean clone of commit 6682e7b. The four-state
 reset run passed among that run's own checks, and the slice testbench runs
 in CI. Rows R26 to R29 were raised by one reading of the change to
 two-column slices and a nearly square top for release 1.2, before its
-first layout.
+first layout. Rows R30 to R35 were raised from the measurement of release
+1.2's top for release 1.3 (runs/hold_1_3.rst).
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
@@ -399,3 +400,72 @@ run shows the fix still unmet.
        stops 0.342 um short of the east slices.
      - sign-off's DRC of the top (runs/mattagami_fbc.signoff.txt)
      - covered: no DRC violation in run t47
+   * - R30
+     - The top's hold at SS is +0.5 ps at sign-off (release 1.2, run t47),
+       on ``u_frame_ctrl.stream[0].data_q`` to ``u_port0.out_data_r``, one
+       inverter between rising-edge registers. The frame control hangs on
+       ``clock_leaf1`` by its quadrant and the port registers on
+       ``clock_leaf0``, and the two clocks share only the trunk (64 ps apart
+       at SS). No hold buffer is on the path, so cutting hold buffers cannot
+       mend it.
+     - major
+     - Each stream's register slice and frame-control registers hang on
+       the leaf of the slice that they feed (flow/top/cts.tcl), and the
+       clock stage stops if it finds none of them.
+     - top sign-off's slack check, flat timing
+     - covered: +16.2 ps at SS and +6.3 ps at FF in both modes in run t52
+   * - R31
+     - The top's hold buffers take 6.98% of its cell area against the 7%
+       limit (run t47), so any re-route fails the limit. The repair pads
+       ends that meet its margin narrowly at every call: on the global
+       routes it added 3,727 buffers for 147 ends under 2 ps, and sign-off
+       still read +16 to +25 ps on the pixel inputs at FF.
+     - major
+     - Every hold repair of the top buffers only the ends under its margin
+       (``repair_hold``, and the routed repair with the same option).
+     - own cell check (``make check-cells-top``), ``make hold-groups``
+     - covered: 4.03% in run t52
+   * - R32
+     - Every input's hold counts from one reference register near the mean
+       clock arrival, which shares only the trunk with the capture register
+       and gets no reconvergence credit. The derates after the split put
+       the two clocks 28 to 35 ps apart at FF for the pixel inputs, so each
+       of the 1,048 pixel endpoints needs about two hold cells whatever the
+       placement, and a budget that ignores it is missed.
+     - minor
+     - The floor is counted in the top's hold-buffer budget (160 um² for
+       the pixel inputs), and the clock ECO repairs the pixel and scan
+       inputs 4 ps beyond the rest for the reference's extraction.
+     - ``make hold-paths``, ``make hold-groups``
+     - covered: 180.3 um² on the pixel inputs and +6.3 ps at FF in run t52
+   * - R33
+     - A grid changed after the trials changes the placement and the route
+       (run t48 moved most cells and 30 more were buffered), so trials
+       judged on one grid say nothing of the released one.
+     - minor
+     - The grid is decided first, by one trial with the ECO stage's straps
+       in the grid stage (t48, and t50 with the new repair). Both pairs
+       gave more hold buffers on the single grid, so the ECO stage stays
+       and every later trial used that grid.
+     - runs/hold_1_3.rst
+     - covered: runs t47 to t52
+   * - R34
+     - Global route reads hold optimistically and the clock ECO adds
+       buffers after routing, so a trial judged there is misjudged: run t49
+       repaired to +2.7 ps at FF on the global routes, left the flow at
+       +8.2 ps at SS and had +0.9 ps at SS at sign-off.
+     - minor
+     - Each trial is decided on the routed layout after the clock ECO, by
+       sign-off's slack and clocks checks in a folder of its own and the own
+       cell check. Global route only rejects a trial.
+     - runs/hold_1_3.rst
+     - covered: runs t49 to t52
+   * - R35
+     - A target for the hold-buffer share without a budget by group gives
+       no way to tell which group to fix or when a trial is good enough.
+     - minor
+     - A budget by group from the measured groups of t47 and the stage that
+       inserted each buffer: 513 um² for 6%, 98 um² of it in hand for a
+       re-route, a margin step and the gap to sign-off.
+     - runs/hold_1_3.rst
+     - covered: 344.0 um² in run t52

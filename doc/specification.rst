@@ -1151,7 +1151,18 @@ Many spine sinks, those of the AXI master, the south burst buffers and the
 core side of the register file among them, sit much nearer the root than
 the slice clock pins. Each leaf drives its slice and the spine's sinks in
 its quadrant, so those sinks get the missing delay from the trunk and a
-branch like the slices, not from a chain of cells. Wire delay hardly
+branch like the slices, not from a chain of cells.
+
+The register slice of stream N and the frame control's registers of stream
+N (``u_streamN``, ``u_frame_ctrl.stream[N]``) hang on the leaf of slice N
+wherever the placer puts them, since their data goes only to that slice's
+port registers. A path from the frame control into the port registers is
+one inverter between two rising-edge registers. With its clock hung by
+quadrant, stream 0's frame control sat on ``clock_leaf1`` and its port
+registers on ``clock_leaf0``, whose clocks share only the trunk and ended
+64 ps apart at SS, and the path kept +0.5 ps of hold at sign-off (release
+1.2, run t47). On one leaf the two share the clock up to the leaf buffer
+(run t52: the worst hold at SS is +16.2 ps, on a scan link). Wire delay hardly
 changes between SS and FF, while cell delay falls by about 40%. Had 120 ps
 of the far sinks' wire delay been matched with cells, those sinks would
 arrive about 48 ps early at FF in a tree balanced at SS. Every sink
@@ -1185,6 +1196,29 @@ buffer. Each step is timed on the routed top and kept only if it brings
 the clock pins nearer the median without widening their spread, and the
 hold that the steps cost is repaired. The slices need no such stage: their
 trees end within about 43 ps at SS.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at the top in four stages, each time only at the ends
+under the stage's margin: 10 ps on placement estimates after the tree,
+2 ps on the global routes, 3 ps on the routed and extracted top, and 10 ps
+in the clock ECO, 14 ps on the pixel and scan inputs. The last margin
+covers the sign-off extraction, which reads hold up to 3.5 ps worse than
+the router's after fill, and the inputs' reference clock, which it puts a
+few picoseconds further away. A repair that also pads ends which meet its
+margin narrowly, the router's default, left 8,832 hold buffers at the top
+in release 1.2 (6.98% of its cell area, against 4,422 and 4.03% in run
+t52), while sign-off read +16 to +25 ps on the pixel inputs at FF.
+
+Every input's hold counts from the reference register of its budget
+(section *Budgets*), which shares only the trunk with the capture register
+and gets no reconvergence credit. The 5% derates on both branches after
+the split put the two clocks 28 to 35 ps apart at FF for the pixel inputs.
+With 8 ps of uncertainty and the register's hold time, less the input
+buffer and the register slice's multiplexer, each of the 1,048 pixel
+endpoints needs about two hold cells, 160 um² in all. The hold-buffer
+budget of the top, 6% of its cell area, counts that floor (runs/hold_1_3.rst).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -1316,7 +1350,8 @@ Budgets
      - at most 32% of cells at each level, LVT free
      - own count on the final netlist of each level
    * - Hold buffers
-     - under 7% of cell area at each level
+     - under 7% of cell area at each level, and at most 6% at the top so
+       that a re-route and a margin step stay under the limit
      - own count on the final netlist of each level
    * - Static IR drop
      - 0.5% in a slice, 1.5% at the top, 2% a rail in total
@@ -1332,8 +1367,10 @@ Budgets
        slice port registers
      - clock report at SS and FF, sign-off clock check at the ports
    * - Setup and hold
-     - closed at SS and FF in both modes
-     - flat timing with extracted parasitics of both levels
+     - closed at SS and FF in both modes, hold with at least 5 ps at the
+       top
+     - flat timing with extracted parasitics of both levels, and the top's
+       sign-off
 
 The cell limits are twice the customer's estimates (section *Sizes*),
 since synthesis settings alone can move a count by half. The spine's

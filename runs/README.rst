@@ -585,6 +585,56 @@ Top (``mattagami_fbc``)
        same DEF as t46, die 84,628 um², drop 1.19%, SIGNOFF PASS, flat
        timing and own checks met, mattagami_fbc.signoff.txt,
        release_checks.txt, release_1_2.rst
+   * - t48
+     - sign-off
+     - +72.0 (flow), +76.4 (sign-off)
+     - 0
+     - +6.6 at FF and +19.8 at SS (sign-off)
+     - none
+     - 0
+     - 64,512 with macros
+     - t47 with the ECO stage's M8 and M9 straps laid in the grid stage:
+       placement moved, hold buffers 7.02%, hold_1_3.rst
+   * - t49
+     - sign-off
+     - +39.0 (flow), +55.6 (sign-off)
+     - 0
+     - +4.3 at FF and +0.9 at SS (sign-off)
+     - none
+     - 0
+     - 64,227 with macros
+     - hold repaired only where it misses, final margin 8 ps; the frame
+       control's leaf left as in t47 by a name mismatch: hold buffers
+       4.30%, hold_1_3.rst
+   * - t50
+     - sign-off
+     - +48.6 (flow), +59.9 (sign-off)
+     - 0
+     - +4.2 at FF and +6.7 at SS (sign-off)
+     - none
+     - 0
+     - 64,318 with macros
+     - t49 on the grid of t48: hold buffers 4.79%, hold_1_3.rst
+   * - t51
+     - sign-off
+     - +25.5 (flow), +38.3 (sign-off)
+     - 0
+     - +4.8 at FF and +16.2 at SS (sign-off)
+     - none
+     - 0
+     - 64,187 with macros
+     - t49 with each stream's registers on its slice's leaf: hold buffers
+       3.97%, hold_1_3.rst
+   * - t52
+     - sign-off
+     - +25.5 (flow), +38.3 (sign-off)
+     - 0
+     - +6.3 at FF and +16.2 at SS (sign-off)
+     - none
+     - 0
+     - 64,192 with macros
+     - t51 with the clock ECO's margin at 10 ps: hold buffers 4.03%, flat
+       hold +9.9 at FF and +15.9 at SS, drop 1.19%, hold_1_3.rst
 
 Runs s31 and t47 are release 1.2, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
