@@ -456,9 +456,10 @@ top reaches that figure with the second set of M8 and M9 straps that its
 power-grid ECO stage adds. Without them it was 1.51% (run t37). The drop of
 your grid ahead of the block's pins comes on top.
 
-The analysis took the power of the cells from the sustained workload run
-of the testbench, and the power of each SRAM from *Mattagami-FBC
-specification*, section *Power*, since the SRAM models state none.
+The analysis took the power of the cells and of the SRAMs' clock pins from
+the sustained workload run of the testbench, and added for each SRAM the
+estimate of its array's power in *Mattagami-FBC specification*, section
+*Power*, since the SRAM views state power only on their clock pin.
 
 Scan and test
 -------------
@@ -513,7 +514,7 @@ Estimates
 
 The SRAMs (``fakeram_256x128`` and ``fakeram_256x64`` in each slice,
 ``fakeram7_64x256`` in the spine) have abstract views: a typical Liberty
-view without power, a LEF and no drawn layout. So:
+view with power on its clock pin alone, a LEF and no drawn layout. So:
 
 - every timing figure of a path that starts or ends at an SRAM is an
   estimate at SS and FF, which the constraints cover with a 10% derate on

@@ -152,8 +152,8 @@ integration notes*, section *Views*, describes each file.
 Known limits
 ------------
 
-- The SRAMs have abstract views: a typical-only Liberty view without
-  power, a LEF and no drawn layout. Every timing figure of a path at an
+- The SRAMs have abstract views: a typical-only Liberty view with power
+  on its clock pin alone, a LEF and no drawn layout. Every timing figure of a path at an
   SRAM, the SRAM power and therefore the IR drop are estimates, and the GDS
   holds the SRAMs as empty boxes.
 - The SPEF of both corners comes from one extraction, because the kit has

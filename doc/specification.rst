@@ -1297,9 +1297,13 @@ from its own M6 straps, because its current runs only a few micrometres from
 a strap to a cell. The top is allowed 1.5%, because its grid carries the
 current of the four slices and the spine across the die.
 
-The SRAM models are abstract, so the IR analysis takes the following power
-at full rate for each SRAM. These figures are estimates, and so is every
-drop figure that rests on them.
+The SRAM views give power only on their clock pin, which the analysis
+counts from the activity like any cell's: about 3.2 mW for each SRAM on the
+sustained workload in release 1.2 (12.69 mW for the four burst buffers,
+12.74 mW for the four SRAMs of a slice). The array's own power is missing
+from the views, so the analysis adds the following estimate at full rate
+for each SRAM on top. These figures are estimates, and so is every drop
+figure that rests on them.
 
 .. list-table::
    :header-rows: 1
