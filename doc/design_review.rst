@@ -318,8 +318,8 @@ run shows the fix still unmet.
      - The records gave the worst slacks but not the paths behind them,
        and the top's hold margin of +3.8 ps at FF had no named cause.
      - moderate
-     - ``make worst-paths`` writes the worst setup path at SS and hold
-       path at FF of each level and of flat timing. The top's thin hold
+     - ``make worst-paths`` writes the worst setup and hold paths at SS
+       and FF of each level and of flat timing. The top's thin hold
        was on the pixel inputs, which the clock ECO stage now repairs with
        10 ps more margin.
      - runs/worst_paths.rst, and the sign-off of the top after the change

@@ -221,6 +221,13 @@ Results
      - ``power split: FAIL, the split adds up to 185.089 mW, the sign-off
        total is 189.089 mW, a difference of -4.000 mW (limit 0.05 mW)``,
        ``... instances.tsv is missing`` and ``... gives no figure power_mw``
+   * - worst paths at SS and FF (``worst-paths``, new)
+     - copy of the release-1.2 sign-off folder (runs s31 and t47) with the
+       slice's ``timing/func/FF/hold.rpt`` emptied, and the release's flat
+       timing report without its two ``func fast`` sections
+     - ``worst paths: FAIL, .../fbc_slice/timing/func/FF/hold.rpt: no path``
+       and ``worst paths: FAIL, .../flat_no_fast.rpt: the section func fast
+       setup is missing``
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup

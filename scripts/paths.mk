@@ -5,7 +5,7 @@
 PATHS_SIGNOFF ?= build/signoff
 PATHS_FLAT ?= $(TOP_BUILD)/flat_timing.func.rpt
 PATHS_TITLE ?= the current build
-PATHS_OUT = build/paths
+PATHS_OUT ?= build/paths
 
 .PHONY: worst-paths
 worst-paths:

@@ -287,10 +287,10 @@ def describe(path, title, source, total):
 
 
 # Paths of a report text, each from its Startpoint line to its slack line
-def split_paths(text):
+def split_paths(text, first_line=1):
     paths = []
     current = None
-    for number, line in enumerate(text.splitlines(), 1):
+    for number, line in enumerate(text.splitlines(), first_line):
         if line.startswith("Startpoint:"):
             if current is not None:
                 raise ParseError(f"line {number}: a path starts before the last one ended")
@@ -307,11 +307,11 @@ def split_paths(text):
     return paths
 
 
-def worst_path(text, path_type, scale, where):
+def worst_path(text, path_type, scale, where, corner=None, first_line=1):
     try:
-        blocks = split_paths(text)
+        blocks = split_paths(text, first_line)
         if not blocks:
-            raise ParseError("no path")
+            raise ParseError(f"no path at {corner}" if corner else "no path")
         parsed = []
         for number, lines in blocks:
             try:
@@ -320,6 +320,8 @@ def worst_path(text, path_type, scale, where):
                 raise ParseError(f"path at line {number}: {error}")
             if path["Path Type"] != path_type:
                 raise ParseError(f"path at line {number} is of type {path['Path Type']}, not {path_type}")
+            if corner is not None and path.get("Corner") != corner:
+                raise ParseError(f"path at line {number} is of corner {path.get('Corner', 'none')}, not {corner}")
             parsed.append(path)
     except ParseError as error:
         fail(f"{where}: {error}")
@@ -329,16 +331,19 @@ def worst_path(text, path_type, scale, where):
 # The flat report's section of one corner and check, and its own worst figure
 def flat_section(text, mode, corner, check, where):
     heading = re.compile(rf"^== {mode} {corner} {check} worst ?(\S*)$", re.MULTILINE)
-    match = heading.search(text)
-    if not match:
+    matches = list(heading.finditer(text))
+    if not matches:
         fail(f"{where}: the section {mode} {corner} {check} is missing")
+    if len(matches) > 1:
+        fail(f"{where}: the section {mode} {corner} {check} appears {len(matches)} times")
+    match = matches[0]
     following = re.compile(r"^== ", re.MULTILINE).search(text, match.end())
     body = text[match.end():following.start() if following else len(text)]
     try:
         stated = float(match.group(1))
     except ValueError:
         fail(f"{where}: the section {mode} {corner} {check} gives no worst slack")
-    return body, stated
+    return body, stated, text.count("\n", 0, match.start()) + 1
 
 
 def main():
@@ -351,18 +356,21 @@ def main():
     args = parser.parse_args()
 
     # Sign-off reports are in ns, the flat report in ps
+    checks = (("setup", "max"), ("hold", "min"))
     sources = []
     for level, design in (("slice", "fbc_slice"), ("top", "mattagami_fbc")):
-        for check, corner, path_type in (("setup", "SS", "max"), ("hold", "FF", "min")):
-            relative = f"{design}/timing/{args.mode}/{corner}/{check}.rpt"
-            report = os.path.join(args.signoff, relative)
-            sources.append((level, check, corner, path_type, report, f"sign-off {relative}", 1000.0, None))
-    for check, corner, scene, path_type in (("setup", "SS", "slow", "max"), ("hold", "FF", "fast", "min")):
-        sources.append(("flat", check, corner, path_type, args.flat, args.flat, 1.0, scene))
+        for check, path_type in checks:
+            for corner in ("SS", "FF"):
+                relative = f"{design}/timing/{args.mode}/{corner}/{check}.rpt"
+                report = os.path.join(args.signoff, relative)
+                sources.append((level, check, corner, path_type, report, f"sign-off {relative}", 1000.0, False))
+    for check, path_type in checks:
+        for corner in ("slow", "fast"):
+            sources.append(("flat", check, corner, path_type, args.flat, args.flat, 1.0, True))
 
     # Take out the last run's files, so that a failed run leaves none
     os.makedirs(args.out, exist_ok=True)
-    outputs = [os.path.join(args.out, f"{level}.{check}.txt") for level, check, *_ in sources]
+    outputs = [os.path.join(args.out, f"{level}.{check}.{corner}.txt") for level, check, corner, *_ in sources]
     summary = os.path.join(args.out, "worst_paths.txt")
     for output in outputs + [summary]:
         if os.path.exists(output):
@@ -370,13 +378,14 @@ def main():
 
     # Read every report before writing any file
     found = []
-    for level, check, corner, path_type, report, source, scale, scene in sources:
-        print(f"worst paths: reading {report}")
+    for level, check, corner, path_type, report, source, scale, flat in sources:
+        print(f"worst paths: reading {report}, {check} at {corner}")
         text = read_text(report)
         stated = None
-        if scene is not None:
-            text, stated = flat_section(text, args.mode, scene, check, report)
-        path, total = worst_path(text, path_type, scale, report)
+        first_line = 1
+        if flat:
+            text, stated, first_line = flat_section(text, args.mode, corner, check, report)
+        path, total = worst_path(text, path_type, scale, report, corner if flat else None, first_line)
         if stated is not None and abs(stated - path["slack"]) > 0.05:
             fail(f"{report}: the section states {stated} ps, its paths give {path['slack']:.1f} ps")
         title = f"{level} {check}, {args.mode} mode at {corner}"
@@ -385,8 +394,9 @@ def main():
               f" {name_only(path['Startpoint'])} to {name_only(path['Endpoint'])}")
 
     # One file a path, and the path tables together
-    tables = [f"Worst setup (SS) and hold (FF) paths in {args.mode} mode of {args.title}, written by"
-              " scripts/worst_paths.py (make worst-paths) from the sign-off reports and the flat timing report", ""]
+    tables = [f"Worst setup and hold paths at SS and FF (slow and fast in flat timing) in {args.mode} mode"
+              f" of {args.title}, written by scripts/worst_paths.py (make worst-paths) from the sign-off"
+              " reports and the flat timing report", ""]
     for output, (title, source, path, total) in zip(outputs, found):
         with open(output, "w") as handle:
             handle.write("\n".join(describe(path, title, source, total) + ["", "path table"] + path["lines"]) + "\n")
