@@ -1,16 +1,85 @@
-Mattagami-FBC release 1.2
+Mattagami-FBC release 1.3
 =========================
 
-Release 1.2 is the version of Mattagami-FBC that you take into a chip. Both
+Release 1.3 is the version of Mattagami-FBC that you take into a chip. Both
 levels give SIGNOFF PASS in one ``make signoff`` from a clean clone of the
-release commit e9f8b3c (slice run s31, top run t47), flat timing closes in
+release commit 91c42c4 (slice run s32, top run t53), flat timing closes in
 both modes at SS and FF, and every one of the project's own checks passes.
 runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
 runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
 its figures.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.2 (commit e9f8b3c, slice run s31, top run t47) left the top's
+hold buffers at 6.98% of its cell area, against the limit of 7%, and its
+hold at SS at +0.5 ps, so any later change of the top's layout would have
+failed the limit. The two figures had separate causes (runs/hold_1_3.rst).
+The logic, the constraints, the testbench, the slice, the outlines and the
+power grid are unchanged.
+
+- The register slice and the frame-control registers of each stream hang
+  on the clock leaf of the slice that they feed, wherever they are placed.
+  In 1.2 stream 0's frame control hung on its quadrant's leaf, which shared
+  only the trunk with its port registers, and that path was the thinnest
+  hold at SS.
+- Every hold repair of the top buffers only the ends under its margin. By
+  default the router's repair also pads ends that meet the margin
+  narrowly, and in 1.2 that padding made about half of the top's hold
+  buffers.
+- The clock ECO repairs hold to 10 ps, 14 ps on the pixel and scan inputs,
+  for the gap between the router's extraction and sign-off's.
+- Reports of the top's hold buffers by group (``make hold-groups``), of the
+  worst pixel-input and frame-control hold paths (``make hold-paths``) and
+  of the top's power by kind (``make power-split``). ``make worst-paths``
+  now writes setup and hold at both corners.
+
+The grid was tried with the ECO stage's M8 and M9 straps laid before
+placement (runs t48 and t50). Both trials moved the placement and gave
+more hold buffers, so the power-grid ECO stage stays. The views keep their
+pins and outline, and the top's published ``core_clk`` latency rose by 1.9
+to 9.0 ps (*Mattagami-FBC integration notes*, section *Clocks and latency*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (s31, t47)
+     - 1.3 (s32, t53)
+   * - hold buffers, top level
+     - 8,832, 6.98%
+     - 4,422, 4.03%
+   * - hold buffers on the pixel inputs
+     - 3,813, 3.12%
+     - 2,142, 2.11%
+   * - top hold at SS / FF, sign-off (ps)
+     - +0.5 / +5.8
+     - +16.2 / +6.3
+   * - flat hold at SS / FF (ps)
+     - +3.7 / +7.8
+     - +15.9 / +9.9
+   * - top setup at SS, sign-off (ps)
+     - +101.0
+     - +38.3
+   * - flat setup at SS (ps)
+     - +51.6
+     - +25.5
+   * - spine skew at SS / FF (ps)
+     - 51.1 / 37.5
+     - 54.0 / 40.1
+   * - power (mW) and static IR drop, top
+     - 189.09, 1.19%
+     - 188.51, 1.19%
+   * - top wire length (um)
+     - 487,229
+     - 479,550
+
+runs/hold_1_3.rst records the measurement, the budget and the trials, and
+runs/release_1_3.rst compares the releases in full.
+
+Changes in release 1.2
+----------------------
 
 Release 1.1 (commit ba7c11e, slice run s27, top run t33) kept each slice's
 four SRAMs in one column, so the slice was about five times as tall as it
@@ -153,8 +222,8 @@ Known limits
 ------------
 
 - The SRAMs have abstract views: a typical-only Liberty view with power
-  on its clock pin alone, a LEF and no drawn layout. Every timing figure of a path at an
-  SRAM, the SRAM power and therefore the IR drop are estimates, and the GDS
+  on its clock pin alone, a LEF and no drawn layout. Every timing figure
+  of a path at an SRAM, the SRAM power and therefore the IR drop are estimates, and the GDS
   holds the SRAMs as empty boxes.
 - The SPEF of both corners comes from one extraction, because the kit has
   one set of extraction rules.
@@ -174,14 +243,14 @@ Known limits
   = 4, the default).
 - The top testbench takes about 20 minutes to build in Verilator through
   ``tests/run_bench.sh``.
-- The top's hold at SS is +0.5 ps at sign-off and +3.7 ps in flat timing,
-  on the paths from the frame control to ``u_port0``. The top's hold
-  buffers are 6.98% of its cell area, 0.02 points under the limit, and
-  3,203 of them sit on the pixel inputs, since the four stream register
-  slices sit under their pins at the north end of the spine. Each trial that
-  routed the top again came out between 7.03 and 7.34%
-  (runs/floorplan_1_2.rst), so a change to the top's layout must be checked
-  against this limit.
+- The top's thinnest hold is +6.3 ps at FF, on the write data of the burst
+  buffers' SRAMs, whose views ask 50 ps of hold. The spine's skew is
+  54.0 ps at SS against 60 ps. The top's setup margin at SS fell from
+  +101.0 to +38.3 ps, on the path from the merge into ``u_buffer0``'s SRAM,
+  which carries a hold cell for that SRAM's hold (runs/worst_paths.rst).
+- Every input's hold counts from one reference register that shares only
+  the trunk with the capture register, so each pixel input carries about
+  two hold cells whatever the placement (runs/hold_1_3.rst).
 - The top's static drop is 1.19%, against 1.5%, with the M8 and M9 straps
   of the power-grid ECO stage. Without them it was 1.51%.
 - The spine holds 41,300 cells against the plan's first estimate of 25,000,

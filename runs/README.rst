@@ -244,6 +244,16 @@ Slice (``fbc_slice``)
      - 3,621
      - release 1.2, ``make signoff`` from a clean clone of e9f8b3c: the
        same DEF as s29, SIGNOFF PASS, fbc_slice.signoff.txt
+   * - s32
+     - sign-off
+     - +51.6 (flow), +61.3 (sign-off)
+     - 0
+     - +13.5 (flow), +13.0 (sign-off)
+     - none
+     - 0
+     - 3,621
+     - release 1.3, ``make signoff`` from a clean clone of 91c42c4: the
+       same DEF as s31, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -635,20 +645,33 @@ Top (``mattagami_fbc``)
      - 64,192 with macros
      - t51 with the clock ECO's margin at 10 ps: hold buffers 4.03%, flat
        hold +9.9 at FF and +15.9 at SS, drop 1.19%, hold_1_3.rst
+   * - t53
+     - sign-off
+     - +25.5 (flow), +38.3 (sign-off)
+     - 0
+     - +9.9 at FF (flow), +6.3 at FF and +16.2 at SS (sign-off)
+     - none
+     - 0
+     - 64,192 with macros
+     - release 1.3, ``make signoff`` from a clean clone of 91c42c4: the
+       same DEF as t52, drop 1.19%, SIGNOFF PASS, flat timing and own
+       checks met, mattagami_fbc.signoff.txt, release_checks.txt,
+       release_1_3.rst
 
-Runs s31 and t47 are release 1.2, the runs that the sign-off reports in
+Runs s32 and t53 are release 1.3, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
 built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit e9f8b3c in 63 minutes. release_checks.txt holds the flat timing and
-own check lines of that run, and ``make handoff`` then built every view and
-wrote handoff_checks.txt and the two clock reports. release_1_2.rst
-compares the release with release 1.1 (runs s27 and t33, built the same
-way from commit ba7c11e), and release_1_1.rst compares 1.1 with 1.0. The
-pictures fbc_slice.large.png and mattagami_fbc.large.png show the final
-layouts of s31 and t47 with their clock trees.
+commit 91c42c4 in 80 minutes, beside other runs on the machine.
+release_checks.txt holds the flat timing and own check lines of that run,
+and ``make handoff`` then built every view and wrote handoff_checks.txt and
+the two clock reports. release_1_3.rst compares the release with release
+1.2 (runs s31 and t47, built the same way from commit e9f8b3c),
+release_1_2.rst compares 1.2 with 1.1 and release_1_1.rst 1.1 with 1.0.
+The pictures fbc_slice.large.png and mattagami_fbc.large.png show the final
+layouts of s32 and t53 with their clock trees.
 
-worst_paths.rst names the worst setup path at SS and the worst hold path at
-FF of the slice, the top and flat timing in runs s24 and t24, with what
-limits each, and those of release runs s26 and t27. worst_paths.txt holds
-the path tables of s27 and t33, written by ``make worst-paths`` from the
-sign-off reports and the flat timing report.
+worst_paths.rst names the worst setup and hold paths at SS and FF of the
+slice, the top and flat timing in release 1.3, with what limits each and
+what would be tried next. worst_paths.txt holds their path tables, written
+by ``make worst-paths`` from the sign-off reports and the flat timing
+report.

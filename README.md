@@ -11,11 +11,11 @@ master and the AHB-Lite register file.
 
 ![Top layout: four slices and the burst-buffer SRAMs in blue, cell density in green](runs/mattagami_fbc.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is signed off at both levels: one `make signoff` from a clean
-clone of commit e9f8b3c gives SIGNOFF PASS for the slice (run s31) and the
-top (run t47), flat timing closes at SS and FF in both modes, and every one
+Release 1.3 is signed off at both levels: one `make signoff` from a clean
+clone of commit 91c42c4 gives SIGNOFF PASS for the slice (run s32) and the
+top (run t53), flat timing closes at SS and FF in both modes, and every one
 of the project's own checks passes (runs/fbc_slice.signoff.txt,
 runs/mattagami_fbc.signoff.txt, runs/release_checks.txt). signoff/pending
 lists nothing. `make handoff` then builds the views of both levels that
@@ -23,59 +23,60 @@ doc/release.rst lists. The figures that rest on the SRAMs' abstract,
 typical-only views are estimates: the timing of paths at an SRAM, the SRAM
 power and the IR drop.
 
-Release 1.2 changes the outlines of both levels and nothing of their logic.
-Each slice's four SRAMs stand in two columns, one for each bank, so the
-slice is 95.85 x 128.52 um in place of 50.54 x 254.88 um, and the top is
-298.51 x 283.5 um (84,628 um², aspect 1.05) in place of 177.55 x 536.22 um
-(95,207 um², release 1.1, commit ba7c11e, runs s27 and t33). The burst
-buffers stand in two columns of two beside their slices' code outputs, the
-register file sits beside the AHB pins, and a power-grid ECO stage adds M8
-and M9 straps after routing. doc/release.rst gives what changed and why,
-runs/floorplan_1_2.rst the trials, and runs/release_1_2.rst compares the
-two releases. The large pictures runs/mattagami_fbc.large.png and
-runs/fbc_slice.large.png show each level's SRAMs, cell density and clock
-tree.
+Release 1.3 changes the top's clock tree and hold repair and nothing of the
+logic, the slice, the outlines or the grid. Each stream's register slice
+and frame control now hang on the clock leaf of the slice that they feed,
+which lifts the top's hold at SS from +0.5 to +16.2 ps, and every hold
+repair buffers only the ends under its margin, which takes the top level's
+hold buffers from 6.98% of its cell area to 4.03%. The top's setup margin
+at SS fell from +101.0 to +38.3 ps. doc/release.rst gives what changed and
+why, runs/hold_1_3.rst the measurement, the budget and the trials, and
+runs/release_1_3.rst compares release 1.3 with release 1.2 (commit
+e9f8b3c, runs s31 and t47). The large pictures runs/mattagami_fbc.large.png
+and runs/fbc_slice.large.png show each level's SRAMs, cell density and
+clock tree.
 
 The RTL is frozen, and every change after the freeze carries a row of
 doc/design_review.rst as its reason (R19 to R25). Rows R26 to R29 cover the
-floorplan of this release.
+floorplan of release 1.2 and rows R30 to R35 the hold changes of this one.
 
 ## Targets and results
 
-Every figure comes from slice run s31 and top run t47 (runs/README.rst):
+Every figure comes from slice run s32 and top run t53 (runs/README.rst):
 their sign-off reports, the flat timing and own checks of the same
 `make signoff` run (runs/release_checks.txt), `make handoff`, and the
-testbench's runs. The outlines are also given for release 1.1 (runs s27
-and t33).
+testbench's runs. Figures that changed also give release 1.2's (runs s31
+and t47).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 900 ps | slice +61.3 ps, top +101.0 ps, flat +51.6 ps | sign-off; flat timing |
-| Hold at FF, flat, both levels | met | func +7.8 ps, shift +7.8 ps | flat timing |
-| Hold at FF, each level | met | slice +13.0 ps, top +5.8 ps | sign-off |
-| Hold at SS, top and flat | met | top +0.5 ps, flat +3.7 ps | sign-off; flat timing |
+| Core clock, setup at SS | 900 ps | slice +61.3 ps, top +38.3 ps (1.2: +101.0), flat +25.5 ps (1.2: +51.6) | sign-off; flat timing |
+| Hold at SS and FF, top, both modes | at least +5 ps | +16.2 ps at SS (1.2: +0.5), +6.3 ps at FF (1.2: +5.8) | sign-off |
+| Hold at SS and FF, flat, both modes | at least +5 ps | +15.9 ps at SS (1.2: +3.7), +9.9 ps at FF (1.2: +7.8) | flat timing |
+| Hold at FF, slice | met | +13.0 ps | sign-off |
 | Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload run in sign-off |
 | Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload run in sign-off |
 | Beat to group code | 12 cycles | 10 at four lanes, 12 at two | slice testbench in CI (ci_model) |
 | Cells a slice / spine | 130,000 / 50,000 | 21,070 / 41,300 synthesized (estimated 65,000 / 25,000; runs/unit_cells.rst) | sign-off |
-| Slice outline | 12,900 um² | 12,319 um², 95.85 x 128.52 um (release 1.1: 12,883 um², 50.54 x 254.88 um) | sign-off |
-| Top outline | 90,000 um² | 84,628 um², 298.51 x 283.5 um (release 1.1: 95,207 um², 177.55 x 536.22 um) | sign-off |
-| Top aspect | at most 1.2 | 1.05 (release 1.1: 3.02) | own checks |
-| Spine utilization | 35 to 65% | 50.5% (release 1.1: 40.6%) | own checks |
+| Slice outline | 12,900 um² | 12,319 um², 95.85 x 128.52 um | sign-off |
+| Top outline | 90,000 um² | 84,628 um², 298.51 x 283.5 um | sign-off |
+| Top aspect | at most 1.2 | 1.05 | own checks |
+| Spine utilization | 35 to 65% | 49.4% (1.2: 50.5%) | own checks |
 | Slice utilization | 66% | 66.7% | own checks |
-| SLVT share | 32% of cells | slice 14.0%, top level 4.1%, all levels 10.5% | own checks |
-| Hold buffers | under 7% of cell area | slice 3.8%, top level 6.98%, all levels 5.0% | own checks |
+| SLVT share | 32% of cells | slice 14.0%, top level 3.8%, all levels 10.6% | own checks |
+| Hold buffers | under 7% of cell area, 6% at the top | slice 3.8%, top level 4.03% (1.2: 6.98%), all levels 3.9% (1.2: 5.0%) | own checks |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.42%, top 1.19% | sign-off |
-| Insertion delay | 650 ps to every sink, 380 ps in a slice | 388.3 ps, 203.6 ps at SS | own checks |
-| Clock branches | 650 ps less the slice's latency, 455.1 ps | 165.8 to 182.1 ps at SS | own checks |
-| Skew in a slice / the spine | 60 ps | 37.2 / 51.1 ps at SS, 23.8 / 37.5 ps at FF | own checks |
-| Skew, spine to slice port registers | 120 ps | 45.4 ps at SS, 34.4 ps at FF | own checks |
+| Power | | 188.5 mW (1.2: 189.1 mW) | sign-off |
+| Insertion delay | 650 ps to every sink, 380 ps in a slice | 388.6 ps, 203.6 ps at SS | own checks |
+| Clock branches | 650 ps less the slice's latency, 455.1 ps | 168.5 to 184.1 ps at SS | own checks |
+| Skew in a slice / the spine | 60 ps | 37.2 / 54.0 ps at SS (1.2: 51.1), 23.8 / 40.1 ps at FF (1.2: 37.5) | own checks |
+| Skew, spine to slice port registers | 120 ps | 33.3 ps at SS (1.2: 45.4), 29.5 ps at FF (1.2: 34.4) | own checks |
 | Scan chains | every chain shifts, none longer than the slice's longest | 4 in a slice, 30 at the top, at most 1,069 flops at both | scan shift |
 | Sign-off | SIGNOFF PASS | slice PASS, top PASS | sign-off |
 
-The thinnest margins are the top's hold at SS (+0.5 ps) and its hold-buffer
-share (0.02 points under the limit). doc/release.rst, section *Known
-limits*, gives their cause.
+The thinnest margins are now the top's hold at FF (+6.3 ps, on an SRAM's
+write data) and its spine skew at SS (54.0 ps against 60 ps).
+runs/worst_paths.rst gives the worst paths and their causes.
 
 ## Building and testing
 
@@ -95,8 +96,10 @@ clone of commit 820bac7 (the code of release 1.2) with an empty HOME took
 | `make slice`, `make top` | the layout of one level, stage by stage, each stage from the saved database of the one before |
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
 | `make handoff` | after `make signoff`: the views of both levels (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC of each mode) in build/handoff/, each read back, the clock reports (`make clock-reports`) and the slice views against flat timing (`make abstract-vs-flat`); doc/integration.rst describes them |
-| `make handoff-record SLICE_RUN=s31 TOP_RUN=t47` | the excerpts of those reports in runs/, naming the runs |
-| `make worst-paths` | the worst setup and hold paths of each level and of flat timing, from the sign-off and flat timing reports, in build/paths/ |
+| `make handoff-record SLICE_RUN=s32 TOP_RUN=t53` | the excerpts of those reports in runs/, naming the runs |
+| `make worst-paths` | the worst setup and hold paths at SS and FF of each level and of flat timing, from the sign-off and flat timing reports, in build/paths/ |
+| `make hold-groups`, `make hold-paths` | after `make signoff`: the top's hold buffers by the paths that they serve, and the worst pixel-input and frame-control hold paths with their clock terms at each corner, in build/paths/ |
+| `make power-split` | after `make signoff`: the top's power by clock network, sequential and combinational cells and macros, with the hold buffers' part, in build/paths/ |
 | `make own-checks` | the floorplan of each level (SRAM columns, aspect, spine utilization, pins, chains), SLVT and hold-buffer shares, utilization, clock insertion and skew, scan shift and the four-state reset check |
 | `make pictures` | the layout pictures in runs/ |
 | `tests/run_bench.sh` | every testbench run in Verilator and in the simulator |
