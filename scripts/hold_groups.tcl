@@ -1,19 +1,4 @@
 # Hold buffers of the routed top by the paths that they serve
-#
-# A hold buffer is a cell named hold* or one of the HB* delay cells, as in
-# check_cells.tcl. From each one the netlist is walked forward through logic to the
-# registers, SRAMs, slices and ports that it feeds, and back through logic to the
-# ports and registers that feed it. The buffer joins the first group that fits:
-#   scan links      every pin that it feeds is a scan input (SI) or a scan_out port
-#   pixel N         a pixN_* input port feeds it
-#   frame control   it feeds a register of u_frame_ctrl
-#   SRAM inputs     it feeds a burst-buffer SRAM
-#   slice inputs    it feeds a slice
-#   AXI inputs      an m_axi_* port feeds it
-#   AHB inputs      an ahb_* port or hresetn feeds it
-#   other           by the unit of the first register that it feeds
-# Usage: laypnr -exit scripts/hold_groups.tcl with HOLD_DB (routed database) and
-# HOLD_REPORT (the table to write).
 
 foreach name {HOLD_DB HOLD_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -122,6 +107,10 @@ proc fed_from {inst} {
     return $found
 }
 
+# Group of a hold buffer, the first that fits: scan links (it feeds only scan inputs or
+# scan_out ports), pixel inputs of a stream (a pixN_* port feeds it), the frame control,
+# the burst-buffer SRAMs, the slices (it feeds one), the AXI or AHB inputs (such a port
+# feeds it), or else the unit of the first register that it feeds
 proc group_of {inst} {
     set loads [fed_by $inst]
     if {![llength $loads]} {
