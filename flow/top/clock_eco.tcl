@@ -366,9 +366,9 @@ report_stage clock_eco_moved
 set old_cells [cell_names]
 global_route -start_incremental
 
-# Sign-off reads hold up to 3.5 ps worse than the router's extraction after fill (run
-# t36: +4.0 against +0.5 ps at SS; run t51: +7.6 against +4.8 ps at FF on an SRAM's write
-# data), so the ends are repaired to 10 ps, and only those under it.
+# Sign-off reads hold up to 5 ps worse than the router's extraction after fill (run
+# t36: +4.0 against +0.5 ps at SS; run t54: +9.7 against +4.9 ps at FF on an SRAM's write
+# data), so the ends are repaired to 12 ps, and only those under it.
 # Pixel and scan inputs count from a reference register's clock, which the sign-off
 # extraction puts a few ps further from the capture clocks, so they get 4 ps more, and
 # their budget is restored after the repair. The AXI inputs are left out, since their
@@ -376,7 +376,7 @@ global_route -start_incremental
 set core_edge [at_mean_arrival core_clk]
 set margin_inputs [concat $::pixel_inputs $::scan_core_inputs]
 set_input_delay {*}$core_edge -min -4 $margin_inputs
-repair_hold 10
+repair_hold 12
 set_input_delay {*}$core_edge -min 0 $margin_inputs
 set routed [route_changes {} $old_cells]
 puts "clock eco: hold repaired, $routed nets routed again"

@@ -12,8 +12,10 @@ report_stage global_route
 
 # Repair timing on the global routes, then route the changes again. Slew and load were
 # repaired at the tree: a second repair_design here also buffers against crosstalk,
-# which took 31,000 buffers and overflowed the routes.
-repair_timing -setup
+# which took 31,000 buffers and overflowed the routes. Setup is repaired to 50 ps:
+# without a margin the repair stopped at +6 ps here and the routed top kept +38.3 ps
+# at sign-off (run t52), against +80 ps in the flow and +89 ps at sign-off with it (t55).
+repair_timing -setup -setup_margin 50
 repair_hold 2
 detailed_placement
 check_placement
