@@ -413,7 +413,7 @@ run shows the fix still unmet.
        the leaf of the slice that they feed (flow/top/cts.tcl), and the
        clock stage stops if it finds none of them.
      - top sign-off's slack check, flat timing
-     - covered: +16.2 ps at SS and +6.3 ps at FF in both modes in run t52 and release run t53
+     - covered: +23.0 ps at SS and +6.5 ps at FF in both modes in release run t56, and +27.0 ps at SS on that path
    * - R31
      - The top's hold buffers take 6.98% of its cell area against the 7%
        limit (run t47), so any re-route fails the limit. The repair pads
@@ -424,7 +424,7 @@ run shows the fix still unmet.
      - Every hold repair of the top buffers only the ends under its margin
        (``repair_hold``, and the routed repair with the same option).
      - own cell check (``make check-cells-top``), ``make hold-groups``
-     - covered: 4.03% in run t52 and release run t53
+     - covered: 4.27% in release run t56
    * - R32
      - Every input's hold counts from one reference register near the mean
        clock arrival, which shares only the trunk with the capture register
@@ -437,7 +437,7 @@ run shows the fix still unmet.
        the pixel inputs), and the clock ECO repairs the pixel and scan
        inputs 4 ps beyond the rest for the reference's extraction.
      - ``make hold-paths``, ``make hold-groups``
-     - covered: 180.3 um² on the pixel inputs and +6.3 ps at FF in runs t52 and t53
+     - covered: 183.9 um² on the pixel inputs and +6.5 ps at FF in release run t56
    * - R33
      - A grid changed after the trials changes the placement and the route
        (run t48 moved most cells and 30 more were buffered), so trials
@@ -459,7 +459,7 @@ run shows the fix still unmet.
        sign-off's slack and clocks checks in a folder of its own and the own
        cell check. Global route only rejects a trial.
      - runs/hold_1_3.rst
-     - covered: runs t49 to t52
+     - covered: runs t49 to t55
    * - R35
      - A target for the hold-buffer share without a budget by group gives
        no way to tell which group to fix or when a trial is good enough.
@@ -468,4 +468,4 @@ run shows the fix still unmet.
        inserted each buffer: 513 um² for 6%, 98 um² of it in hand for a
        re-route, a margin step and the gap to sign-off.
      - runs/hold_1_3.rst
-     - covered: 344.0 um² in runs t52 and t53
+     - covered: 373.2 um² in release run t56

@@ -17,9 +17,9 @@ constraints, a LEF abstract and Liberty timing models. The ports, registers
 and behaviour are given in *Mattagami-FBC interface*, and the coding,
 floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Figures below name the run that made them. Release 1.3 is slice run s32
-and top run t53, built and signed off by one ``make signoff`` from a clean
-clone of commit 91c42c4, with the same layouts as runs s31 and t52. Each
+Figures below name the run that made them. Release 1.3 is slice run s33
+and top run t56, built and signed off by one ``make signoff`` from a clean
+clone of commit a2a4d86, with the same layouts as runs s31 and t55. Each
 figure comes from a make target, so a later run refreshes it.
 
 Views
@@ -82,8 +82,8 @@ listed under *Ports without timing*. The results are in
 runs/handoff_checks.txt (``make handoff-record``).
 
 The top timed with the slice views gives the slack of flat timing at the
-slices' pins to within 0.9 ps for setup at SS and 0.4 ps for hold at FF in
-release 1.3, run t53 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
+slices' pins to within 1.0 ps for setup at SS and 0.4 ps for hold at FF in
+release 1.3, run t56 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
 for the method). You can therefore time the top with its slices as Liberty
 views, as the top's own flow does, or flat, with each slice's netlist and
 its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
@@ -244,8 +244,8 @@ runs from the ``core_clk`` pin straight up the middle of the block to a
 split at mid-height, and four branches of matched length lead from there to
 the four slices' clock pins. Each branch also clocks the spine's registers
 in its quadrant, and each stream's register slice and frame control hang
-on the branch of the slice that they feed. In run t53 a slice's clock pin
-is reached 168.5 to 184.1 ps after the block's at SS, against 242.3 to
+on the branch of the slice that they feed. In run t56 a slice's clock pin
+is reached 167.5 to 184.1 ps after the block's at SS, against 242.3 to
 286.0 ps in release 1.1, and the block's registers see the clock about
 100 ps earlier at SS than they did.
 
@@ -257,27 +257,27 @@ the late latency of each register's active edge, with the constraints'
 driver on the clock pin, from ``scripts/check_clocks.tcl`` as ``make
 clock-reports`` runs it for the hand-off.
 
-.. list-table:: Latency of ``core_clk`` (clock reports of runs s32 and t53)
+.. list-table:: Latency of ``core_clk`` (clock reports of runs s33 and t56)
    :header-rows: 1
 
    * - Sinks
      - SS: range, mean
      - FF: range, mean
    * - top: spine registers
-     - 334.9 to 388.6 ps, 360.5 ps
-     - 214.8 to 254.9 ps, 233.6 ps
+     - 333.8 to 388.7 ps, 360.5 ps
+     - 214.1 to 254.9 ps, 233.7 ps
    * - top: spine SRAM clock pins
-     - 334.6 to 350.2 ps
-     - 219.5 to 223.1 ps
+     - 338.9 to 360.2 ps
+     - 220.6 to 233.9 ps
    * - top: slice registers, four slices
-     - 334.2 to 382.8 ps, 344.0 to 357.9 ps
-     - 213.1 to 243.6 ps, 219.0 to 226.4 ps
+     - 333.2 to 382.8 ps, 343.0 to 357.9 ps
+     - 212.4 to 243.7 ps, 218.3 to 226.5 ps
    * - top: slice SRAM clock pins
-     - 331.7 to 351.0 ps
-     - 212.4 to 223.1 ps
+     - 330.7 to 351.1 ps
+     - 211.6 to 223.2 ps
    * - top: slice clock pins
-     - 168.5 to 184.1 ps
-     - 116.3 to 124.4 ps
+     - 167.5 to 184.1 ps
+     - 115.5 to 124.6 ps
    * - slice: registers
      - 168.9 to 203.6 ps, 178.7 ps
      - 98.8 to 121.8 ps, 104.7 ps
@@ -288,18 +288,18 @@ clock-reports`` runs it for the hand-off.
 The view figures are the early and late latency that each Liberty view
 publishes, at zero input transition, as ``make handoff`` reads them back.
 
-.. list-table:: Latency published by the views (runs s32 and t53)
+.. list-table:: Latency published by the views (runs s33 and t56)
    :header-rows: 1
 
    * - View
      - SS: early, late
      - FF: early, late
    * - top, ``core_clk``
-     - 293.0 ps, 358.5 ps
-     - 188.6 ps, 238.4 ps
+     - 292.1 ps, 358.3 ps
+     - 187.9 ps, 238.4 ps
    * - top, ``hclk``
-     - 88.0 ps, 99.8 ps
-     - 52.4 ps, 65.8 ps
+     - 87.9 ps, 99.4 ps
+     - 52.2 ps, 65.0 ps
    * - slice
      - 142.5 ps, 185.6 ps
      - 85.1 ps, 112.2 ps
@@ -312,7 +312,7 @@ registers, the tree's cells by type and its depth, and the worst transition
 over every pin of the tree at SS and FF. runs/fbc_slice.clock.txt and
 runs/mattagami_fbc.clock.txt hold the reports of release 1.3. Release 1.2
 (run t47) published 289.2 and 354.3 ps for ``core_clk`` at SS and 186.7
-and 229.4 ps at FF, so a tree balanced to it is 1.9 to 9.0 ps early
+and 229.4 ps at FF, so a tree balanced to it is 1.2 to 9.0 ps early
 against release 1.3.
 
 Resets
@@ -454,8 +454,8 @@ which covers the whole block. Connect the chip's grid to them there. The
 block keeps its static drop within 2% of the supply on each rail, from
 those pins to any cell or SRAM pin. That budget is shared between the
 levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
-at the top. In release 1.3 sign-off gave 0.42% for the slice (s32) and
-1.19% for the top (t53), from the sign-off command's IR check in ``make
+at the top. In release 1.3 sign-off gave 0.42% for the slice (s33) and
+1.19% for the top (t56), from the sign-off command's IR check in ``make
 signoff`` (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The
 top reaches that figure with the second set of M8 and M9 straps that its
 power-grid ECO stage adds. Without them it was 1.51% (run t37). The drop of
@@ -505,7 +505,7 @@ lockup latch.
      - 250
 
 No chain is longer than the slice's longest, so a full load or unload takes
-1,069 shift cycles. The flop counts are those of runs t33, t47 and t53,
+1,069 shift cycles. The flop counts are those of runs t33, t47 and t56,
 which agree (``check_floorplan.py`` on each run's DEF).
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
@@ -533,36 +533,36 @@ Figures from the runs
 ---------------------
 
 Figures in runs/ are committed with the run that made them, release 1.3's
-from runs s32 and t53. The rest stay in ``build/`` after the make target
+from runs s33 and t56. The rest stay in ``build/`` after the make target
 that made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice, run s32
-     - Top, run t53
+     - Slice, run s33
+     - Top, run t56
    * - outline (um)
      - 95.85 x 128.52
      - 298.512 x 283.5
    * - utilization
      - 66.7% of the core (own check)
-     - 49.4% of the spine (own check)
+     - 50.0% of the spine (own check)
    * - setup at SS, sign-off
      - +61.3 ps
-     - +38.3 ps
+     - +89.0 ps
    * - hold at SS and FF, sign-off
      - +32.5 ps, +13.0 ps
-     - +16.2 ps, +6.3 ps
+     - +23.0 ps, +6.5 ps
    * - decap area
      - 2,872.7 um²
-     - 14,038.4 um²
+     - 13,847.8 um²
    * - static drop, sign-off
      - 0.42%
      - 1.19%
    * - flat timing in ``func``, setup at SS, hold at SS and FF
      -
-     - +25.5 ps, +15.9 ps, +9.9 ps
+     - +51.6 ps, +22.4 ps, +12.0 ps
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Mattagami-FBC release 1.3
 
 Release 1.3 is the version of Mattagami-FBC that you take into a chip. Both
 levels give SIGNOFF PASS in one ``make signoff`` from a clean clone of the
-release commit 91c42c4 (slice run s32, top run t53), flat timing closes in
+release commit a2a4d86 (slice run s33, top run t56), flat timing closes in
 both modes at SS and FF, and every one of the project's own checks passes.
 runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
 runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
@@ -28,8 +28,10 @@ power grid are unchanged.
   default the router's repair also pads ends that meet the margin
   narrowly, and in 1.2 that padding made about half of the top's hold
   buffers.
-- The clock ECO repairs hold to 10 ps, 14 ps on the pixel and scan inputs,
+- The clock ECO repairs hold to 12 ps, 16 ps on the pixel and scan inputs,
   for the gap between the router's extraction and sign-off's.
+- Setup is repaired to 50 ps on the global routes. Without that margin the
+  top kept +38.3 ps at sign-off (run t52).
 - Reports of the top's hold buffers by group (``make hold-groups``), of the
   worst pixel-input and frame-control hold paths (``make hold-paths``) and
   of the top's power by kind (``make power-split``). ``make worst-paths``
@@ -38,7 +40,7 @@ power grid are unchanged.
 The grid was tried with the ECO stage's M8 and M9 straps laid before
 placement (runs t48 and t50). Both trials moved the placement and gave
 more hold buffers, so the power-grid ECO stage stays. The views keep their
-pins and outline, and the top's published ``core_clk`` latency rose by 1.9
+pins and outline, and the top's published ``core_clk`` latency rose by 1.2
 to 9.0 ps (*Mattagami-FBC integration notes*, section *Clocks and latency*).
 
 .. list-table::
@@ -46,34 +48,37 @@ to 9.0 ps (*Mattagami-FBC integration notes*, section *Clocks and latency*).
 
    * - Figure
      - 1.2 (s31, t47)
-     - 1.3 (s32, t53)
+     - 1.3 (s33, t56)
    * - hold buffers, top level
      - 8,832, 6.98%
-     - 4,422, 4.03%
+     - 4,880, 4.27%
    * - hold buffers on the pixel inputs
      - 3,813, 3.12%
-     - 2,142, 2.11%
+     - 2,204, 2.10%
    * - top hold at SS / FF, sign-off (ps)
      - +0.5 / +5.8
-     - +16.2 / +6.3
+     - +23.0 / +6.5
    * - flat hold at SS / FF (ps)
      - +3.7 / +7.8
-     - +15.9 / +9.9
+     - +22.4 / +12.0
    * - top setup at SS, sign-off (ps)
      - +101.0
-     - +38.3
+     - +89.0
    * - flat setup at SS (ps)
      - +51.6
-     - +25.5
+     - +51.6
+   * - SLVT, top level
+     - 4.1%
+     - 8.1%
    * - spine skew at SS / FF (ps)
      - 51.1 / 37.5
-     - 54.0 / 40.1
+     - 54.8 / 40.9
    * - power (mW) and static IR drop, top
      - 189.09, 1.19%
-     - 188.51, 1.19%
+     - 189.18, 1.19%
    * - top wire length (um)
      - 487,229
-     - 479,550
+     - 480,130
 
 runs/hold_1_3.rst records the measurement, the budget and the trials, and
 runs/release_1_3.rst compares the releases in full.
@@ -243,11 +248,9 @@ Known limits
   = 4, the default).
 - The top testbench takes about 20 minutes to build in Verilator through
   ``tests/run_bench.sh``.
-- The top's thinnest hold is +6.3 ps at FF, on the write data of the burst
+- The top's thinnest hold is +6.5 ps at FF, on the write data of the burst
   buffers' SRAMs, whose views ask 50 ps of hold. The spine's skew is
-  54.0 ps at SS against 60 ps. The top's setup margin at SS fell from
-  +101.0 to +38.3 ps, on the path from the merge into ``u_buffer0``'s SRAM,
-  which carries a hold cell for that SRAM's hold (runs/worst_paths.rst).
+  54.8 ps at SS against 60 ps (runs/worst_paths.rst).
 - Every input's hold counts from one reference register that shares only
   the trunk with the capture register, so each pixel input carries about
   two hold cells whatever the placement (runs/hold_1_3.rst).

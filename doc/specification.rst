@@ -1161,8 +1161,8 @@ one inverter between two rising-edge registers. With its clock hung by
 quadrant, stream 0's frame control sat on ``clock_leaf1`` and its port
 registers on ``clock_leaf0``, whose clocks share only the trunk and ended
 64 ps apart at SS, and the path kept +0.5 ps of hold at sign-off (release
-1.2, run t47). On one leaf the two share the clock up to the leaf buffer
-(run t52: the worst hold at SS is +16.2 ps, on a scan link). Wire delay hardly
+1.2, run t47). On one leaf the two share the clock up to the leaf buffer,
+and the path has +27.0 ps of hold at SS (release 1.3, run t56). Wire delay hardly
 changes between SS and FF, while cell delay falls by about 40%. Had 120 ps
 of the far sinks' wire delay been matched with cells, those sinks would
 arrive about 48 ps early at FF in a tree balanced at SS. Every sink
@@ -1202,14 +1202,18 @@ Hold repair
 
 Hold is repaired at the top in four stages, each time only at the ends
 under the stage's margin: 10 ps on placement estimates after the tree,
-2 ps on the global routes, 3 ps on the routed and extracted top, and 10 ps
-in the clock ECO, 14 ps on the pixel and scan inputs. The last margin
-covers the sign-off extraction, which reads hold up to 3.5 ps worse than
-the router's after fill, and the inputs' reference clock, which it puts a
-few picoseconds further away. A repair that also pads ends which meet its
-margin narrowly, the router's default, left 8,832 hold buffers at the top
-in release 1.2 (6.98% of its cell area, against 4,422 and 4.03% in run
-t52), while sign-off read +16 to +25 ps on the pixel inputs at FF.
+2 ps on the global routes, 3 ps on the routed and extracted top, and 12 ps
+in the clock ECO, 16 ps on the pixel and scan inputs. The last margin
+covers the sign-off extraction, which reads hold up to 5 ps worse than the
+router's after fill on the SRAMs' write data, and the inputs' reference
+clock, which it puts a few picoseconds further away. A repair that also
+pads ends which meet its margin narrowly, the router's default, left 8,832
+hold buffers at the top in release 1.2 (6.98% of its cell area, against
+4,880 and 4.27% in run t55), while sign-off read +16 to +25 ps on the
+pixel inputs at FF. Setup is repaired to 50 ps on the global routes,
+ahead of the hold repair there. Without that margin the repair stopped at
++6 ps, and the routed top kept +38.3 ps at sign-off (run t52, +89.0 ps in
+run t55).
 
 Every input's hold counts from the reference register of its budget
 (section *Budgets*), which shares only the trunk with the capture register

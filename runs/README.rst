@@ -252,7 +252,17 @@ Slice (``fbc_slice``)
      - none
      - 0
      - 3,621
-     - release 1.3, ``make signoff`` from a clean clone of 91c42c4: the
+     - first ``make signoff`` of release 1.3, from a clean clone of
+       91c42c4: the same DEF as s31, SIGNOFF PASS
+   * - s33
+     - sign-off
+     - +51.6 (flow), +61.3 (sign-off)
+     - 0
+     - +13.5 (flow), +13.0 (sign-off)
+     - none
+     - 0
+     - 3,621
+     - release 1.3, ``make signoff`` from a clean clone of a2a4d86: the
        same DEF as s31, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
@@ -653,22 +663,53 @@ Top (``mattagami_fbc``)
      - none
      - 0
      - 64,192 with macros
-     - release 1.3, ``make signoff`` from a clean clone of 91c42c4: the
-       same DEF as t52, drop 1.19%, SIGNOFF PASS, flat timing and own
+     - first ``make signoff`` of release 1.3, from a clean clone of
+       91c42c4: the same DEF as t52, drop 1.19%, SIGNOFF PASS, flat timing
+       and own checks met; followed by t54 for the setup margin
+   * - t54
+     - sign-off
+     - +80.3 (flow), +87.9 (sign-off)
+     - 0
+     - +9.7 at FF (flow), +4.9 at FF and +16.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,378 with macros
+     - t52 with setup repaired to 50 ps on the global routes: hold buffers
+       4.11%, hold at FF under 5 ps, hold_1_3.rst
+   * - t55
+     - sign-off
+     - +80.3 (flow), +89.0 (sign-off)
+     - 0
+     - +12.0 at FF (flow), +6.5 at FF and +23.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,393 with macros
+     - t54 with the clock ECO's margin at 12 ps: hold buffers 4.27%, spine
+       skew 54.8 ps, hold_1_3.rst
+   * - t56
+     - sign-off
+     - +80.3 (flow), +89.0 (sign-off)
+     - 0
+     - +12.0 at FF (flow), +6.5 at FF and +23.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,393 with macros
+     - release 1.3, ``make signoff`` from a clean clone of a2a4d86: the
+       same DEF as t55, drop 1.19%, SIGNOFF PASS, flat timing and own
        checks met, mattagami_fbc.signoff.txt, release_checks.txt,
        release_1_3.rst
 
-Runs s32 and t53 are release 1.3, the runs that the sign-off reports in
+Runs s33 and t56 are release 1.3, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
 built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 91c42c4 in 80 minutes, beside other runs on the machine.
+commit a2a4d86 in 79 minutes.
 release_checks.txt holds the flat timing and own check lines of that run,
 and ``make handoff`` then built every view and wrote handoff_checks.txt and
 the two clock reports. release_1_3.rst compares the release with release
 1.2 (runs s31 and t47, built the same way from commit e9f8b3c),
 release_1_2.rst compares 1.2 with 1.1 and release_1_1.rst 1.1 with 1.0.
 The pictures fbc_slice.large.png and mattagami_fbc.large.png show the final
-layouts of s32 and t53 with their clock trees.
+layouts of s33 and t56 with their clock trees.
 
 worst_paths.rst names the worst setup and hold paths at SS and FF of the
 slice, the top and flat timing in release 1.3, with what limits each and

@@ -1,4 +1,4 @@
-Hold buffers and hold margin of the top (runs t47 to t52)
+Hold buffers and hold margin of the top (runs t47 to t55)
 =========================================================
 
 Release 1.2 (top run t47) left two of the top's figures on their limits:
@@ -218,7 +218,7 @@ margin by the gap to sign-off. Placing streams 2 and 3 lower in the spine,
 so that the wire from their pins carries the hold, was kept for a second
 attempt if the pixel inputs stayed over their budget.
 
-Trials (runs t49 to t52)
+Trials (runs t49 to t55)
 ------------------------
 
 .. list-table::
@@ -246,6 +246,16 @@ Trials (runs t49 to t52)
      - 4,422, 4.03%
      - +16.2 / +6.3
      - +38.3
+   * - t54
+     - t52 with setup repaired to 50 ps on the global routes
+     - 4,638, 4.11%
+     - +16.0 / +4.9
+     - +87.9
+   * - t55
+     - t54 with the final margin 12 ps, 16 ps on the pixel and scan inputs
+     - 4,880, 4.27%
+     - +23.0 / +6.5
+     - +89.0
 
 In t49 the ownership test did not match the frame control's instances,
 whose names in the database carry escaped brackets, so stream 0's frame
@@ -290,10 +300,27 @@ under theirs, so the total stays 169 um² under the target. Stream 2 has
 the most (700 buffers), with its register slice on ``clock_leaf2`` and its
 pins at the north edge.
 
-Setup at SS fell from +101.0 to +38.3 ps. The worst path is the merge's
-occupancy count into the write data of ``u_buffer0``'s SRAM, whose clock is
-tapped 20 ps early. Release 1.2's padding had no part in that path, and the
-drop was not traced further.
+Setup at SS fell from +101.0 to +38.3 ps in t52. The worst path is the
+merge's occupancy count into the write data of ``u_buffer0``'s SRAM, whose
+clock is tapped 20 ps early, through a chain of eight select buffers and a
+79.1 ps hold cell that the tree stage's repair put after the write
+multiplexer. The setup repair on the global routes had started at +6.1 ps
+and, with no margin, stopped near it, where in t47 it had taken the top
+from +14.9 to +92.6 ps. Run t54 repairs setup there to 50 ps: the flow
+ends at +80.3 ps and sign-off at +87.9 ps, at the cost of 186 um² of cells
+and SLVT on 8.1% of the top level's cells (t52: 3.8%). Its hold at FF fell
+to +4.9 ps at sign-off, again on an SRAM's write data, which the flow had
+read at +9.7 ps after fill, so run t55 repairs to 12 ps in the clock ECO,
+16 ps on the pixel and scan inputs. It gives +89.0 ps of setup, +23.0 and
++6.5 ps of hold at SS and FF in both modes, and 4.27% of hold buffers.
+The own clock check passes on it with a spine skew of 54.8 ps at SS and
+40.9 ps at FF. Release 1.3 was first built with t52's flow (run t53, the
+same DEF as t52, SIGNOFF PASS) and then with t55's (run t56, the same DEF
+as t55), which is the release.
+
+The hold buffers of t55 by group: pixel inputs 2,204 (183.9 um², 2.10%),
+frame control 478 (29.6 um²), SRAM inputs 1,252 (98.5 um²), scan links
+584 (38.4 um²), the rest 362 (22.8 um²), in all 4,880 (373.2 um²).
 
 Not done
 --------
@@ -302,4 +329,4 @@ Streams 2 and 3 were not moved lower in the spine, and the stream
 registers of streams 0 and 1 were not clocked nearer the reference, since
 the pixel inputs came within their budget without it. The floor that the
 unshared reference sets on every input stays. The straps were not tried in
-the grid stage with the final flow of t52.
+the grid stage with the final flow of t55.

@@ -17,16 +17,16 @@ fbc_slice,wire_length_um,228610
 mattagami_fbc,bench_cycles,4281
 mattagami_fbc,bench_pixels_per_cycle,16
 mattagami_fbc,bench_write_bits_per_cycle,256
-mattagami_fbc,cell_area_um2,8536.47
+mattagami_fbc,cell_area_um2,8737.09
 mattagami_fbc,core_area_um2,83375.7
 mattagami_fbc,die_area_um2,84628.2
 mattagami_fbc,excepted_endpoints,403
 mattagami_fbc,exceptions,20
-mattagami_fbc,hold_slack_ns,0.006287
+mattagami_fbc,hold_slack_ns,0.006517
 mattagami_fbc,max_delays_ns,0.9
 mattagami_fbc,period_ns,0.9
-mattagami_fbc,power_mw,188.515
-mattagami_fbc,setup_slack_ns,0.038302
+mattagami_fbc,power_mw,189.178
+mattagami_fbc,setup_slack_ns,0.088955
 mattagami_fbc,synth_cells,41300
 mattagami_fbc,timed_endpoints,55777
-mattagami_fbc,wire_length_um,479549
+mattagami_fbc,wire_length_um,480127

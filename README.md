@@ -14,8 +14,8 @@ master and the AHB-Lite register file.
 ## Release 1.3
 
 Release 1.3 is signed off at both levels: one `make signoff` from a clean
-clone of commit 91c42c4 gives SIGNOFF PASS for the slice (run s32) and the
-top (run t53), flat timing closes at SS and FF in both modes, and every one
+clone of commit a2a4d86 gives SIGNOFF PASS for the slice (run s33) and the
+top (run t56), flat timing closes at SS and FF in both modes, and every one
 of the project's own checks passes (runs/fbc_slice.signoff.txt,
 runs/mattagami_fbc.signoff.txt, runs/release_checks.txt). signoff/pending
 lists nothing. `make handoff` then builds the views of both levels that
@@ -26,10 +26,11 @@ power and the IR drop.
 Release 1.3 changes the top's clock tree and hold repair and nothing of the
 logic, the slice, the outlines or the grid. Each stream's register slice
 and frame control now hang on the clock leaf of the slice that they feed,
-which lifts the top's hold at SS from +0.5 to +16.2 ps, and every hold
+which lifts the top's hold at SS from +0.5 to +23.0 ps, and every hold
 repair buffers only the ends under its margin, which takes the top level's
-hold buffers from 6.98% of its cell area to 4.03%. The top's setup margin
-at SS fell from +101.0 to +38.3 ps. doc/release.rst gives what changed and
+hold buffers from 6.98% of its cell area to 4.27%. Setup is repaired to
+50 ps on the global routes, so the top keeps +89.0 ps at SS (1.2: +101.0).
+doc/release.rst gives what changed and
 why, runs/hold_1_3.rst the measurement, the budget and the trials, and
 runs/release_1_3.rst compares release 1.3 with release 1.2 (commit
 e9f8b3c, runs s31 and t47). The large pictures runs/mattagami_fbc.large.png
@@ -42,7 +43,7 @@ floorplan of release 1.2 and rows R30 to R35 the hold changes of this one.
 
 ## Targets and results
 
-Every figure comes from slice run s32 and top run t53 (runs/README.rst):
+Every figure comes from slice run s33 and top run t56 (runs/README.rst):
 their sign-off reports, the flat timing and own checks of the same
 `make signoff` run (runs/release_checks.txt), `make handoff`, and the
 testbench's runs. Figures that changed also give release 1.2's (runs s31
@@ -50,9 +51,9 @@ and t47).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 900 ps | slice +61.3 ps, top +38.3 ps (1.2: +101.0), flat +25.5 ps (1.2: +51.6) | sign-off; flat timing |
-| Hold at SS and FF, top, both modes | at least +5 ps | +16.2 ps at SS (1.2: +0.5), +6.3 ps at FF (1.2: +5.8) | sign-off |
-| Hold at SS and FF, flat, both modes | at least +5 ps | +15.9 ps at SS (1.2: +3.7), +9.9 ps at FF (1.2: +7.8) | flat timing |
+| Core clock, setup at SS | 900 ps | slice +61.3 ps, top +89.0 ps (1.2: +101.0), flat +51.6 ps | sign-off; flat timing |
+| Hold at SS and FF, top, both modes | at least +5 ps | +23.0 ps at SS (1.2: +0.5), +6.5 ps at FF (1.2: +5.8) | sign-off |
+| Hold at SS and FF, flat, both modes | at least +5 ps | +22.4 ps at SS (1.2: +3.7), +12.0 ps at FF (1.2: +7.8) | flat timing |
 | Hold at FF, slice | met | +13.0 ps | sign-off |
 | Sustained input, 2:1 | 16 pixels a cycle | 16.000 | workload run in sign-off |
 | Sustained writes, 2:1 | 256 bits a cycle | 256.000 | workload run in sign-off |
@@ -61,21 +62,21 @@ and t47).
 | Slice outline | 12,900 um² | 12,319 um², 95.85 x 128.52 um | sign-off |
 | Top outline | 90,000 um² | 84,628 um², 298.51 x 283.5 um | sign-off |
 | Top aspect | at most 1.2 | 1.05 | own checks |
-| Spine utilization | 35 to 65% | 49.4% (1.2: 50.5%) | own checks |
+| Spine utilization | 35 to 65% | 50.0% (1.2: 50.5%) | own checks |
 | Slice utilization | 66% | 66.7% | own checks |
-| SLVT share | 32% of cells | slice 14.0%, top level 3.8%, all levels 10.6% | own checks |
-| Hold buffers | under 7% of cell area, 6% at the top | slice 3.8%, top level 4.03% (1.2: 6.98%), all levels 3.9% (1.2: 5.0%) | own checks |
+| SLVT share | 32% of cells | slice 14.0%, top level 8.1% (1.2: 4.1%), all levels 11.9% (1.2: 10.5%) | own checks |
+| Hold buffers | under 7% of cell area, 6% at the top | slice 3.8%, top level 4.27% (1.2: 6.98%), all levels 4.0% (1.2: 5.0%) | own checks |
 | Static IR drop | 0.5% slice, 1.5% top | slice 0.42%, top 1.19% | sign-off |
-| Power | | 188.5 mW (1.2: 189.1 mW) | sign-off |
-| Insertion delay | 650 ps to every sink, 380 ps in a slice | 388.6 ps, 203.6 ps at SS | own checks |
-| Clock branches | 650 ps less the slice's latency, 455.1 ps | 168.5 to 184.1 ps at SS | own checks |
-| Skew in a slice / the spine | 60 ps | 37.2 / 54.0 ps at SS (1.2: 51.1), 23.8 / 40.1 ps at FF (1.2: 37.5) | own checks |
-| Skew, spine to slice port registers | 120 ps | 33.3 ps at SS (1.2: 45.4), 29.5 ps at FF (1.2: 34.4) | own checks |
+| Power | | 189.2 mW (1.2: 189.1 mW) | sign-off |
+| Insertion delay | 650 ps to every sink, 380 ps in a slice | 388.7 ps, 203.6 ps at SS | own checks |
+| Clock branches | 650 ps less the slice's latency, 455.1 ps | 167.5 to 184.1 ps at SS | own checks |
+| Skew in a slice / the spine | 60 ps | 37.2 / 54.8 ps at SS (1.2: 51.1), 23.8 / 40.9 ps at FF (1.2: 37.5) | own checks |
+| Skew, spine to slice port registers | 120 ps | 33.2 ps at SS (1.2: 45.4), 29.5 ps at FF (1.2: 34.4) | own checks |
 | Scan chains | every chain shifts, none longer than the slice's longest | 4 in a slice, 30 at the top, at most 1,069 flops at both | scan shift |
 | Sign-off | SIGNOFF PASS | slice PASS, top PASS | sign-off |
 
-The thinnest margins are now the top's hold at FF (+6.3 ps, on an SRAM's
-write data) and its spine skew at SS (54.0 ps against 60 ps).
+The thinnest margins are now the top's hold at FF (+6.5 ps, on an SRAM's
+write data) and its spine skew at SS (54.8 ps against 60 ps).
 runs/worst_paths.rst gives the worst paths and their causes.
 
 ## Building and testing
@@ -96,7 +97,7 @@ took 16 minutes 55 seconds (2026-12-25).
 | `make slice`, `make top` | the layout of one level, stage by stage, each stage from the saved database of the one before |
 | `make slice_views` | the slice's LEF and its Liberty at each corner |
 | `make handoff` | after `make signoff`: the views of both levels (GDS, LEF, Liberty at SS, FF and typical, netlist, SPEF, SDC of each mode) in build/handoff/, each read back, the clock reports (`make clock-reports`) and the slice views against flat timing (`make abstract-vs-flat`); doc/integration.rst describes them |
-| `make handoff-record SLICE_RUN=s32 TOP_RUN=t53` | the excerpts of those reports in runs/, naming the runs |
+| `make handoff-record SLICE_RUN=s33 TOP_RUN=t56` | the excerpts of those reports in runs/, naming the runs |
 | `make worst-paths` | the worst setup and hold paths at SS and FF of each level and of flat timing, from the sign-off and flat timing reports, in build/paths/ |
 | `make hold-groups`, `make hold-paths` | after `make signoff`: the top's hold buffers by the paths that they serve, and the worst pixel-input and frame-control hold paths with their clock terms at each corner, in build/paths/ |
 | `make power-split` | after `make signoff`: the top's power by clock network, sequential and combinational cells and macros, with the hold buffers' part, in build/paths/ |
