@@ -87,8 +87,8 @@ mutants) at both levels, the layout flow at full size through detailed
 routing at both levels with a gate on its reports, the floorplan and scan
 check, the early sign-off of each placed level, and the equivalence check of
 each final netlist against the RTL. On this machine, a run from a clean
-clone of commit a80fc8e (release 1.3 with its records) with an empty HOME
-took 16 minutes 55 seconds (2026-12-25).
+clone of commit 53688f1 (release 1.3 with its records) with an empty HOME
+took 13 minutes 13 seconds (2026-12-25).
 
 | Command | What it does |
 |---|---|
