@@ -51,7 +51,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call synthesize,mattagami_fbc,$(TOP_RTL),$(TOP_LIBS),constraints/mattagami_fbc.func.sdc,$@)
 
 # Slice layout, one database a stage, each stage reading the one before
-slice: $(SLICE)/13_final.odb
+slice: $(SLICE)/14_final.odb
 
 $(SLICE)/%.odb: export DESIGN_DIR = $(SLICE)
 $(SLICE)/%.odb: export DESIGN_SDC = $(SLICE_SDC)
@@ -64,15 +64,16 @@ $(SLICE)/2_power.stamp: $(SLICE)/1_floorplan.odb flow/slice/2_power.tcl $(FLOW_C
 $(SLICE)/3_pins.stamp: $(SLICE)/2_power.odb flow/slice/3_pins.tcl $(FLOW_COMMON)
 $(SLICE)/4_scan_swap.stamp: $(SLICE)/3_pins.odb flow/slice/4_scan_swap.tcl $(FLOW_COMMON)
 $(SLICE)/5_global_place.stamp: $(SLICE)/4_scan_swap.odb flow/slice/5_global_place.tcl $(FLOW_COMMON)
-$(SLICE)/6_scan_stitch.stamp: $(SLICE)/5_global_place.odb flow/slice/6_scan_stitch.tcl $(FLOW_COMMON)
-$(SLICE)/7_place_repair.stamp: $(SLICE)/6_scan_stitch.odb flow/slice/7_place_repair.tcl $(FLOW_COMMON)
-$(SLICE)/8_clock_tree.stamp: $(SLICE)/7_place_repair.odb flow/slice/8_clock_tree.tcl $(FLOW_COMMON)
-$(SLICE)/9_post_tree.stamp: $(SLICE)/8_clock_tree.odb $(SLICE_SHIFT_SDC) flow/slice/9_post_tree.tcl $(FLOW_COMMON)
-$(SLICE)/10_global_route.stamp: $(SLICE)/9_post_tree.odb flow/slice/10_global_route.tcl $(FLOW_COMMON)
-$(SLICE)/11_detail_route.stamp: $(SLICE)/10_global_route.odb flow/slice/11_detail_route.tcl $(FLOW_COMMON)
-$(SLICE)/12_fill.stamp: $(SLICE)/11_detail_route.odb flow/slice/12_fill.tcl $(FLOW_COMMON)
-$(SLICE)/13_final.stamp: $(SLICE)/12_fill.odb flow/slice/13_final.tcl flow/checks/gate.tcl $(FLOW_COMMON)
-$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/13_final.odb ;
+$(SLICE)/6_spares.stamp: $(SLICE)/5_global_place.odb flow/slice/6_spares.tcl $(FLOW_COMMON)
+$(SLICE)/7_scan_stitch.stamp: $(SLICE)/6_spares.odb flow/slice/7_scan_stitch.tcl $(FLOW_COMMON)
+$(SLICE)/8_place_repair.stamp: $(SLICE)/7_scan_stitch.odb flow/slice/8_place_repair.tcl $(FLOW_COMMON)
+$(SLICE)/9_clock_tree.stamp: $(SLICE)/8_place_repair.odb flow/slice/9_clock_tree.tcl $(FLOW_COMMON)
+$(SLICE)/10_post_tree.stamp: $(SLICE)/9_clock_tree.odb $(SLICE_SHIFT_SDC) flow/slice/10_post_tree.tcl $(FLOW_COMMON)
+$(SLICE)/11_global_route.stamp: $(SLICE)/10_post_tree.odb flow/slice/11_global_route.tcl $(FLOW_COMMON)
+$(SLICE)/12_detail_route.stamp: $(SLICE)/11_global_route.odb flow/slice/12_detail_route.tcl $(FLOW_COMMON)
+$(SLICE)/13_fill.stamp: $(SLICE)/12_detail_route.odb flow/slice/13_fill.tcl $(FLOW_COMMON)
+$(SLICE)/14_final.stamp: $(SLICE)/13_fill.odb flow/slice/14_final.tcl flow/checks/gate.tcl $(FLOW_COMMON)
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/14_final.odb ;
 
 # Merge the cells' layouts into the routed DEF. The SRAM views have no drawn layout.
 PYTHON_EXE ?= /opt/eda/bin/python
@@ -93,10 +94,10 @@ $(SLICE)/fbc_slice.lef: $(SLICE)/views_lef.stamp
 	VIEW=lef DESIGN_DIR=$(SLICE) DESIGN_SDC=$(SLICE_SDC) $(call run_stage,flow/slice/views.tcl,$(SLICE)/views_lef.log)
 $(SLICE)/fbc_slice_%.lib: $(SLICE)/views_%.stamp
 	VIEW=$* DESIGN_DIR=$(SLICE) DESIGN_SDC=$(SLICE_SDC) $(call run_stage,flow/slice/views.tcl,$(SLICE)/views_$*.log)
-$(foreach view,lef slow fast typ,$(SLICE)/views_$(view).stamp): $(SLICE)/13_final.odb $(SLICE_SDC) flow/slice/views.tcl $(FLOW_COMMON)
+$(foreach view,lef slow fast typ,$(SLICE)/views_$(view).stamp): $(SLICE)/14_final.odb $(SLICE_SDC) flow/slice/views.tcl $(FLOW_COMMON)
 
 # Early sign-off of the placed slice
-slice_early: $(SLICE)/9_post_tree.odb
+slice_early: $(SLICE)/10_post_tree.odb
 	signoff run -j $(THREADS) signoff/fbc_slice.toml --early $(SLICE)/placed.def --out build/signoff/fbc_slice.early
 
 # Top level, the project's own checks and the equivalence check
@@ -122,8 +123,8 @@ ci_function:
 	signoff run -j $(THREADS) signoff/fbc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_slice.function
 	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mattagami_fbc.function
 
-ci_slice_flow: $(SLICE)/13_final.odb
-	python3 scripts/ci_gate.py --level fbc_slice --report $(SLICE)/13_final.rpt --logs $(SLICE)/*.log
+ci_slice_flow: $(SLICE)/14_final.odb
+	python3 scripts/ci_gate.py --level fbc_slice --report $(SLICE)/14_final.rpt --logs $(SLICE)/*.log
 	python3 scripts/check_floorplan.py --level slice --def $(SLICE)/final.def
 	signoff run -j $(THREADS) signoff/fbc_slice.toml --early $(SLICE)/placed.def --out $(CI_OUT)/fbc_slice.early
 	$(MAKE) equiv-slice
@@ -161,6 +162,16 @@ runs/mattagami_fbc.large.png: $(TOP_BUILD)/final.def scripts/layout_picture.py s
 # design, run with SIGNOFF_FLAGS=--record to write the new figures there, and commit them.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
+
+# Build a release at four threads alone. The router's results repeat exactly only at one thread
+# count, and the base-layer fingerprints in eco/ were taken at this one.
+RELEASE_THREADS = 4
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(THREADS),$(RELEASE_THREADS))
+$(error signoff: a release is built at THREADS=$(RELEASE_THREADS), not $(THREADS))
+endif
+endif
+
 signoff: $(SLICE)/final.gds slice_views $(TOP_BUILD)/final.gds
 	@mkdir -p build/signoff && rm -f build/signoff/failed_steps
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/fbc_slice.toml --out build/signoff/fbc_slice || echo fbc_slice >> build/signoff/failed_steps

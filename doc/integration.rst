@@ -601,7 +601,7 @@ that made them.
      - the synthesis of each unit that the record describes
    * - slack, cells, utilization, decap area and router violations at the
        flow's final timing
-     - ``build/fbc_slice/13_final.rpt``, ``build/mattagami_fbc/finish.rpt``
+     - ``build/fbc_slice/14_final.rpt``, ``build/mattagami_fbc/finish.rpt``
      - ``make slice``, ``make top``
    * - SRAM columns, die aspect, channels and spine utilization
      - printed by ``scripts/check_floorplan.py``

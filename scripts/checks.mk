@@ -5,7 +5,7 @@ include tools/sim.mk
 CHECK_BUILD = build/h_checks
 CHECK_SLICE = build/fbc_slice
 CHECK_TOP = build/mattagami_fbc
-CHECK_SLICE_DB = $(CHECK_SLICE)/13_final.odb
+CHECK_SLICE_DB = $(CHECK_SLICE)/14_final.odb
 CHECK_TOP_DB = $(CHECK_TOP)/finish.odb
 CHECK_CORNERS = slow fast
 CHECK_SDC_DIR = constraints

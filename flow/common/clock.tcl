@@ -178,11 +178,13 @@ proc hang_macros {clock_pins lead} {
 }
 
 # Write the late clock latency of the registers and SRAMs, rising edge
+# Spare flops are left out, since their clock pins are tied low
 proc report_sink_latency {file} {
     set lines {}
     foreach {kind pattern pin} {registers SDFH* CLK SRAMs fakeram* clk} {
         set values {}
         foreach sink [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern"] -filter "name == $pin"] {
+            if {[string match spare_* [get_full_name $sink]]} continue
             lappend values [get_property $sink arrival_max_rise]
         }
         set values [lsort -real $values]

@@ -55,7 +55,7 @@ proc stitch_chains {in_prefix out_prefix count} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops [list [lindex [inst_centre $inst] 1] $inst]
         }
     }
@@ -186,7 +186,7 @@ proc scan_load {net} {
 proc remove_unloaded_buffers {} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
             odb::dbInst_destroy $inst

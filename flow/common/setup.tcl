@@ -4,6 +4,7 @@ set_thread_count $::env(THREADS)
 set design_dir $::env(DESIGN_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source $::env(LAYOUT_HOOKS)
+source flow/common/spares.tcl
 
 # Read the corners, SRAMs with their one view in each
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
@@ -70,6 +71,10 @@ proc open_clocked_stage {name} {
 proc save_stage {name {wires none}} {
     if {$wires ne "none"} {
         estimate_parasitics -$wires
+    }
+    # Hold every stage from the spares' own on to the spares as that stage left them
+    if {$name ni {1_floorplan 2_power 3_pins 4_scan_swap 5_global_place}} {
+        keep_spares $::design_dir/spares.txt
     }
     set report $::design_dir/$name.rpt
     report_stage $report

@@ -381,4 +381,5 @@ set_input_delay {*}$core_edge -min 0 $margin_inputs
 set routed [route_changes {} $old_cells]
 puts "clock eco: hold repaired, $routed nets routed again"
 report_stage clock_eco
+keep_spares $::env(TOP_BUILD)/spares.txt
 write_db $::env(TOP_BUILD)/clock_eco.odb

@@ -403,4 +403,5 @@ check_placement
 
 estimate_parasitics -placement
 report_stage cts
+keep_spares $::env(TOP_BUILD)/spares.txt
 write_db $::env(TOP_BUILD)/cts.odb

@@ -19,6 +19,7 @@ check_routed_nets
 drt::check_drc -output_file $::env(TOP_BUILD)/finish.drc.rpt
 
 # Write the layout before extraction, which drops the router's patches
+keep_spares $::env(TOP_BUILD)/spares.txt
 write_db $::env(TOP_BUILD)/finish.odb
 write_def $::env(TOP_BUILD)/final.def
 write_verilog $::env(TOP_BUILD)/final.v

@@ -23,4 +23,5 @@ global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repaired
+keep_spares $::env(TOP_BUILD)/spares.txt
 write_db $::env(TOP_BUILD)/global_route.odb

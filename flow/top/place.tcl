@@ -5,6 +5,13 @@ source $::env(TOP_FLOW)/report.tcl
 
 # Place once, then stitch the chains by where their flops landed
 global_placement -timing_driven -density 0.65
+
+# Spread the spares over the placed logic and fix them ahead of the incremental placement.
+# From here to the routed layout the cells grew by 17.9 % in release 1.3. The register
+# file's fence gets at least three clusters, and the port lanes falling-edge flops.
+insert_spares 1.179 {registers 3} {port_lane0 SDFLx1 port_lane1 SDFLx1 port_lane2 SDFLx1 port_lane3 SDFLx1}
+write_spare_record $::env(TOP_BUILD)/spares.txt
+
 source $::env(TOP_FLOW)/scan_stitch.tcl
 global_placement -timing_driven -incremental -density 0.65
 
@@ -38,6 +45,7 @@ detailed_placement
 improve_placement
 check_placement
 
+keep_spares $::env(TOP_BUILD)/spares.txt
 estimate_parasitics -placement
 report_stage place
 write_db $::env(TOP_BUILD)/place.odb

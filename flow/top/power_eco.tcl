@@ -17,4 +17,5 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+keep_spares $::env(TOP_BUILD)/spares.txt
 write_db $::env(TOP_BUILD)/power_eco.odb

@@ -1,6 +1,7 @@
 # Libraries, design and modes of a stage
 
 source $::env(LAYOUT_HOOKS)
+source flow/common/spares.tcl
 
 define_corners slow fast
 foreach library $::env(TOP_SLOW_LIBS) {

@@ -11,7 +11,7 @@ proc scan_cells {registers} {
     set cells {}
     foreach cell $registers {
         set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        if {[$inst findITerm SI] ne "NULL"} {
+        if {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
             lappend cells $inst
         }
     }

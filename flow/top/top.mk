@@ -25,7 +25,7 @@ TOP_DONT_USE = $(filter-out SDF*,$(DONT_USE))
 TOP_FUNC_SDC = constraints/mattagami_fbc.func.sdc
 TOP_SHIFT_SDC = constraints/mattagami_fbc.shift.sdc
 TOP_NETLIST = $(TOP_BUILD)/synth.v
-TOP_COMMON = $(TOP_FLOW)/read.tcl $(TOP_FLOW)/report.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+TOP_COMMON = $(TOP_FLOW)/read.tcl $(TOP_FLOW)/report.tcl flow/common/spares.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
              $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(LAYOUT_HOOKS)
 
 export TOP_BUILD TOP_FLOW TOP_MACRO_LEFS TOP_SLOW_LIBS TOP_FAST_LIBS TOP_DONT_USE

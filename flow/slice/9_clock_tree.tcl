@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 source flow/common/clock.tcl
 source flow/common/scan.tcl
-open_stage 7_place_repair
+open_stage 8_place_repair
 estimate_parasitics -placement
 
 # Take the SRAM clock pins off the clock before the tree
@@ -42,5 +42,5 @@ hang_macros $sram_clocks 10.0
 detailed_placement
 check_placement
 
-report_sink_latency $design_dir/8_clock_tree.clock.rpt
-save_stage 8_clock_tree placement
+report_sink_latency $design_dir/9_clock_tree.clock.rpt
+save_stage 9_clock_tree placement

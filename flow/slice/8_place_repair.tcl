@@ -1,7 +1,7 @@
 # Slice placement repair and legalization
 
 source flow/common/setup.tcl
-open_stage 6_scan_stitch
+open_stage 7_scan_stitch
 estimate_parasitics -placement
 
 # Buffer every switching port, then repair slew, load and long wires
@@ -24,4 +24,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 check_placement
 
-save_stage 7_place_repair placement
+save_stage 8_place_repair placement

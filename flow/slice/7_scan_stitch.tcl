@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
-open_stage 5_global_place
+open_stage 6_spares
 
 # Stitch four chains by location and report their lengths
 set chains [stitch_chains scan_in scan_out 4]
@@ -19,4 +19,4 @@ close $file
 # Give the scan enable its own buffer tree
 buffer_net_by_location scan_en BUFx4_ASAP7_75t_L 24
 
-save_stage 6_scan_stitch placement
+save_stage 7_scan_stitch placement

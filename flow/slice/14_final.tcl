@@ -1,7 +1,7 @@
 # Slice final layout
 
 source flow/common/setup.tcl
-open_clocked_stage 12_fill
+open_clocked_stage 13_fill
 
 # Lay the rows across the whole core again, under the SRAM column too
 # The rows were cut around the column for the taps, the grid and placement, but a DEF reader takes
@@ -49,8 +49,8 @@ report_stage $design_dir/final.shift.rpt
 read_constraints
 set_propagated_clock [all_clocks]
 
-save_stage 13_final
+save_stage 14_final
 
 # Add the figures that CI holds the layout to
 source flow/checks/gate.tcl
-report_gate $design_dir/13_final.rpt $design_dir/11_detail_route.drc.rpt
+report_gate $design_dir/14_final.rpt $design_dir/12_detail_route.drc.rpt

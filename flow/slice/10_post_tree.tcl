@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 
 # Read the constraints again, so that port budgets count from the registers' mean clock arrival
-open_clocked_stage 8_clock_tree
+open_clocked_stage 9_clock_tree
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners in mission mode
@@ -24,4 +24,4 @@ check_placement
 
 # Write the placed layout for the early sign-off
 write_def $design_dir/placed.def
-save_stage 9_post_tree placement
+save_stage 10_post_tree placement
