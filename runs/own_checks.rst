@@ -228,6 +228,91 @@ Results
      - ``worst paths: FAIL, .../fbc_slice/timing/func/FF/hold.rpt: no path``
        and ``worst paths: FAIL, .../flat_no_fast.rpt: the section func fast
        setup is missing``
+   * - spares present (``check_floorplan.py``, new)
+     - the release-1.3 DEFs of runs s33 and t56, which have no spares
+     - ``FAIL spares: the DEF holds none, and every level must carry them``,
+       at both levels
+   * - spare clusters and reach, slice (``check-floorplan-slice``, new)
+     - trial layout with spares (run s34) without cluster ``spare_043`` and
+       its net ``spare_043_low``
+     - ``FAIL spares: clusters numbered 000 to 049 lack 043`` and ``FAIL
+       spare reach: 182 cells lie over 20.0 um from a cluster's centre, the
+       farthest 32.53 um (u_line_store_g_bank_1__u_line_u_mem_clock_buffer at
+       (75.44, 127.03) um, nearest spare_029)``
+   * - spare share (new)
+     - trial layout with spares (run s34) without clusters ``spare_000`` to
+       ``spare_019``
+     - ``FAIL spare share 1.35% of the standard-cell area is outside 1.5 to
+       3.0%``, with the numbering and reach lines
+   * - spare mix and status (new)
+     - trial layout with spares (run s34) without ``spare_007_xor2``, and
+       with ``spare_009_buf`` PLACED
+     - ``FAIL spares: spare_007 lacks xor2`` and ``FAIL spares:
+       spare_009_buf is PLACED, not FIXED``
+   * - spare tie, input (new)
+     - trial layout with spares (run s34), ``spare_010_nand2_0/B`` moved from
+       ``spare_010_low`` to net ``_10000_``
+     - ``FAIL spare tie: spare_010_nand2_0/B is on _10000_, not
+       spare_010_low``
+   * - spare tie, open outputs and tie-low net (new)
+     - the run s34 copy of the mix row, with ``spare_005_inv_0/Y`` added to
+       ``_10000_`` and ``hold4696/A`` moved from ``_10000_`` to
+       ``spare_006_low``
+     - ``FAIL spare tie: output spare_005_inv_0/Y is on _10000_ with 1 more
+       pin(s)`` and ``FAIL spare tie: spare_006_low also reaches 1 other
+       pin(s), such as hold4696/A``
+   * - spare flop clock, slice (new)
+     - trial layout with spares (run s34), ``spare_020_dff/CLK`` moved from
+       ``spare_020_low`` to the clock net ``clknet_leaf_0__04659_``
+     - ``FAIL spare tie: spare_020_dff/CLK is on clknet_leaf_0__04659_, not
+       spare_020_low`` and ``FAIL scan flops: spare spare_020_dff is off the
+       chains with CLK on clknet_leaf_0__04659_, not on a tie-low net``
+   * - scan flops on a chain (new)
+     - trial layout with spares (run s34) with an ``SDFHx1`` named
+       ``u_extra.q_reg`` added on no net
+     - ``FAIL scan flops: 1 of 4325 are on no chain, such as u_extra.q_reg``
+   * - spares in the register file's fence (``check-floorplan-top``, new)
+     - trial layout with spares (run t57) without clusters ``spare_108`` and
+       ``spare_109``
+     - ``FAIL spares: fence registers holds 1 cluster(s), under 2``, with
+       ``FAIL spares: clusters numbered 000 to 120 lack 108, 109``
+   * - spare flop by fence, spare groups (new)
+     - trial layout with spares (run t57) with ``spare_096_dff`` (fence
+       ``port_lane0``) swapped to ``SDFHx1``, and the cells of ``spare_107``
+       taken out of group ``registers``
+     - ``FAIL spares: spare_096_dff is SDFHx1_ASAP7_75t_L, not
+       SDFLx1_ASAP7_75t_L`` and ``FAIL spares: 16 cells of spare_107 lie in a
+       fence other than their group's, such as spare_107_and2 (in fence
+       registers, in no group)``
+   * - spare flop clock, top (new)
+     - trial layout with spares (run t57), ``spare_107_dff/CLK`` moved to the
+       clock net ``clknet_leaf_0__014521_``
+     - ``FAIL spare tie: spare_107_dff/CLK is on clknet_leaf_0__014521_, not
+       spare_107_low`` and ``FAIL scan flops: spare spare_107_dff is off the
+       chains with CLK on clknet_leaf_0__014521_, not on a tie-low net``
+   * - base-layer fingerprint, slice (``check-base-slice``, new)
+     - trial layout with spares (run s34) with ``hold4120`` moved one site
+       (0.054 um) east, and the copy without ``spare_043``
+     - ``FAIL standard cells: the count of 26055 is kept, but a name, master,
+       status, origin or orientation differs (SHA-256 d181e524c2f26cd6, the
+       base has 71abc429482e21f9)`` and ``FAIL spares: 784, the base has
+       800``
+   * - base-layer fingerprint, top (``check-base-top``, new)
+     - trial layout with spares (run t57) with ``rebuffer4413`` moved one
+       site east
+     - ``FAIL standard cells: the count of 52231 is kept, but a name, master,
+       status, origin or orientation differs (SHA-256 6bb2aba03fe8421d, the
+       base has a5dd5bcc5f67850a)``
+   * - base-layer fingerprint, inputs (new)
+     - no fingerprint file, a DEF without ``COMPONENTS``, one with a
+       component's origin cut to one number, one cut at 15 MB (after the
+       components) and one at 2 MB (inside them), and a fingerprint file with
+       its ``spare`` line cut short
+     - ``FAIL fingerprint file eco/fbc_slice.base.txt is missing``, ``FAIL
+       no COMPONENTS section``, ``FAIL line 43682: unparsed placement of
+       hold4120: ...``, ``FAIL no END DESIGN line, so the file may be cut
+       short``, ``FAIL the COMPONENTS section has no END`` and ``FAIL
+       .../cut_line.base.txt line 8: unparsed: spare 800 2aa304ef8bb47d624639``
 
 On the good copies every check passed: ``own-checks`` ended with ``own checks:
 PASS``, flat timing with ``flat timing: PASS`` in both modes (setup
@@ -567,3 +652,149 @@ in the main build, before their sign-off::
 
 The release run gives the same checks through ``make signoff``, in
 runs/release_checks.txt.
+
+Spare cells and the base-layer fingerprint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From this release both levels carry spare clusters for metal-only ECOs, and
+``check_floorplan.py`` checks them at each level. Every cluster
+``spare_NNN`` must hold its 16 cells with the right masters, FIXED, with
+``SDFLx1`` as its flop in a port lane's fence and ``SDFHx1`` elsewhere, and
+in the group of the fence that it lies in. The spares must take 1.5 to 3% of
+the standard-cell area (fill, decap, taps and macros left out), every other
+standard cell must lie within 20 um of a cluster's centre, and the register
+file's fence must hold at least two clusters. Each cluster's net
+``spare_NNN_low`` must reach every input of the cluster and nothing else,
+and every other output must be open. The check also requires every ``SDF*``
+flop of the level to be on a scan chain, except a spare flop whose ``CLK``
+is on a net driven by a tie-low cell.
+
+``scripts/base_fingerprint.py`` hashes every component of a final DEF, with
+its master, status, origin and orientation, in name order, and gives the
+count and SHA-256 of each kind as well. ``make base-fingerprint`` writes
+``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``, and
+``check-base-slice`` and ``check-base-top`` compare the final DEFs with them.
+
+The checks ran on the trial layout with spares, slice run s34 and top run
+t57, copied into a scratch folder outside the repository (``$B`` below)
+that the worktree's ``build`` pointed to. The release-1.3 DEFs, runs s33 and
+t56, were read where the release keeps them. The fingerprint files were
+written to ``$B/eco``::
+
+   make check-floorplan-slice check-floorplan-top
+   make base-fingerprint check-base-slice check-base-top ECO_DIR=$B/eco
+
+Each bad input is a copy of a run's DEF, edited by a script in ``$B/bad``,
+and was run as the make target runs it, for example::
+
+   python3 scripts/check_floorplan.py --level slice --def $B/bad/slice_no_043.def
+   make check-base-top ECO_DIR=$B/eco CHECK_TOP=$B/bad/top_moved_site
+
+The slice passed every line. The top failed on the reach of its spares
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, run s34
+     - Top, run t57
+   * - clusters
+     - 50 (800 cells)
+     - 121 (1,936 cells)
+   * - clusters by fence
+     - 50, the slice has no fences
+     - 102 outside the fences, 4 in each of ``port_lane0`` to
+       ``port_lane3``, 0 in ``port_reset``, 3 in ``registers``
+   * - spare share of the standard-cell area
+     - 2.23% (83.1 of 3,723.4 um2)
+     - 2.27% (201.1 of 8,870.2 um2)
+   * - farthest cell from a cluster's centre
+     - 15.29 um (``hold4120``)
+     - 75.45 um (``rebuffer4413``), 56 cells over 20 um
+   * - spare inputs on their tie-low net, outputs open
+     - 1,650 and 750
+     - 3,993 and 1,815
+   * - scan flops on a chain
+     - 4,274 of 4,324, the 50 spare flops off with ``CLK`` tied low
+     - 12,917 of 13,038, the 121 spare flops off with ``CLK`` tied low
+   * - components fingerprinted
+     - 53,165: 26,055 standard cells, 800 spares, 10,895 fill, 13,304
+       decap, 2,107 taps, 4 macros
+     - 139,105: 52,231 standard cells, 1,936 spares, 24,691 fill, 54,866
+       decap, 5,373 taps, 8 macros
+   * - result
+     - ``check_floorplan: PASS``
+     - ``check_floorplan: FAIL (1)``
+
+The slice's spare lines were::
+
+   pass spare mix: 50 clusters of 16 cells, each complete and FIXED, flops by fence
+   check_floorplan: spare clusters by fence: outside the fences 50
+   check_floorplan: spares 83.1 um2 in 800 cells, standard cells 3723.4 um2
+   pass spare share 2.23% of the standard-cell area (1.5 to 3.0%)
+   pass spare reach: farthest cell 15.29 um from a cluster's centre, limit 20.0 um (hold4120 at (75.65, 110.83) um, nearest spare_043)
+   pass spare tie: 1650 inputs on their cluster's tie-low net, which holds nothing else, 750 outputs open
+   pass scan flops: 4274 of 4324 on a chain, 50 spare flops off the chains with CLK tied low
+
+and the top's reach line::
+
+   FAIL spare reach: 56 cells lie over 20.0 um from a cluster's centre, the farthest 75.45 um (rebuffer4413 at (15.96, 2.83) um, nearest spare_114)
+
+Thirteen of the 56 cells are buffers of the placement stage's repair
+(``rebuffer4409`` to ``rebuffer4436`` and ``max_length5658``) in the strip
+south of the west slices, 16 to 57 um from the die's west edge, 35.25 to
+75.45 um from the nearest cluster. The other 43, mostly the input buffers
+``input5169`` to ``input5278`` at the north edge near x = 170 um, lie 20.01
+to 21.09 um away. All but three of the 56 (``hold8842``, ``hold14252`` and
+``load_slew5780``, added later) are in run t57's placed DEF already. The
+placement stage inserts the spares before it buffers the ports and repairs
+the design, so the spreading, which stopped at 15.8 um, did not see these
+cells. The top does not pass until the flow reaches them. The standard-cell
+area that the check sums for the slice is the 3,723.4 um2 of the final
+report, and a brute-force distance over every cell and cluster gave the same
+farthest cells at both levels. A sum outside Python, with ``awk`` and
+``sha256sum`` over the sorted component lines, gave the same fingerprints.
+
+``check-base-slice`` and ``check-base-top`` passed on the unedited DEFs.
+``check-base-slice`` also passed on the copy with ``spare_010_nand2_0/B``
+moved to another net, because that edit changes metal alone. ``own-checks`` with ``OWN_CHECKS`` set to the four
+new targets ended with ``own checks: FAIL: check-floorplan-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``check_floorplan.py`` on
+     - Before the change
+     - After the change
+   * - release 1.3, slice run s33
+     - ``check_floorplan: PASS``
+     - ``check_floorplan: FAIL (1)``, no spares
+   * - release 1.3, top run t56
+     - ``check_floorplan: PASS``
+     - ``check_floorplan: FAIL (1)``, no spares
+   * - trial layout with spares, slice run s34
+     - ``check_floorplan: PASS``
+     - ``check_floorplan: PASS``
+   * - trial layout with spares, top run t57
+     - ``check_floorplan: PASS``
+     - ``check_floorplan: FAIL (1)``, spare reach
+
+Note that the rules give the number of clusters as a range, not a count. A
+copy of run s34 without its last cluster, ``spare_049``, passed
+``check_floorplan.py`` (2.19%, farthest cell 15.29 um), because no number
+is missing and the others still reach every cell. Only the fingerprint
+catches that loss, once a release has written it. No fingerprint file is in
+the repository yet, so ``check-base-slice`` and ``check-base-top``, and with
+them ``own-checks`` and ``make signoff``, fail with ``FAIL fingerprint file
+eco/fbc_slice.base.txt is missing`` until a release runs ``make
+base-fingerprint`` and commits both files.
+
+The fingerprint holds the components alone. The die area, rows, pins and
+the power grid are not in it, and a failing kind is named without the cell
+that changed, which a comparison of the two DEFs gives. The kind is taken
+from the instance name and the master's name, without the LEF. The reach is
+measured to the nearest cluster of any fence. Fence ``port_reset`` holds
+no cluster, and its cells are reached from clusters outside it. The fence
+and status rules are checked for the spares alone. ``make signoff``, the CI
+targets and the other own checks were not run with these changes.

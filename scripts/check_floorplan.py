@@ -29,6 +29,26 @@ SPINE_LOW = 35.0
 # Above the high bound the cells exceed the flow's placement density (0.65), leaving no room for the SRAM pins' hold buffers.
 SPINE_HIGH = 65.0
 
+# Spare clusters spare_NNN: each cell's name suffix and master
+SPARE_CELLS = {
+    "tie_lo": "TIELOx1", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
+    "and2": "AND2x2", "or2": "OR2x2", "ao21": "AO21x1", "ao32": "AO32x1", "oai22": "OAI22x1", "xor2": "XOR2x1",
+    "inv_0": "INVx1", "inv_1": "INVx1", "buf": "BUFx2", "dff": "SDFHx1", "tie_hi": "TIEHIx1",
+}
+SPARE_MASTER_END = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"spare_(\d{3})_(\w+)")
+
+# The port registers work on the falling edge, so a port lane's spare flop does too
+SPARE_FENCE_FLOPS = {"port_lane0": "SDFLx1", "port_lane1": "SDFLx1", "port_lane2": "SDFLx1", "port_lane3": "SDFLx1"}
+
+# Spare area in percent of the standard-cell area, and the farthest a cell may be from a cluster's centre
+SPARE_SHARE_LOW = 1.5
+SPARE_SHARE_HIGH = 3.0
+SPARE_REACH = 20.0
+
+# A register-file change of about fifteen gates and two flops needs two clusters in its fence
+SPARE_FENCE_MINIMUM = {"top": {"registers": 2}, "slice": {}}
+
 failures = []
 
 
@@ -89,7 +109,7 @@ def route_segments(text):
 # Read the parts of a DEF that the checks need
 def read_def(path):
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "routed_layers": set(), "clock_wires": {}}
+              "routed_layers": set(), "clock_wires": {}, "regions": {}, "groups": {}}
     section = None
     statement = ""
     with open(path) as handle:
@@ -109,7 +129,7 @@ def read_def(path):
                     words = line.split()
                     design["rows"].append((words[2], int(words[3]), int(words[4]), words[5],
                                            int(words[7]), int(words[9]), int(words[11])))
-                elif line.split()[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                elif line.split()[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
                     section = line.split()[0]
                     statement = ""
                 continue
@@ -153,6 +173,16 @@ def read_def(path):
                     design["routed_layers"].add(layer)
                 if "+ USE CLOCK" in text:
                     design["clock_wires"][words[1]] = route_segments(text)
+            elif section == "REGIONS" and words[0] == "-":
+                corners = re.findall(r"\( (-?\d+) (-?\d+) \)", " ".join(words[2:]).split("+")[0])
+                points = [(int(x), int(y)) for x, y in corners]
+                design["regions"][words[1]] = [(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+                                               for (x1, y1), (x2, y2) in zip(points[0::2], points[1::2])]
+            elif section == "GROUPS" and words[0] == "-":
+                text = " ".join(words).rstrip(" ;")
+                members = text.split("+")[0].split()[2:]
+                region = re.search(r"\+ REGION (\S+)", text)
+                design["groups"][words[1]] = {"members": members, "region": region.group(1) if region else None}
     return design
 
 
@@ -555,7 +585,7 @@ def next_link(design, loads, output_net, net, end, scan_prefix):
 
 # Follow each scan chain from its input port to its output port. A chain that passes
 # through a hardened block counts the block's chain of that port, from block_lengths.
-def check_chains(design, macros, chain_count, scan_prefix, block_lengths=None, label="scan chain"):
+def check_chains(design, macros, chain_count, scan_prefix, block_lengths=None, label="scan chain", members=None):
     drivers = {}
     loads = defaultdict(list)
     for net, connections in design["nets"].items():
@@ -602,6 +632,8 @@ def check_chains(design, macros, chain_count, scan_prefix, block_lengths=None, l
                 break
             if kind == "flop":
                 flops += 1
+                if members is not None:
+                    members.add(inst)
                 edges.add("fall" if design["components"][inst]["master"].startswith("SDFL") else "rise")
             else:
                 edges.add("block")
@@ -632,6 +664,287 @@ def check_longest(lengths, chain_count, limit, reason):
         fail("longest scan chain holds %d flops, over %d (%s)" % (longest, limit, reason))
     else:
         passed("longest scan chain holds %d flops, limit %d (%s)" % (longest, limit, reason))
+
+
+# Check that every scan flop of the level is on a chain. A spare flop may stay off the chains
+# while a tie-low cell holds its clock.
+def check_scan_flops(design, macros, on_chain):
+    off = [name for name, component in design["components"].items()
+           if component["master"].startswith("SDF") and name not in on_chain]
+    flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDF"))
+    if not flops:
+        fail("scan flops: the DEF holds no SDF* flop")
+        return
+    spares_off = {name for name in off if SPARE_NAME.fullmatch(name)}
+    clock_net = {}
+    tied_nets = set()
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in spares_off and pin == "CLK":
+                clock_net[inst] = net
+            component = design["components"].get(inst)
+            if component and component["master"].startswith("TIELO"):
+                master = macros.get(component["master"])
+                if master and master["pins"].get(pin) == "OUTPUT":
+                    tied_nets.add(net)
+
+    before = len(failures)
+    exempt = 0
+    stray = []
+    for name in sorted(off):
+        if name not in spares_off:
+            stray.append(name)
+        elif clock_net.get(name) in tied_nets:
+            exempt += 1
+        else:
+            fail("scan flops: spare %s is off the chains with CLK on %s, not on a tie-low net"
+                 % (name, clock_net.get(name, "no net")))
+    if stray:
+        fail("scan flops: %d of %d are on no chain, such as %s" % (len(stray), flops, ", ".join(stray[:5])))
+    if len(failures) == before:
+        passed("scan flops: %d of %d on a chain, %d spare flops off the chains with CLK tied low"
+               % (flops - len(off), flops, exempt))
+
+
+# Standard cells: neither macro, fill, decap nor tap
+def is_standard(component, master):
+    if master["class"].startswith("BLOCK") or master["class"].startswith("CORE WELLTAP"):
+        return False
+    return not is_filler(component, master) and not component["master"].upper().startswith("TAPCELL")
+
+
+# Name the fence whose region holds a box: "" outside every fence, None across a fence's edge
+def fence_of(design, box):
+    for group, entry in design["groups"].items():
+        for region in design["regions"].get(entry["region"], []):
+            if box[0] >= region[0] and box[1] >= region[1] and box[2] <= region[2] and box[3] <= region[3]:
+                return group
+            if box[0] < region[2] and box[2] > region[0] and box[1] < region[3] and box[3] > region[1]:
+                return None
+    return ""
+
+
+# Find each cluster's cells by the name spare_NNN_<function>
+def spare_clusters(design):
+    clusters = defaultdict(dict)
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match is None or match.group(2) not in SPARE_CELLS:
+            fail("spares: %s is named as a spare but is no cell of a cluster" % name)
+            continue
+        clusters[match.group(1)][match.group(2)] = name
+    return clusters
+
+
+# Check each cluster's cells, masters, status and fence, the spares' share of the standard-cell
+# area, the clusters in each fence, and how far the farthest cell is from a cluster's centre
+def check_spares(design, macros, level, clusters):
+    if not clusters:
+        fail("spares: the DEF holds none, and every level must carry them")
+        return
+    before = len(failures)
+    numbers = sorted(int(number) for number in clusters)
+    missing = sorted(set(range(numbers[-1] + 1)) - set(numbers))
+    if missing:
+        fail("spares: clusters numbered 000 to %03d lack %s"
+             % (numbers[-1], ", ".join("%03d" % number for number in missing)))
+    group_of = {}
+    for group, entry in design["groups"].items():
+        for member in entry["members"]:
+            group_of[member] = group
+
+    # Mix, status and fence of each cluster
+    by_fence = defaultdict(int)
+    centres = []
+    spare_area = 0.0
+    for number in sorted(clusters):
+        members = clusters[number]
+        label = "spare_" + number
+        lacking = [suffix for suffix in SPARE_CELLS if suffix not in members]
+        if lacking:
+            fail("spares: %s lacks %s" % (label, ", ".join(lacking)))
+        fences = set()
+        boxes = []
+        strays = []
+        for suffix, name in sorted(members.items()):
+            component = design["components"][name]
+            master = macros.get(component["master"])
+            if master is None or master["size"] is None:
+                fail("spares: master %s of %s has no LEF size" % (component["master"], name))
+                continue
+            spare_area += master["size"][0] * master["size"][1]
+            if component["status"] != "FIXED":
+                fail("spares: %s is %s, not FIXED" % (name, component["status"]))
+            if component["status"] == "UNPLACED":
+                continue
+            box = outline(design, component, master)
+            boxes.append(box)
+            fence = fence_of(design, box)
+            if fence is None:
+                fail("spares: %s lies across a fence's edge" % name)
+                continue
+            group = group_of.get(name, "")
+            if group != fence:
+                strays.append("%s (%s, %s)" % (name, "in fence " + fence if fence else "outside the fences",
+                                               "in group " + group if group else "in no group"))
+            fences.add(fence)
+        if strays:
+            fail("spares: %d cells of %s lie in a fence other than their group's, such as %s"
+                 % (len(strays), label, strays[0]))
+        if len(fences) > 1:
+            fail("spares: %s lies in more than one fence (%s)"
+                 % (label, ", ".join(fence or "outside" for fence in sorted(fences))))
+        fence = min(fences) if fences else ""
+        for suffix, name in sorted(members.items()):
+            wanted = SPARE_CELLS[suffix]
+            if suffix == "dff":
+                wanted = SPARE_FENCE_FLOPS.get(fence, wanted)
+            if design["components"][name]["master"] != wanted + SPARE_MASTER_END:
+                fail("spares: %s is %s, not %s%s" % (name, design["components"][name]["master"], wanted,
+                                                     SPARE_MASTER_END))
+        if boxes:
+            centres.append(((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
+                            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0, label))
+        by_fence[fence] += 1
+    spares = sum(len(members) for members in clusters.values())
+    if len(failures) == before:
+        passed("spare mix: %d clusters of %d cells, each complete and FIXED, flops by fence"
+               % (len(clusters), len(SPARE_CELLS)))
+
+    # Clusters by fence
+    counts = ["outside the fences %d" % by_fence[""]]
+    counts += ["%s %d" % (group, by_fence[group]) for group in sorted(design["groups"])]
+    print("check_floorplan: spare clusters by fence: %s" % ", ".join(counts))
+    for group, minimum in sorted(SPARE_FENCE_MINIMUM[level].items()):
+        if group not in design["groups"]:
+            fail("spares: fence %s is not in the DEF" % group)
+        elif by_fence[group] < minimum:
+            fail("spares: fence %s holds %d cluster(s), under %d" % (group, by_fence[group], minimum))
+        else:
+            passed("spares: fence %s holds %d clusters (at least %d)" % (group, by_fence[group], minimum))
+
+    # Share of the standard-cell area, the spares included
+    cell_area = 0.0
+    cells = []
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["size"] is None or not is_standard(component, master):
+            continue
+        cell_area += master["size"][0] * master["size"][1]
+        if not SPARE_NAME.fullmatch(name):
+            cells.append((name, component, master))
+    if cell_area <= 0:
+        fail("spare share: no standard cell has a LEF size")
+        return
+    share = 100.0 * spare_area / cell_area
+    print("check_floorplan: spares %.1f um2 in %d cells, standard cells %.1f um2" % (spare_area, spares, cell_area))
+    if SPARE_SHARE_LOW <= share <= SPARE_SHARE_HIGH:
+        passed("spare share %.2f%% of the standard-cell area (%.1f to %.1f%%)"
+               % (share, SPARE_SHARE_LOW, SPARE_SHARE_HIGH))
+    else:
+        fail("spare share %.2f%% of the standard-cell area is outside %.1f to %.1f%%"
+             % (share, SPARE_SHARE_LOW, SPARE_SHARE_HIGH))
+    check_spare_reach(design, cells, centres)
+
+
+# Check the distance from each standard cell's centre to the nearest cluster's centre.
+# The centres sit in bins of the limit's size, searched ring by ring from the cell's bin.
+def check_spare_reach(design, cells, centres):
+    if not centres:
+        fail("spare reach: no cluster is placed")
+        return
+    size = SPARE_REACH * design["units"]
+    bins = defaultdict(list)
+    for x, y, label in centres:
+        bins[(int(x // size), int(y // size))].append((x, y, label))
+    farthest = (-1.0, None, None, None)
+    beyond = 0
+    unplaced = 0
+    for name, component, master in cells:
+        if component["status"] == "UNPLACED":
+            unplaced += 1
+            continue
+        box = outline(design, component, master)
+        x = (box[0] + box[2]) / 2.0
+        y = (box[1] + box[3]) / 2.0
+        column, row = int(x // size), int(y // size)
+        best = (float("inf"), None)
+        ring = 0
+        while True:
+            for key_x in range(column - ring, column + ring + 1):
+                for key_y in range(row - ring, row + ring + 1):
+                    if max(abs(key_x - column), abs(key_y - row)) != ring:
+                        continue
+                    for centre_x, centre_y, label in bins.get((key_x, key_y), ()):
+                        distance = ((centre_x - x) ** 2 + (centre_y - y) ** 2) ** 0.5
+                        if distance < best[0]:
+                            best = (distance, label)
+            if best[0] <= ring * size:
+                break
+            ring += 1
+        distance = unit(design, best[0])
+        if distance > SPARE_REACH:
+            beyond += 1
+        if distance > farthest[0]:
+            farthest = (distance, name, best[1], (unit(design, x), unit(design, y)))
+    if unplaced:
+        fail("spare reach: %d standard cells are not placed" % unplaced)
+    distance, name, label, (x, y) = farthest
+    place = "%s at (%.2f, %.2f) um, nearest %s" % (name, x, y, label)
+    if beyond:
+        fail("spare reach: %d cells lie over %.1f um from a cluster's centre, the farthest %.2f um (%s)"
+             % (beyond, SPARE_REACH, distance, place))
+    else:
+        passed("spare reach: farthest cell %.2f um from a cluster's centre, limit %.1f um (%s)"
+               % (distance, SPARE_REACH, place))
+
+
+# Check that each cluster's tie-low net reaches every input of the cluster and nothing else,
+# and that every other output is open
+def check_spare_ties(design, macros, clusters):
+    names = {name for cells in clusters.values() for name in cells.values()}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst in names:
+                net_of[(inst, pin)] = net
+    before = len(failures)
+    inputs = 0
+    outputs = 0
+    for number, cells in sorted(clusters.items()):
+        low = "spare_%s_low" % number
+        wanted = set()
+        for suffix, name in sorted(cells.items()):
+            master = macros.get(design["components"][name]["master"])
+            if master is None:
+                continue
+            for pin, direction in sorted(master["pins"].items()):
+                net = net_of.get((name, pin))
+                if direction == "INPUT" or (suffix == "tie_lo" and direction == "OUTPUT"):
+                    wanted.add((name, pin))
+                    inputs += direction == "INPUT"
+                    if net != low:
+                        fail("spare tie: %s/%s is on %s, not %s" % (name, pin, net or "no net", low))
+                elif direction == "OUTPUT":
+                    outputs += 1
+                    if net is not None and len(design["nets"][net]) > 1:
+                        fail("spare tie: output %s/%s is on %s with %d more pin(s)"
+                             % (name, pin, net, len(design["nets"][net]) - 1))
+        if low not in design["nets"]:
+            fail("spare tie: net %s is missing" % low)
+            continue
+        others = ["%s/%s" % connection for connection in design["nets"][low] if connection not in wanted]
+        if others:
+            fail("spare tie: %s also reaches %d other pin(s), such as %s" % (low, len(others), ", ".join(others[:3])))
+    for net in design["nets"]:
+        match = re.fullmatch(r"spare_(\d{3})_low", net)
+        if match and match.group(1) not in clusters:
+            fail("spare tie: net %s has no cluster" % net)
+    if len(failures) == before:
+        passed("spare tie: %d inputs on their cluster's tie-low net, which holds nothing else, %d outputs open"
+               % (inputs, outputs))
 
 
 # Find the slice's final DEF beside the LEF that describes it
@@ -698,12 +1011,25 @@ def main():
         check_spine(design, macros, SPINE_LOW, SPINE_HIGH)
     check_pins(design, pin_rules, top_layer)
     check_layers(design, top_layer)
-    if not arguments.no_chains and arguments.level == "slice":
-        lengths = check_chains(design, macros, chains, "scan")
+
+    # Spare cells
+    clusters = spare_clusters(design)
+    check_spares(design, macros, arguments.level, clusters)
+    if clusters:
+        check_spare_ties(design, macros, clusters)
+
+    # Scan chains and the flops on them
+    on_chain = set()
+    if arguments.no_chains:
+        print("check_floorplan: scan chains not traced (--no-chains), "
+              "so neither their lengths nor the flops on them are checked")
+    elif arguments.level == "slice":
+        lengths = check_chains(design, macros, chains, "scan", members=on_chain)
         if lengths:
             balanced = -(-sum(lengths) // chains)
             check_longest(lengths, chains, balanced, "%d flops in %d balanced chains" % (sum(lengths), chains))
-    elif not arguments.no_chains:
+        check_scan_flops(design, macros, on_chain)
+    else:
         # The top's chains shift no longer than the slices' own
         slice_def = arguments.slice_def or slice_def_beside(arguments.lef)
         if slice_def is None or not os.path.exists(slice_def):
@@ -712,10 +1038,13 @@ def main():
             print("check_floorplan: reading %s for the slice's chains" % slice_def)
             slice_lengths = check_chains(read_def(slice_def), macros, SLICE_CHAINS, "scan", label="slice scan chain")
             if len(slice_lengths) == SLICE_CHAINS:
-                lengths = check_chains(design, macros, chains, "scan", block_lengths=slice_lengths)
+                lengths = check_chains(design, macros, chains, "scan", block_lengths=slice_lengths, members=on_chain)
                 check_longest(lengths, chains, max(slice_lengths), "the slice's longest chain")
+                check_scan_flops(design, macros, on_chain)
             else:
                 fail("scan: the slice's chains could not all be traced, so the top's chain limit is not known")
+        if not on_chain:
+            print("check_floorplan: the top's chains were not traced, so the flops on them are not checked")
 
     if failures:
         print("check_floorplan: FAIL (%d)" % len(failures))

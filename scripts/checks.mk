@@ -18,7 +18,7 @@ CHECK_TOP_LIBS = SLOW_LIBS="$(SLOW_LIBS) $(TOP_MACRO_LIBS)" FAST_LIBS="$(FAST_LI
 check_run = $(PNR) -log $(CHECK_BUILD)/$(1).log $(2)
 
 .PHONY: own-checks check-cells-slice check-cells-top check-clocks-slice check-clocks-top
-.PHONY: check-floorplan-slice check-floorplan-top
+.PHONY: check-floorplan-slice check-floorplan-top base-fingerprint check-base-slice check-base-top
 .PHONY: scan-shift-slice scan-shift-top reset-x reset-x-top reset-x-slice
 
 # Run each of some targets, and fail at the end if any did
@@ -27,7 +27,8 @@ run_each = failed=; for target in $(1); do \
   done; if [ -n "$$failed" ]; then echo "$(2): FAIL:$$failed"; exit 1; fi; echo "$(2): PASS"
 
 OWN_CHECKS = check-floorplan-slice check-floorplan-top check-cells-slice check-cells-top \
-             check-clocks-slice check-clocks-top scan-shift-slice scan-shift-top reset-x lanes-check
+             check-clocks-slice check-clocks-top scan-shift-slice scan-shift-top reset-x lanes-check \
+             check-base-slice check-base-top
 own-checks:
 	@$(call run_each,$(OWN_CHECKS),own checks)
 
@@ -37,6 +38,19 @@ check-floorplan-slice:
 
 check-floorplan-top:
 	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP)/final.def --lef $(CHECK_SLICE)/fbc_slice.lef
+
+# Base-layer fingerprint of each level's final layout. A release writes both files and commits
+# them, and a metal-only ECO must then match them.
+ECO_DIR = eco
+base-fingerprint:
+	python3 scripts/base_fingerprint.py --def $(CHECK_SLICE)/final.def --write $(ECO_DIR)/fbc_slice.base.txt
+	python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --write $(ECO_DIR)/mattagami_fbc.base.txt
+
+check-base-slice:
+	python3 scripts/base_fingerprint.py --def $(CHECK_SLICE)/final.def --check $(ECO_DIR)/fbc_slice.base.txt
+
+check-base-top:
+	python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --check $(ECO_DIR)/mattagami_fbc.base.txt
 
 # Cell mix and utilization. Both levels' flows repair hold, so each must show hold buffers.
 CHECK_HOLD_REPAIR = yes
