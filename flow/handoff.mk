@@ -99,9 +99,15 @@ $(VIEW_CHECKS)/$(1).lef.check: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $
 $(VIEW_CHECKS)/$(1)_%.lib.check: $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1).v $(VIEW_CHECK_SCRIPTS)
 	$$(call check_view,liberty,$(1))
 
+$(HANDOFF)/$(1)/$(1).spares.csv: $(call signed_off,$(2)/final.def) scripts/spare_list.py
+	mkdir -p $$(dir $$@) && python3 scripts/spare_list.py --def $$< --write $$@
+$(VIEW_CHECKS)/$(1).spares.check: $(HANDOFF)/$(1)/$(1).spares.csv $(call signed_off,$(2)/final.def) scripts/spare_list.py
+	mkdir -p $(VIEW_CHECKS) && python3 scripts/spare_list.py --def $(2)/final.def --check $$< > $$@.log; \
+	status=$$$$?; cat $$@.log; test $$$$status -eq 0 && grep '^PASS' $$@.log > $$@
+
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1), .gds .lef .v .func.sdc .shift.sdc \
-  _slow.lib _fast.lib _typ.lib _slow.spef _fast.spef _typ.spef)
-VIEW_CHECK_FILES += $(addprefix $(VIEW_CHECKS)/$(1), .lef.check _slow.lib.check _fast.lib.check _typ.lib.check)
+  _slow.lib _fast.lib _typ.lib _slow.spef _fast.spef _typ.spef .spares.csv)
+VIEW_CHECK_FILES += $(addprefix $(VIEW_CHECKS)/$(1), .lef.check _slow.lib.check _fast.lib.check _typ.lib.check .spares.check)
 endef
 $(eval $(call handoff_level,fbc_slice,$(SLICE),$(call signed_off,$(SLICE))))
 $(eval $(call handoff_level,mattagami_fbc,$(TOP_BUILD),$(TOP_BUILD)))
@@ -123,7 +129,7 @@ clock_report = mkdir -p $(CLOCK_BUILD) $(dir $@) && \
     | grep -v -E '^clocks: (reading|linking)'; done; } > $@
 
 CLOCK_SCRIPTS = scripts/check_clocks.tcl scripts/check_common.tcl
-SLICE_SIGNED = $(call signed_off,$(SLICE)/13_final.odb $(SLICE)/final.spef $(SLICE)/final.v)
+SLICE_SIGNED = $(call signed_off,$(SLICE)/14_final.odb $(SLICE)/final.spef $(SLICE)/final.v)
 TOP_NETLIST_SIGNED = $(call signed_off,$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef)
 $(HANDOFF)/fbc_slice/fbc_slice.clock.rpt: $(SLICE_SIGNED) $(SLICE_SDC) $(CLOCK_SCRIPTS)
 	$(call clock_report,fbc_slice,check-clocks-slice,clocks_slice)

@@ -55,6 +55,7 @@ top.shapes(die_layer).insert(db.Box(*die))
 bins = {}
 step = int(bin_um * units)
 drawn = set()
+spare_clusters = {}
 for name, component in design["components"].items():
     master = macros.get(component["master"])
     if master is None or master["size"] is None:
@@ -70,6 +71,12 @@ for name, component in design["components"].items():
         continue
     if "FILL" in component["master"] or "DECAP" in component["master"] or "TAPCELL" in component["master"]:
         continue
+    if name.startswith("spare_"):
+        cluster = name[:9]
+        box = (component["x"], component["y"], component["x"] + size_x, component["y"] + size_y)
+        known = spare_clusters.get(cluster, box)
+        spare_clusters[cluster] = (min(known[0], box[0]), min(known[1], box[1]), max(known[2], box[2]), max(known[3], box[3]))
+        continue
     key = (component["x"] // step, component["y"] // step)
     bins[key] = bins.get(key, 0) + size_x * size_y
 
@@ -79,6 +86,15 @@ for (column, row), area in bins.items():
     level = min(shades - 1, int(share * shades))
     box = db.Box(column * step, row * step, (column + 1) * step, (row + 1) * step)
     top.shapes(density_layers[level]).insert(box)
+
+# Mark the spare clusters, each at least 3 pixels across
+spare_layer = layout.layer(43, 0, "spare")
+least = int(3 * pixel)
+for x1, y1, x2, y2 in spare_clusters.values():
+    grow_x = max(0, (least - (x2 - x1)) // 2)
+    grow_y = max(0, (least - (y2 - y1)) // 2)
+    top.shapes(spare_layer).insert(db.Box(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y))
+print("layout_picture: %d spare clusters" % len(spare_clusters))
 
 # Mark the pins. Half of each mark lies outside the die, so a picture with a legend
 # makes them at least 3 pixels deep.
@@ -147,6 +163,8 @@ if draw_legend:
     rows = [(macro_layer, "SRAM macro"), (slice_layer, "slice (%s)" % floorplan.SLICE_MASTER)]
     rows = [(layer, text) for layer, text in rows if layer in drawn]
     rows.append((density_layers, "cell density"))
+    if spare_clusters:
+        rows.append((spare_layer, "spare cell cluster"))
     if routed:
         rows.append((clock_layer, "clock wire"))
     if unrouted:
@@ -189,6 +207,7 @@ view.add_missing_layers()
 # colour draws the letters.
 styles = {1: (0xffffff, 0xffffff, 1, None), 2: (0x5080ff, 0x5080ff, 0, None), 3: (0xffd040, 0xffd040, 0, None),
           40: (0xff40ff, 0xff40ff, 0, 1), 41: (0xffffff, 0xffffff, 0, None), 42: (0xffd040, 0xffd040, 0, None),
+          43: (0xff4020, 0xff4020, 0, None),
           50: (0x000000, 0x000000, 0, None)}
 
 # Outline the macros where a legend is drawn, since SRAMs often abut
