@@ -297,6 +297,20 @@ proc spread_cells {block} {
     return $cells
 }
 
+# Find the point of a list nearest a place
+proc nearest_member {members x y} {
+    set best inf
+    foreach member $members {
+        lassign $member mx my
+        set distance [expr {hypot($mx - $x, $my - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set chosen $member
+        }
+    }
+    return $chosen
+}
+
 # Cut cells, ordered as a snake over bands, into chunks of equal area and return for each
 # the cell nearest its centre of area, so that denser logic gets more clusters and none
 # is aimed at a macro between two groups of cells
@@ -324,18 +338,7 @@ proc chunk_centres {cells count band} {
         set running [expr {$running + $area}]
         lappend members [list $x $y]
         if {$running >= $total * ($chunk + 1) / $count - 1e-6} {
-            set mean_x [expr {$sum_x / $sum_area}]
-            set mean_y [expr {$sum_y / $sum_area}]
-            set best inf
-            foreach member $members {
-                lassign $member mx my
-                set distance [expr {hypot($mx - $mean_x, $my - $mean_y)}]
-                if {$distance < $best} {
-                    set best $distance
-                    set centre $member
-                }
-            }
-            lappend centres $centre
+            lappend centres [nearest_member $members [expr {$sum_x / $sum_area}] [expr {$sum_y / $sum_area}]]
             set members {}
             set sum_x 0.0
             set sum_y 0.0
@@ -385,16 +388,7 @@ proc settle_centres {cells centres rounds} {
                 lappend moved [list $mean_x $mean_y]
                 continue
             }
-            set best inf
-            foreach member $members {
-                lassign $member mx my
-                set distance [expr {hypot($mx - $mean_x, $my - $mean_y)}]
-                if {$distance < $best} {
-                    set best $distance
-                    set chosen $member
-                }
-            }
-            lappend moved $chosen
+            lappend moved [nearest_member $members $mean_x $mean_y]
         }
         set centres $moved
     }
@@ -445,7 +439,11 @@ proc insert_spares {growth minimum flops} {
         puts "spares: [expr {$fence eq {} ? {outside the fences} : "fence $fence"}]: $share clusters"
     }
 
-    # Add a cluster at the farthest cell while any is out of reach
+    cover_cells $block $cells $centres $cluster $flops
+}
+
+# Add a cluster at the farthest cell while any is farther than the reach from every cluster
+proc cover_cells {block cells centres cluster flops} {
     set reach [ord::microns_to_dbu $::spare_reach]
     set nearest {}
     foreach cell $cells {
@@ -457,7 +455,7 @@ proc insert_spares {growth minimum flops} {
         }
         lappend nearest $best
     }
-    while {1} {
+    while {[llength $nearest]} {
         set worst [tcl::mathfunc::max {*}$nearest]
         if {$worst <= $reach} break
         set cell [lindex $cells [lsearch -exact -real $nearest $worst]]
@@ -473,6 +471,31 @@ proc insert_spares {growth minimum flops} {
         }]
     }
     puts "spares: $cluster clusters, farthest cell [format %.1f [ord::dbu_to_microns [expr {int([tcl::mathfunc::max {*}$nearest])}]]] um from one"
+}
+
+# Reach the cells that repairs have added since the spares went in, with more clusters
+proc cover_spares {flops} {
+    set block [ord::get_db_block]
+    collect_obstacles $block
+    collect_rows $block
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+        set box [$inst getBBox]
+        if {[dict exists $boxes $cluster]} {
+            lassign [dict get $boxes $cluster] x1 y1 x2 y2
+            dict set boxes $cluster [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+        } else {
+            dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set centres {}
+    dict for {cluster box} $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+    }
+    cover_cells $block [spread_cells $block] $centres [dict size $boxes] $flops
 }
 
 # Record each spare's master, place and input net, for the later stages to hold to

@@ -398,6 +398,13 @@ set_mode func
 repair_design
 repair_timing -setup
 repair_hold 10
+
+# Reach the buffers of these repairs with spares too, ahead of legalization. In trial t58
+# a slew buffer in the open middle of the spine lay 19.9 um from a cluster.
+keep_spares $::env(TOP_BUILD)/spares.txt
+cover_spares $spare_flops
+write_spare_record $::env(TOP_BUILD)/spares.txt
+
 detailed_placement
 check_placement
 

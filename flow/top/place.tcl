@@ -9,7 +9,7 @@ global_placement -timing_driven -density 0.65
 # Spread the spares over the placed logic and fix them ahead of the incremental placement.
 # From here to the routed layout the cells grew by 17.9 % in release 1.3. The register
 # file's fence gets at least three clusters, and the port lanes falling-edge flops.
-insert_spares 1.179 {registers 3} {port_lane0 SDFLx1 port_lane1 SDFLx1 port_lane2 SDFLx1 port_lane3 SDFLx1}
+insert_spares 1.179 {registers 3} $spare_flops
 write_spare_record $::env(TOP_BUILD)/spares.txt
 
 source $::env(TOP_FLOW)/scan_stitch.tcl
@@ -19,6 +19,12 @@ global_placement -timing_driven -incremental -density 0.65
 estimate_parasitics -placement
 buffer_ports
 repair_design_with_case_ports
+
+# Reach the port and repair buffers with spares too. In trial t57 the buffers of the test
+# and reset inputs under the west slices lay up to 75 um from a cluster.
+keep_spares $::env(TOP_BUILD)/spares.txt
+cover_spares $spare_flops
+write_spare_record $::env(TOP_BUILD)/spares.txt
 
 # Keep every port's own buffer. Timing repair would otherwise take out the buffer of
 # a port whose path is short of setup, and leave the port on a logic gate.

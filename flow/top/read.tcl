@@ -3,6 +3,9 @@
 source $::env(LAYOUT_HOOKS)
 source flow/common/spares.tcl
 
+# Spare flops by fence: the port lanes' registers work on the falling edge
+set spare_flops {port_lane0 SDFLx1 port_lane1 SDFLx1 port_lane2 SDFLx1 port_lane3 SDFLx1}
+
 define_corners slow fast
 foreach library $::env(TOP_SLOW_LIBS) {
     read_liberty -corner slow $library
