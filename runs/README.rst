@@ -264,6 +264,26 @@ Slice (``fbc_slice``)
      - 3,621
      - release 1.3, ``make signoff`` from a clean clone of a2a4d86: the
        same DEF as s31, SIGNOFF PASS, fbc_slice.signoff.txt
+   * - s34
+     - sign-off (slack, clocks, electrical, constrained, LVS)
+     - +51.7 (flow), +53.9 (sign-off)
+     - 0
+     - +13.9 (flow), +12.5 (sign-off)
+     - none
+     - 0
+     - 3,708 with 83 of spares
+     - first slice with spares: 50 clusters, 2.23%, farthest cell 15.3 um
+       from one, spares_1_4.rst
+   * - s35
+     - final
+     - +43.5
+     - 0
+     - +12.9
+     - none
+     - 0
+     - 3,681 with 73 of spares
+     - s34 without the cells left over the SRAMs in the spread: 44
+       clusters, 1.99%, farthest cell 16.1 um, spares_1_4.rst
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -698,6 +718,54 @@ Top (``mattagami_fbc``)
        same DEF as t55, drop 1.19%, SIGNOFF PASS, flat timing and own
        checks met, mattagami_fbc.signoff.txt, release_checks.txt,
        release_1_3.rst
+   * - t57
+     - sign-off (slack)
+     - +46.3 (flow), +55.9 (sign-off)
+     - 0
+     - +11.6 at FF (flow), +7.8 at FF and +13.4 at SS (sign-off)
+     - none
+     - 0
+     - 64,526 with macros
+     - t56 with 121 spare clusters on s34: 56 cells over 20 um from one,
+       the farthest 75.5 um, floorplan check failed, spares_1_4.rst
+   * - t58
+     - sign-off (slack)
+     - +41.8 (flow), +48.8 (sign-off)
+     - 0
+     - +11.2 at FF (flow), +8.7 at FF and +15.3 at SS (sign-off)
+     - none
+     - 0
+     - 64,543 with macros
+     - clusters added after port buffering, on s35: 127, farthest cell
+       19.9 um, spares_1_4.rst
+   * - t59
+     - sign-off (slack)
+     - +26.6 (flow), +34.7 (sign-off)
+     - 0
+     - +11.5 at FF (flow), +8.5 at FF and +23.3 at SS (sign-off)
+     - none
+     - 0
+     - 64,552 with macros
+     - clusters added after the tree's repairs too: 130, 2.43%, farthest
+       cell 15.7 um; an SRAM address bit limits setup, spares_1_4.rst
+   * - t60
+     - sign-off (slack)
+     - +37.4 (flow), +45.2 (sign-off)
+     - 0
+     - +11.5 at FF (flow), +8.5 at FF and +22.5 at SS (sign-off)
+     - none
+     - 0
+     - 64,552 with macros
+     - t59 with the routed repair's setup margin at 30 ps, spares_1_4.rst
+   * - t61
+     - sign-off (slack)
+     - +60.4 (flow), +67.8 (sign-off)
+     - 0
+     - +11.6 at FF (flow), +8.1 at FF and +23.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,557 with macros
+     - t59 with that margin at 60 ps, spares_1_4.rst
 
 Runs s33 and t56 are release 1.3, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
