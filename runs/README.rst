@@ -265,25 +265,35 @@ Slice (``fbc_slice``)
      - release 1.3, ``make signoff`` from a clean clone of a2a4d86: the
        same DEF as s31, SIGNOFF PASS, fbc_slice.signoff.txt
    * - s34
-     - sign-off (slack, clocks, electrical, constrained, LVS)
-     - +51.7 (flow), +53.9 (sign-off)
-     - 0
-     - +13.9 (flow), +12.5 (sign-off)
-     - none
-     - 0
-     - 3,708 with 83 of spares
-     - first slice with spares: 50 clusters, 2.23%, farthest cell 15.3 um
-       from one, spares_1_4.rst
-   * - s35
      - final
-     - +43.5
+     - +32.1
      - 0
      - +12.9
      - none
      - 0
+     - 3,723 with 83 of spares
+     - first slice with spares: 50 clusters, 2.23%, farthest cell 15.3 um,
+       a margin round each cluster, spares_1_4.rst
+   * - s35
+     - final
+     - +51.7
+     - 0
+     - +13.9
+     - none
+     - 0
+     - 3,708 with 83 of spares
+     - no margin round a cluster, five rows in a narrow fence; its top
+       stopped in the spare stage, spares_1_4.rst
+   * - s36
+     - sign-off (slack, clocks, electrical, constrained, LVS)
+     - +43.5 (flow), +53.9 (sign-off)
+     - 0
+     - +12.9 (flow), +12.5 (sign-off)
+     - none
+     - 0
      - 3,681 with 73 of spares
-     - s34 without the cells left over the SRAMs in the spread: 44
-       clusters, 1.99%, farthest cell 16.1 um, spares_1_4.rst
+     - cells over a macro left out of the spread: 44 clusters, 1.99%,
+       farthest cell 16.1 um, spares_1_4.rst
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -726,7 +736,7 @@ Top (``mattagami_fbc``)
      - none
      - 0
      - 64,526 with macros
-     - t56 with 121 spare clusters on s34: 56 cells over 20 um from one,
+     - t56 with 121 spare clusters on s36: 56 cells over 20 um from one,
        the farthest 75.5 um, floorplan check failed, spares_1_4.rst
    * - t58
      - sign-off (slack)
@@ -736,7 +746,7 @@ Top (``mattagami_fbc``)
      - none
      - 0
      - 64,543 with macros
-     - clusters added after port buffering, on s35: 127, farthest cell
+     - clusters added after port buffering: 127, farthest cell
        19.9 um, spares_1_4.rst
    * - t59
      - sign-off (slack)

@@ -9,22 +9,28 @@ included. Each was judged as in release 1.3: on the routed layout after the
 clock ECO, with ``signoff run --only slack,clocks`` in an output folder of
 its own, the cell check and the floorplan check with its spare checks.
 
-First slice attempt and s34
----------------------------
+Slice: s34, s35 and s36
+-----------------------
 
-The first attempt aimed each cluster at the centre of area of a chunk of
+A first attempt aimed each cluster at the centre of area of a chunk of
 cells. Some centres fell on an SRAM between the west logic and the pin
 channel, and the search radius of 12 um found no room (cluster 2 at
 53.6, 9.6 um). Aiming at the chunk's cell nearest that centre, six rounds
 of settling towards the cells nearest each cluster, and a radius of 20 um
-fixed that. The attempt then routed with 50 clusters and +32.1 ps of setup
-at SS in the flow's report, against +51.6 ps in release 1.3, because a
-margin of 0.216 um round each cluster pushed clusters into the logic.
+fixed that. Run s34 then routed with 50 clusters and +32.1 ps of setup at
+SS in the flow's report, against +51.6 ps in release 1.3, because a margin
+of 0.216 um round each cluster pushed clusters into the logic.
 
-Run s34 dropped that margin, since clusters may abut, and placed a cluster
+Run s35 dropped that margin, since clusters may abut, and placed a cluster
 on five rows where two do not fit. The top's port lanes need that: their
 rows hold 1.94 um between the end caps, and a two-row cluster is 3.4 um
-wide.
+wide. The top on s35 stopped in its spare stage, on a cell that global
+placement had left over a slice and that no row reaches.
+
+Run s36 leaves out of the spread the cells that global placement left over
+a macro. Legalization moves them, and in the slice each one had drawn a
+cluster of its own into the channel beside an SRAM, so s36 has 44
+clusters, as the quantity gives.
 
 .. list-table::
    :header-rows: 1
@@ -34,32 +40,27 @@ wide.
      - Setup at SS
      - Hold at FF
      - Farthest cell
-   * - first attempt (flow)
+   * - s34 (flow)
      - 50
      - +32.1 ps
      - +12.9 ps
-     - not measured
-   * - s34 (flow, sign-off)
-     - 50
-     - +51.7, +53.9 ps
-     - +13.9, +12.5 ps
      - 15.3 um
    * - s35 (flow)
+     - 50
+     - +51.7 ps
+     - +13.9 ps
+     - not measured
+   * - s36 (flow, sign-off)
      - 44
-     - +43.5 ps
-     - +12.9 ps
+     - +43.5, +53.9 ps
+     - +12.9, +12.5 ps
      - 16.1 um
 
-On s34 the sign-off command's slack, clocks, electrical, constrained and
+On s36 the sign-off command's slack, clocks, electrical, constrained and
 LVS checks passed. The spare flops' tied clock pins need no entry, and the
 tie-low nets of 33 loads each break no electrical limit. The slice's clock
 report had counted the spare flops' clock pins, whose latency is minus
 infinity, so its mean was lost. The report now leaves spare flops out.
-
-Run s35 leaves out of the spread the cells that global placement left over
-an SRAM. Legalization moves them, and each one had drawn a cluster of its
-own into the channel beside the SRAM, so s35 has 44 clusters, as the
-quantity gives.
 
 Top: t57, t58 and t59
 ---------------------
