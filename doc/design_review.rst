@@ -17,14 +17,17 @@ reset run passed among that run's own checks, and the slice testbench runs
 in CI. Rows R26 to R29 were raised by one reading of the change to
 two-column slices and a nearly square top for release 1.2, before its
 first layout. Rows R30 to R35 were raised from the measurement of release
-1.2's top for release 1.3 (runs/hold_1_3.rst).
+1.2's top for release 1.3 (runs/hold_1_3.rst). Rows R36 to R46 were raised
+by the change that adds spare cells to both levels for release 1.4, R45 and R46 in
+the work on that change, before the release run.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
 fix. Every run of the top testbench checks each written tile against the
 reference model and each ``STATUS`` read against the state of the block. A
-finding reads "covered" only once its runs have passed, and "open" where a
-run shows the fix still unmet.
+finding reads "covered" only once its runs have passed, "open" where a run
+shows the fix still unmet, and "not yet run" until its runs have been
+made.
 
 .. list-table::
    :header-rows: 1
@@ -469,3 +472,134 @@ run shows the fix still unmet.
        re-route, a margin step and the gap to sign-off.
      - runs/hold_1_3.rst
      - covered: 373.2 um² in release run t56
+   * - R36
+     - A spare flip-flop that is not a scan flop can be neither loaded nor
+       read by scan, so a change that takes one breaks full scan. A
+       rising-edge spare cannot take the place of a port register in a
+       port lane, whose port registers work on the falling edge.
+     - serious
+     - Each cluster holds a scan flop, ``SDFHx1``, and ``SDFLx1`` in the
+       fences ``port_lane0`` to ``port_lane3``. While spare, its CLK, SE,
+       SI and D are tied low and it is on no chain. A change that takes it
+       splices it into a chain of its own clock and edge. The floorplan
+       check requires every scan flop to be on a chain, and lets a spare
+       off only while its CLK is tied.
+     - the spare checks of ``scripts/check_floorplan.py`` on the release
+       layout, and the scan shift run of the first change that takes a
+       flip-flop
+     - not yet run: the spare and scan checks passed on the release layouts
+       (runs s37 and t62), and no change has taken a flop
+   * - R37
+     - A metal-only change routed in place lets the router move the
+       neighbouring wires and clock trunks, which costs up to 7 ps of
+       slack on this kit. The top's hold at FF was +6.5 ps in release 1.3
+       (run t56).
+     - serious
+     - The changed nets are routed alone with every other wire held, as
+       special wiring in a scratch database whose routes are spliced back
+       (*Mattagami-FBC integration notes*, section *Spare cells and
+       metal-only changes*).
+     - the margins in the release record (section *Room for a change* of
+       the integration notes), and the first change's frozen check and
+       slack
+     - not yet run: the margins stand in the integration notes from runs s37
+       and t62, and no change has been made
+   * - R38
+     - The frozen check of a change compares it with a rebuild of the
+       release, not with the released layout. A rebuild at another thread
+       count routes differently, and the check would pass a change whose
+       base layers differ from the released masks.
+     - serious
+     - Each release commits a base-layer fingerprint of each level
+       (``scripts/base_fingerprint.py``, ``eco/*.base.txt``), with every
+       instance's master, origin, orientation and placement status, fill,
+       decap and tap cells included. The ECO flow stops unless its rebuilt
+       start matches it, and ``make signoff`` refuses a thread count other
+       than 4.
+     - the fingerprint check, seen to fail on a database with one cell
+       moved
+     - covered: the check passed on the release build (runs s37 and t62)
+       and failed on a copy with one cell moved (runs/own_checks.rst)
+   * - R39
+     - A change in the slice gives new slice views, but the top is built
+       and timed with the released ones, and flat timing and the hand-off
+       read those. The slice's change would never reach the block.
+     - serious
+     - A slice change comes with a top ECO configuration that reads the
+       slice's new views and the patched RTL, keeps the top's base layers,
+       and feeds flat timing and the hand-off.
+     - the top's sign-off and flat timing of the first slice change
+     - not yet run, since no slice change has been made
+   * - R40
+     - The first mix of a cluster had no AND, OR or AO gate and no
+       tie-high cell. The likely first change, a read-only ID register,
+       needs about ten OR or AO gates into the read data, which would take
+       two cells each, and its constant ones need a tie-high.
+     - minor
+     - The cluster holds an AND2, an OR2, an AO21, an AO32 (in place of an
+       AOI22, from the counts of the release 1.3 netlists) and a tie-high
+       cell.
+     - the spare mix check of ``scripts/check_floorplan.py`` on the release
+       layout
+     - covered: the mix check passed on runs s37 and t62
+   * - R41
+     - The register file's fence of 525 um² held about three clusters at
+       the mean density, and a share by area can round below that, while
+       the likely first change needs two flip-flops and about fifteen
+       gates there.
+     - minor
+     - The fence gets at least three clusters whatever its share by area.
+     - the count by fence of the spare checks on the release layout
+     - covered: the fence holds three clusters in run t62
+   * - R42
+     - A spare flop clocked from the nearest leaf rather than from the leaf
+       of the register that feeds it can miss hold at FF by up to the skew
+       between the two leaves.
+     - minor
+     - A spare flop that a change takes hangs on the leaf net of the
+       register that feeds it, and is checked for hold at FF and for skew.
+     - hold at FF and the clock report of the first change that takes a
+       flip-flop
+     - not yet run, since no change has taken a flop
+   * - R43
+     - Spares made before the top's incremental global placement would be
+       moved by it, and by legalization after it.
+     - minor
+     - The spares are FIRM. Each later stage compares every spare with the
+       record that the spare stage wrote (``spares.txt``) and stops on any
+       difference.
+     - the spare record check in every stage of the release run
+     - covered: every stage of the release build kept its spares (runs s37
+       and t62)
+   * - R44
+     - A spare buffer used as a hold delay keeps its spare's name and is a
+       ``BUFx2``, while the own cell check counts hold buffers by the name
+       ``hold*`` or an ``HB*`` master, so the hold-buffer share would miss
+       it.
+     - minor
+     - A spare buffer that a change uses as a hold delay counts among the
+       hold buffers.
+     - own cell check of the first change that uses one
+     - not yet run, since no change has used a spare buffer
+   * - R45
+     - The slice's clock report counted the spare flops' tied clock pins,
+       whose latency is minus infinity, so the mean latency that the top's
+       checks read from it was lost.
+     - major
+     - The report leaves the spare flops out.
+     - the slice's clock report of the release run
+     - covered: the slice's clock report of run s37 counts its 4,274
+       registers, 164.7 to 189.3 ps at SS
+   * - R46
+     - At the top the spares went in at the first global placement, before
+       port buffering and the repair of long wires added their buffers.
+       Those buffers lay up to 75 um from a cluster (run t57), under the
+       west slices and by the pixel pins, and a slew buffer of the clock
+       tree's repair lay 19.9 um from one (t58), against the limit of
+       20 um.
+     - major
+     - The search for cells out of reach runs again after port buffering
+       and after the tree's repairs, each time ahead of legalization, and
+       adds clusters where a cell lies over 16 um from one.
+     - the spare reach check of the release layout
+     - covered: the farthest cell lies 15.7 um from a cluster in run t62

@@ -17,9 +17,9 @@ constraints, a LEF abstract and Liberty timing models. The ports, registers
 and behaviour are given in *Mattagami-FBC interface*, and the coding,
 floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Figures below name the run that made them. Release 1.3 is slice run s33
-and top run t56, built and signed off by one ``make signoff`` from a clean
-clone of commit a2a4d86, with the same layouts as runs s31 and t55. Each
+Figures below name the run that made them. Release 1.4 is slice run s37
+and top run t62, built and signed off by one ``make signoff`` from a clean
+clone of commit 8a70280, with the same layouts as runs s36 and t61. Each
 figure comes from a make target, so a later run refreshes it.
 
 Views
@@ -67,6 +67,10 @@ built and timed with.
      - ``LEVEL.clock.rpt``
      - insertion delay, skew, tree cells and transition at SS and FF
        (section *Clocks and latency*)
+   * - spare list
+     - ``LEVEL.spares.csv``
+     - every spare cell with its cluster, place and fence (section *Spare
+       cells and metal-only changes*)
 
 Each Liberty view was written in a session with its corner alone, because
 with several corners loaded a fast view takes the slow corner's
@@ -82,8 +86,8 @@ listed under *Ports without timing*. The results are in
 runs/handoff_checks.txt (``make handoff-record``).
 
 The top timed with the slice views gives the slack of flat timing at the
-slices' pins to within 1.0 ps for setup at SS and 0.4 ps for hold at FF in
-release 1.3, run t56 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
+slices' pins to within 1.1 ps for setup at SS and 0.7 ps for hold at FF in
+release 1.4, run t62 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
 for the method). You can therefore time the top with its slices as Liberty
 views, as the top's own flow does, or flat, with each slice's netlist and
 its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
@@ -244,10 +248,10 @@ runs from the ``core_clk`` pin straight up the middle of the block to a
 split at mid-height, and four branches of matched length lead from there to
 the four slices' clock pins. Each branch also clocks the spine's registers
 in its quadrant, and each stream's register slice and frame control hang
-on the branch of the slice that they feed. In run t56 a slice's clock pin
-is reached 167.5 to 184.1 ps after the block's at SS, against 242.3 to
-286.0 ps in release 1.1, and the block's registers see the clock about
-100 ps earlier at SS than they did.
+on the branch of the slice that they feed. In run t62 a slice's clock pin
+is reached 202.6 to 207.6 ps after the block's at SS (167.5 to 184.1 ps in
+release 1.3, run t56), since the slice's own tree is 14 ps shorter and the
+branches are balanced to the spine's port registers.
 
 Balance your tree so that the registers that exchange data with the block
 see the clock when the block's registers do, which is the latency below
@@ -257,52 +261,55 @@ the late latency of each register's active edge, with the constraints'
 driver on the clock pin, from ``scripts/check_clocks.tcl`` as ``make
 clock-reports`` runs it for the hand-off.
 
-.. list-table:: Latency of ``core_clk`` (clock reports of runs s33 and t56)
+.. list-table:: Latency of ``core_clk`` (clock reports of runs s37 and t62)
    :header-rows: 1
 
    * - Sinks
      - SS: range, mean
      - FF: range, mean
    * - top: spine registers
-     - 333.8 to 388.7 ps, 360.5 ps
-     - 214.1 to 254.9 ps, 233.7 ps
+     - 355.5 to 408.9 ps, 377.7 ps
+     - 222.0 to 261.0 ps, 243.4 ps
    * - top: spine SRAM clock pins
-     - 338.9 to 360.2 ps
-     - 220.6 to 233.9 ps
+     - 357.8 to 373.9 ps
+     - 227.2 to 236.7 ps
    * - top: slice registers, four slices
-     - 333.2 to 382.8 ps, 343.0 to 357.9 ps
-     - 212.4 to 243.7 ps, 218.3 to 226.5 ps
+     - 362.8 to 390.4 ps, 371.5 to 374.6 ps
+     - 226.6 to 248.4 ps, 233.9 to 234.8 ps
    * - top: slice SRAM clock pins
-     - 330.7 to 351.1 ps
-     - 211.6 to 223.2 ps
+     - 350.0 to 368.0 ps
+     - 222.4 to 232.1 ps
    * - top: slice clock pins
-     - 167.5 to 184.1 ps
-     - 115.5 to 124.6 ps
+     - 202.6 to 207.6 ps
+     - 134.7 to 136.6 ps
    * - slice: registers
-     - 168.9 to 203.6 ps, 178.7 ps
-     - 98.8 to 121.8 ps, 104.7 ps
+     - 164.7 to 189.3 ps, 173.4 ps
+     - 94.5 to 115.5 ps, 101.9 ps
    * - slice: SRAM clock pins
-     - 166.4 to 171.9 ps
-     - 98.0 to 101.3 ps
+     - 151.9 to 166.8 ps
+     - 90.4 to 99.1 ps
+
+The spare flops of both levels have their clock pins tied low and count in
+none of these figures.
 
 The view figures are the early and late latency that each Liberty view
 publishes, at zero input transition, as ``make handoff`` reads them back.
 
-.. list-table:: Latency published by the views (runs s33 and t56)
+.. list-table:: Latency published by the views (runs s37 and t62)
    :header-rows: 1
 
    * - View
      - SS: early, late
      - FF: early, late
    * - top, ``core_clk``
-     - 292.1 ps, 358.3 ps
-     - 187.9 ps, 238.4 ps
+     - 311.0 ps, 366.9 ps
+     - 196.8 ps, 239.5 ps
    * - top, ``hclk``
-     - 87.9 ps, 99.4 ps
-     - 52.2 ps, 65.0 ps
+     - 60.9 ps, 81.8 ps
+     - 37.8 ps, 54.6 ps
    * - slice
-     - 142.5 ps, 185.6 ps
-     - 85.1 ps, 112.2 ps
+     - 129.8 ps, 171.5 ps
+     - 79.0 ps, 106.0 ps
 
 In release 1.1 the top's view published ``hclk`` at 229.9 ps early and
 248.5 ps late at SS. The register file now sits beside the ``hclk`` pin. The
@@ -310,10 +317,10 @@ clock reports cover ``core_clk`` only. They also give the skew within each
 slice and the spine and between the spine's and each slice's port
 registers, the tree's cells by type and its depth, and the worst transition
 over every pin of the tree at SS and FF. runs/fbc_slice.clock.txt and
-runs/mattagami_fbc.clock.txt hold the reports of release 1.3. Release 1.2
-(run t47) published 289.2 and 354.3 ps for ``core_clk`` at SS and 186.7
-and 229.4 ps at FF, so a tree balanced to it is 1.2 to 9.0 ps early
-against release 1.3.
+runs/mattagami_fbc.clock.txt hold the reports of release 1.4. Release 1.3
+(run t56) published 292.1 and 358.3 ps for ``core_clk`` at SS and 187.9
+and 238.4 ps at FF, so a tree balanced to it is 1.1 to 18.9 ps early
+against release 1.4.
 
 Resets
 ------
@@ -454,8 +461,8 @@ which covers the whole block. Connect the chip's grid to them there. The
 block keeps its static drop within 2% of the supply on each rail, from
 those pins to any cell or SRAM pin. That budget is shared between the
 levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
-at the top. In release 1.3 sign-off gave 0.42% for the slice (s33) and
-1.19% for the top (t56), from the sign-off command's IR check in ``make
+at the top. In release 1.4 sign-off gave 0.44% for the slice (s37) and
+1.19% for the top (t62), from the sign-off command's IR check in ``make
 signoff`` (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The
 top reaches that figure with the second set of M8 and M9 straps that its
 power-grid ECO stage adds. Without them it was 1.51% (run t37). The drop of
@@ -505,14 +512,153 @@ lockup latch.
      - 250
 
 No chain is longer than the slice's longest, so a full load or unload takes
-1,069 shift cycles. The flop counts are those of runs t33, t47 and t56,
-which agree (``check_floorplan.py`` on each run's DEF).
+1,069 shift cycles. The flop counts are those of runs t33, t47, t56 and
+t62, which agree (``check_floorplan.py`` on each run's DEF).
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
 (100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset
 ports reach the registers directly, and it drives the test enable of every
 clock gate. Tie or drive ``scan_en`` and ``test_mode`` to 0 in functional
 use.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 both levels carry spare cells in their base layers, so
+that a fix after tape-out can be made in the metal layers alone. The spares
+stand in clusters of 16 cells: two NAND2, two NOR2, an AND2, an OR2, an
+AO21, an AO32, an OAI22, an XOR2, two inverters, a buffer, one scan flop
+and a tie-low and a tie-high cell, all LVT. Every standard cell of a level
+lies within 20 um of a cluster's centre. *Mattagami-FBC specification*,
+section *Spare cells*, derives the mix, the count and the spread.
+
+Every input of a spare, the flop's CLK, SE, SI and D included, is tied to
+its cluster's tie-low cell through the cluster's own net
+(``spare_017_low`` for cluster 017). Every output is open, the tie-high
+cell's too. The spares therefore drive nothing and leave the function as
+it is, and the spare flops add no load to the clock tree. They are scan
+flops (``SDFHx1``, and ``SDFLx1`` in the spine's port lanes) on no chain,
+so the chain lengths of section *Scan and test* do not count them.
+
+Spare lists
+~~~~~~~~~~~
+
+``make handoff`` writes a spare list for each level,
+``build/handoff/LEVEL/LEVEL.spares.csv``, from the level's final DEF, and
+reads it back against the DEF. It stops if a spare is missing, added or
+different. The list has one row a spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Holds
+   * - ``instance``
+     - the instance name, ``spare_NNN_`` and its name in the cluster
+       (``spare_017_nand2_0``)
+   * - ``cell``
+     - the master (``NAND2x1_ASAP7_75t_L``)
+   * - ``function``
+     - the name in the cluster without its index: ``tie_lo``, ``nand2``,
+       ``nor2``, ``and2``, ``or2``, ``ao21``, ``ao32``, ``oai22``,
+       ``xor2``, ``inv``, ``buf``, ``dff`` or ``tie_hi``
+   * - ``cluster``
+     - the cluster number, three digits
+   * - ``x_um``, ``y_um``
+     - the cell's origin in the level's own coordinates, in um
+   * - ``orientation``
+     - the cell's orientation as in the DEF
+   * - ``fence``
+     - the fence that holds the cluster, empty outside every fence
+
+The slice's list is in the slice's own coordinates. Take a spare into the
+block through its slice instance's origin and orientation, since
+``u_slice0`` and ``u_slice2`` are mirrored (MY).
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO flow is not written yet. A metal-only change will be made as
+follows, and each release from 1.4 keeps what it needs: the spares, the
+spare lists, and the base-layer fingerprint of each level in
+``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``. The
+fingerprint (``scripts/base_fingerprint.py``) covers every instance with
+its master, origin, orientation and placement status, fill, decap and tap
+cells included.
+
+1. The released RTL and scripts stay as they are. The changes to the RTL
+   and the testbench are kept as patches in ``eco/``, which make applies to
+   a copy.
+2. The released database is rebuilt, and the ECO flow stops unless it
+   matches the fingerprint. The router's results repeat exactly only at one
+   thread count, so ``make signoff`` refuses any count but 4, the one at
+   which the fingerprints are taken.
+3. A script maps the change onto spares within 20 um of the logic that it
+   joins. It moves no cell and adds none.
+4. The changed nets are routed alone, with every other wire held, as
+   special wiring in a scratch database, and their routes are spliced back.
+   Routed in place, the router also moves neighbouring wires and clock
+   trunks, which costs up to 7 ps of slack on this kit.
+5. The change is signed off with a configuration of its own, with the
+   release's limits, its own targets and a ``[frozen]`` table that holds
+   the base layers, the pins and the outline to the release.
+
+A change in the slice also needs a top ECO configuration. It reads the
+slice's new views and the patched RTL, keeps the top's base layers, and
+feeds flat timing and the hand-off, so that the slice's change is timed and
+delivered in the block.
+
+A spare flop that a change takes has its clock hung on the leaf net of the
+register that feeds it, so that the two share their clock up to the leaf.
+It is spliced into a scan chain of its own clock and edge and checked for
+hold at FF and for skew. A spare buffer used as a hold delay counts among
+the hold buffers of the level's budget.
+
+After a metal-only change you will receive new views of the changed
+levels, whose base layers, pins and outlines are those of the release.
+
+Room for a change
+~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot add hold cells other than spare buffers, so
+it must fit in the margins that the release leaves.
+
+.. list-table:: Room that release 1.4 leaves a change (runs s37 and t62)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Limit
+     - Room
+   * - hold at FF, top, sign-off
+     - +8.1 ps
+     - +5 ps
+     - 3.1 ps
+   * - hold at FF, slice, sign-off
+     - +12.5 ps
+     - met
+     - 12.5 ps
+   * - hold at FF, flat timing
+     - +11.6 ps
+     - +5 ps
+     - 6.6 ps
+   * - spine skew at SS
+     - 53.4 ps
+     - 60 ps
+     - 6.6 ps
+   * - spine skew at FF
+     - 39.1 ps
+     - 60 ps
+     - 20.9 ps
+
+The top's hold at FF is the tightest. A change that reroutes a net near the
+burst buffers' SRAM inputs, whose views ask 50 ps of hold, or near the
+spine's port registers must be timed at FF before it is taken. The spares
+leak 0.67 uW in a slice and 1.99 uW at the top level on sign-off's activity
+at the typical corner, 4.7 uW over the block with four slices, against
+2.97 mW of leakage in all. These figures are estimates from the sign-off
+command's per-instance power table; at SS leakage is several times
+higher.
 
 Estimates
 ---------
@@ -532,37 +678,40 @@ view with power on its clock pin alone, a LEF and no drawn layout. So:
 Figures from the runs
 ---------------------
 
-Figures in runs/ are committed with the run that made them, release 1.3's
-from runs s33 and t56. The rest stay in ``build/`` after the make target
+Figures in runs/ are committed with the run that made them, release 1.4's
+from runs s37 and t62. The rest stay in ``build/`` after the make target
 that made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice, run s33
-     - Top, run t56
+     - Slice, run s37
+     - Top, run t62
    * - outline (um)
      - 95.85 x 128.52
      - 298.512 x 283.5
    * - utilization
-     - 66.7% of the core (own check)
-     - 50.0% of the spine (own check)
+     - 67.2% of the core (own check)
+     - 50.6% of the spine (own check)
+   * - spare cells
+     - 44 clusters, 1.99% of the cell area
+     - 130 clusters, 2.43% of the cell area
    * - setup at SS, sign-off
-     - +61.3 ps
-     - +89.0 ps
+     - +53.9 ps
+     - +67.8 ps
    * - hold at SS and FF, sign-off
-     - +32.5 ps, +13.0 ps
-     - +23.0 ps, +6.5 ps
+     - +31.3 ps, +12.5 ps
+     - +23.0 ps, +8.1 ps
    * - decap area
-     - 2,872.7 um²
-     - 13,847.8 um²
+     - 2,817.7 um²
+     - 13,678.5 um²
    * - static drop, sign-off
-     - 0.42%
+     - 0.44%
      - 1.19%
    * - flat timing in ``func``, setup at SS, hold at SS and FF
      -
-     - +51.6 ps, +22.4 ps, +12.0 ps
+     - +43.5 ps, +23.3 ps, +11.6 ps
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +745,12 @@ that made them.
    * - results of the project's own checks
      - ``runs/own_checks.rst``
      - ``make own-checks``
+   * - spare list of each level
+     - ``build/handoff/LEVEL/LEVEL.spares.csv``
+     - ``make handoff``
+   * - base-layer fingerprint of each level
+     - ``eco/fbc_slice.base.txt``, ``eco/mattagami_fbc.base.txt``
+     - ``make base-fingerprint``, compared by ``make own-checks``
    * - cells of each unit
      - ``runs/unit_cells.rst``
      - the synthesis of each unit that the record describes

@@ -1213,7 +1213,10 @@ hold buffers at the top in release 1.2 (6.98% of its cell area, against
 pixel inputs at FF. Setup is repaired to 50 ps on the global routes,
 ahead of the hold repair there. Without that margin the repair stopped at
 +6 ps, and the routed top kept +38.3 ps at sign-off (run t52, +89.0 ps in
-run t55).
+run t55). The routed repair works to a setup margin of 60 ps. With the
+spares of release 1.4 in place, one burst buffer's SRAM address bit came
+out of routing at +26.6 ps behind about 240 ps of hold cells (run t59), and
+at +60.4 ps with that margin (run t61).
 
 Every input's hold counts from the reference register of its budget
 (section *Budgets*), which shares only the trunk with the capture register
@@ -1333,6 +1336,325 @@ A slice's SRAMs take 8 mW and the spine's 12 mW. The power of the cells
 comes from the sustained workload run of the testbench, which gives the
 activity.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells in their base layers, so
+that a fix found after tape-out can be made in the metal layers alone. The
+spares stand in clusters of 16 cells. Every cluster is fixed in place
+before the tree and the repairs, and the clusters are spread so that every
+standard cell has one within reach of a change. The flow is
+flow/common/spares.tcl, called from flow/slice/6_spares.tcl and
+flow/top/place.tcl.
+
+Mix
+~~~
+
+A cluster holds the gates below, one scan flop and a tie cell of each
+polarity. Its tie-low cell drives every input of the cluster, and every
+output is left open. All cells are LVT (``_ASAP7_75t_L``), the design's
+first threshold voltage, at x1 or x2, since the flow keeps the cells below
+x1 (``xp``) out of use.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Count
+     - Width each (um)
+     - Area (um²)
+   * - ``tie_lo``
+     - ``TIELOx1``
+     - 1
+     - 0.162
+     - 0.044
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1``
+     - 2
+     - 0.324
+     - 0.175
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1``
+     - 2
+     - 0.324
+     - 0.175
+   * - ``and2``
+     - ``AND2x2``
+     - 1
+     - 0.324
+     - 0.087
+   * - ``or2``
+     - ``OR2x2``
+     - 1
+     - 0.324
+     - 0.087
+   * - ``ao21``
+     - ``AO21x1``
+     - 1
+     - 0.324
+     - 0.087
+   * - ``ao32``
+     - ``AO32x1``
+     - 1
+     - 0.432
+     - 0.117
+   * - ``oai22``
+     - ``OAI22x1``
+     - 1
+     - 0.540
+     - 0.146
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - 0.648
+     - 0.175
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1``
+     - 2
+     - 0.162
+     - 0.087
+   * - ``buf``
+     - ``BUFx2``
+     - 1
+     - 0.270
+     - 0.073
+   * - ``dff``
+     - ``SDFHx1``, ``SDFLx1`` in the port lanes
+     - 1
+     - 1.350
+     - 0.365
+   * - ``tie_hi``
+     - ``TIEHIx1``
+     - 1
+     - 0.162
+     - 0.044
+   * - cluster
+     -
+     - 16
+     - 6.156 in all
+     - 1.662
+
+The complex gates follow the counts by function in the release 1.3
+netlists (runs s33 and t56). AO32 is the most used complex gate at both
+levels, so the cluster has one in place of an AOI22, which appears 15
+times in a slice and once at the top level. OAI22 stays.
+The AND2, OR2 and AO gates serve the OR and AO trees of a read path, which
+would otherwise take two cells a gate, and the tie-high cell gives a
+change its constant ones.
+
+.. list-table:: Cells by function in release 1.3
+   :header-rows: 1
+
+   * - Function
+     - Slice
+     - Top level
+   * - INV
+     - 6,379
+     - 8,990
+   * - AO32
+     - 1,900
+     - 7,618
+   * - AO21
+     - 1,132
+     - 289
+   * - OR2
+     - 749
+     - 517
+   * - XOR2
+     - 658
+     - 93
+   * - AND2
+     - 618
+     - 1,242
+   * - NOR2
+     - 258
+     - 2,234
+   * - NAND2
+     - 191
+     - 332
+   * - OAI22
+     - 108
+     - 1,181
+   * - AOI22
+     - 15
+     - 1
+
+Quantity
+~~~~~~~~
+
+The spares take 2% of the standard-cell area that a level is expected to
+have once routed. The spare stage runs at global placement, before the
+tree, hold repair and timing repair add their cells, so it takes the cell
+area there and grows it by what release 1.3 grew from global placement to
+the routed layout. That is 7.8% in the slice (3,358.5 um² to 3,620.7 um²,
+run s33) and 17.9% at the top level (7,413.4 um² to 8,737.1 um², run t56).
+The count is the grown area times 2% over the cluster's 1.662 um², rounded.
+The table gives the areas that the spare stage read in release 1.4 (runs
+s37 and t62).
+
+.. list-table:: Clusters by area
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top level
+   * - cells at global placement
+     - 3,327.7 um²
+     - 7,785.7 um²
+   * - growth to the routed layout
+     - 1.078
+     - 1.179
+   * - expected routed cells
+     - 3,587.2 um²
+     - 9,179.4 um²
+   * - clusters, 2% of them over 1.662 um², rounded
+     - 43
+     - 110
+   * - clusters added for reach
+     - 1
+     - 11 at the first placement, 6 after port buffering, 3 after the
+       tree's repairs
+   * - clusters in all
+     - 44
+     - 130
+   * - spare area
+     - 73.1 um²
+     - 216.1 um²
+
+Spread
+~~~~~~
+
+The clusters of each fence, and those of the cells outside every fence,
+are spread over their own cells. The cells are ordered along a snake over
+bands 12 um high, left to right in one band and right to left in the next,
+and cut into as many chunks of equal cell area as there are clusters. Each
+cluster is first aimed at the cell nearest the centre of area of its chunk,
+so denser logic gets more clusters and none is aimed at a macro between two
+groups of cells. Six rounds then move each aim to the centre of area of the
+cells nearest it, and the aim ends on the cell nearest that centre, which
+evens out the distance from a cell to its cluster.
+
+While any cell still lies more than 16 um from a cluster's centre, a
+cluster is added at the farthest cell. The limit is 20 um, and the 4 um
+between them allow for legalization and for the cells that the routed
+repairs and the clock ECO add. A cell that global placement left over a
+macro is not counted, since legalization moves it. At the top, port
+buffering and the repair of long wires add buffers far from the logic
+(under the west slices for the test and reset inputs, and by the pixel
+pins), and so do the clock-tree stage's repairs, so the same search for
+cells out of reach runs again after port buffering and after the tree's
+repairs, each time ahead of legalization (runs/spares_1_4.rst, runs t57 to
+t59).
+
+A cluster is placed on two rows, 3.4 um wide, as near its aim as it fits.
+It keeps clear of fixed cells, macros with their halos, blockages (the
+slice's hold-buffer bands by the SRAM pins included) and every other
+fence, and stays inside its own. Where two rows do not fit, it takes five
+rows 1.5 um wide. This is the case in the port lanes, whose rows hold
+1.94 um between their end caps. The flow stops if a cluster finds no room
+within 20 um of its aim.
+
+Fences
+~~~~~~
+
+Each fence of the top gets its share of the clusters by its cell area,
+with the floor and the flops below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fence
+     - Clusters
+     - Flop
+   * - ``registers``
+     - at least three
+     - ``SDFHx1``
+   * - ``port_lane0`` to ``port_lane3``
+     - share by area, three each, and one more each for reach
+     - ``SDFLx1``
+   * - ``port_reset``
+     - none by area
+     - ``SDFHx1``
+
+The register file's fence of 525 um² holds about three clusters at the mean
+density, and a share by area could round below that. The likely first
+change, a read-only ID register, needs two flip-flops and about fifteen
+gates there: an address decode and about ten OR or AO gates into the read
+data. The fence therefore gets at least three clusters. The cells of
+``port_reset`` lie within reach of the spine's clusters, so it gets a
+cluster only if one of its cells is out of reach. The slice has no fences.
+
+Flip-flops
+~~~~~~~~~~
+
+The spare flop of each cluster is a scan flop, so that a change which
+takes it keeps full scan. It is ``SDFHx1``, and ``SDFLx1`` in the port-lane
+fences, whose port registers work on the falling edge. CLK, SE, SI and D
+are tied low, so the flop adds no load to the clock tree, leaves skew and
+clock power as they are, and stays out of the scan chains. A change that
+takes it hangs its clock on the leaf net of the register that feeds it,
+since a flop on another leaf can miss hold at FF by up to the skew between
+the two. It is then spliced into a chain of its own clock and edge and
+checked for hold at FF and for skew.
+
+The gates, tie cells and tie nets are dont-touch. The flops are not,
+because a dont-touch flop stops the tree builder.
+
+Names
+~~~~~
+
+A cluster is ``spare_NNN``, numbered from 000 in the order that the flow
+creates them. Its cells are ``spare_NNN_`` followed by the names in the
+table above (``spare_017_nand2_0``, ``spare_017_dff``,
+``spare_017_tie_lo``), and its tie net is ``spare_NNN_low``.
+
+Flow
+~~~~
+
+The slice's spare stage, ``6_spares``, follows ``5_global_place``, and the
+later stages are numbered 7 to 14, from ``7_scan_stitch`` to
+``14_final``. At the top the spares are made inside the place stage, after
+the first global placement and before scan stitching and the incremental
+global placement, with more after port buffering and in the clock-tree
+stage as given above. The spares are FIRM, so the incremental placement,
+legalization, the tree, scan stitching and the repairs work round them.
+
+The spare stage writes each spare's name, master, place, orientation,
+placement status, input nets and output loads to ``spares.txt`` in the
+level's build folder. Every later stage compares every spare with that
+record and stops on any difference. At the top, each step that adds
+clusters first compares the spares with the record and then writes it
+again.
+
+Outlines and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outlines do not change. The slice is sized from the synthesized netlist
+at the floorplan, before the spares exist, and the top's floorplan is as in
+release 1.3. Utilization follows from the spares. The slice's rose from
+66.2% in release 1.3 to 66.7% in run s37 (flow report), and the spine's
+from 50.0% to 50.6% (floorplan check).
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.py`` checks the spares of each level on its final
+layout. It checks the count and the mix by level and fence, the share of
+1.5 to 3% of the standard-cell area, the farthest cell at most 20 um from a
+cluster's centre, every input tied and every output open. Its scan check
+requires every scan flop to be on a chain, and lets a spare flop off only
+while its CLK is tied low. ``scripts/spare_list.py`` writes the spare list
+of each level for the hand-off and reads it back against the DEF.
+
+``scripts/base_fingerprint.py`` hashes every instance of a level's final
+layout with its master, origin, orientation and placement status, by kind
+(standard cells, spares, fill, decap, taps and macros). The release commits
+the result in ``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``,
+and ``make own-checks`` compares a rebuilt layout with them. A rebuild
+repeats the layout exactly only at the same thread count and tool
+versions, so ``make signoff`` refuses any thread count but 4.
+
 Budgets
 -------
 
@@ -1361,6 +1683,10 @@ Budgets
      - under 7% of cell area at each level, and at most 6% at the top so
        that a re-route and a margin step stay under the limit
      - own count on the final netlist of each level
+   * - Spare cells
+     - 2% of the expected routed cell area, 1.5 to 3% of the final
+       standard-cell area, every cell within 20 um of a cluster's centre
+     - floorplan check on the final layout of each level
    * - Static IR drop
      - 0.5% in a slice, 1.5% at the top, 2% a rail in total
      - sign-off IR check at each level
