@@ -1,16 +1,86 @@
-Mattagami-FBC release 1.3
+Mattagami-FBC release 1.4
 =========================
 
-Release 1.3 is the version of Mattagami-FBC that you take into a chip. Both
+Release 1.4 is the version of Mattagami-FBC that you take into a chip. Both
 levels give SIGNOFF PASS in one ``make signoff`` from a clean clone of the
-release commit a2a4d86 (slice run s33, top run t56), flat timing closes in
+release commit 8a70280 (slice run s37, top run t62), flat timing closes in
 both modes at SS and FF, and every one of the project's own checks passes.
 runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
 runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
 its figures.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+Release 1.3 (commit a2a4d86, slice run s33, top run t56) held no spare
+cell, so any fix after tape-out would have needed a full mask set. Release
+1.4 puts spare cells into the base layers of both levels. The logic, the
+constraints, the testbench, the outlines, the pins and the power grid are
+unchanged.
+
+- Clusters of 16 spare cells (two NAND2, two NOR2, AND2, OR2, AO21, AO32,
+  OAI22, XOR2, two inverters, BUFx2, a scan flop, a tie-low and a
+  tie-high cell) are spread over each level after global placement, fixed,
+  with every input tied low and every output open: 44 in a slice and 130
+  at the top level, 2.0% and 2.4% of their standard-cell area, every cell
+  within 16.1 um of a cluster (*Mattagami-FBC specification*, section
+  *Spare cells*).
+- Every later stage of the flow compares the spares with the record of
+  the stage that made them and stops on a difference.
+- The floorplan check, in CI and in ``make own-checks``, checks the spares'
+  mix, share, reach and ties, and that every scan flop is on a chain but a
+  spare one with its clock tied.
+- The base layers of each level are fingerprinted in ``eco/``, and ``make
+  own-checks`` compares a rebuild with them. ``make signoff`` refuses any
+  thread count but 4.
+- ``make handoff`` writes a spare list of each level and reads it back.
+  The pictures draw the spares.
+- The top's routed repair works to a setup margin of 60 ps. Without it one
+  SRAM address bit limited setup at +34.7 ps (run t59).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (s33, t56)
+     - 1.4 (s37, t62)
+   * - top setup at SS, sign-off (ps)
+     - +89.0
+     - +67.8
+   * - top hold at SS / FF, sign-off (ps)
+     - +23.0 / +6.5
+     - +23.0 / +8.1
+   * - flat setup at SS (ps)
+     - +51.6
+     - +43.5
+   * - flat hold at SS / FF (ps)
+     - +22.4 / +12.0
+     - +23.3 / +11.6
+   * - slice setup at SS / hold at FF (ps)
+     - +61.3 / +13.0
+     - +53.9 / +12.5
+   * - hold buffers, top level
+     - 4.27%
+     - 4.51%
+   * - spine skew at SS / FF (ps)
+     - 54.8 / 40.9
+     - 53.4 / 39.1
+   * - top view's ``core_clk`` latency at SS, early / late (ps)
+     - 292.1 / 358.3
+     - 311.0 / 366.9
+   * - power (mW) and static IR drop, top
+     - 189.18, 1.19%
+     - 189.16, 1.19%
+
+A tree balanced to the latency of release 1.3 is 1.1 to 18.9 ps early
+against 1.4 (*Mattagami-FBC integration notes*, section *Clocks and
+latency*). runs/spares_1_4.rst records the trials, failed ones included,
+and runs/release_1_4.rst compares the releases in full. The integration
+notes, section *Spare cells and metal-only changes*, say how a metal-only
+change is made and the room that 1.4 leaves it.
+
+Changes in release 1.3
+----------------------
 
 Release 1.2 (commit e9f8b3c, slice run s31, top run t47) left the top's
 hold buffers at 6.98% of its cell area, against the limit of 7%, and its
@@ -180,6 +250,8 @@ Contents
      - ``flow/``, ``tools/``
    * - the project's own checks
      - ``scripts/``
+   * - base-layer fingerprints of both levels, for metal-only changes
+     - ``eco/``
    * - sign-off configuration and the specification's limits
      - ``signoff/``
    * - plan, interface, review, verification, integration notes
@@ -222,6 +294,9 @@ integration notes*, section *Views*, describes each file.
    * - clock report
      - yes
      - yes
+   * - spare cell list
+     - yes
+     - yes
 
 Known limits
 ------------
@@ -248,9 +323,12 @@ Known limits
   = 4, the default).
 - The top testbench takes about 20 minutes to build in Verilator through
   ``tests/run_bench.sh``.
-- The top's thinnest hold is +6.5 ps at FF, on the write data of the burst
-  buffers' SRAMs, whose views ask 50 ps of hold. The spine's skew is
-  54.8 ps at SS against 60 ps (runs/worst_paths.rst).
+- The top's thinnest hold is +8.1 ps at FF, from a spine port register
+  into a burst buffer, with the burst buffers' SRAM write data at +8.7 ps.
+  The spine's skew is 53.4 ps at SS against 60 ps (runs/worst_paths.rst).
+  A metal-only change must fit in these margins.
+- The ECO flow that maps a change onto the spares is not written yet. The
+  spares, the spare lists and the fingerprints are in place for it.
 - Every input's hold counts from one reference register that shares only
   the trunk with the capture register, so each pixel input carries about
   two hold cells whatever the placement (runs/hold_1_3.rst).

@@ -294,6 +294,16 @@ Slice (``fbc_slice``)
      - 3,681 with 73 of spares
      - cells over a macro left out of the spread: 44 clusters, 1.99%,
        farthest cell 16.1 um, spares_1_4.rst
+   * - s37
+     - sign-off
+     - +43.5 (flow), +53.9 (sign-off)
+     - 0
+     - +12.9 (flow), +12.5 (sign-off)
+     - none
+     - 0
+     - 3,681 with 73 of spares
+     - release 1.4, ``make signoff`` from a clean clone of 8a70280: the
+       same DEF as s36, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -776,21 +786,36 @@ Top (``mattagami_fbc``)
      - 0
      - 64,557 with macros
      - t59 with that margin at 60 ps, spares_1_4.rst
+   * - t62
+     - sign-off
+     - +60.4 (flow), +67.8 (sign-off)
+     - 0
+     - +11.6 at FF (flow), +8.1 at FF and +23.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,557 with macros
+     - release 1.4, ``make signoff`` from a clean clone of 8a70280: the
+       same DEF as t61, drop 1.19%, SIGNOFF PASS, flat timing and own
+       checks met, fingerprints matched, mattagami_fbc.signoff.txt,
+       release_checks.txt, release_1_4.rst
 
-Runs s33 and t56 are release 1.3, the runs that the sign-off reports in
+Runs s37 and t62 are release 1.4, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
 built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit a2a4d86 in 79 minutes.
+commit 8a70280 in 68 minutes, at four threads.
 release_checks.txt holds the flat timing and own check lines of that run,
-and ``make handoff`` then built every view and wrote handoff_checks.txt and
-the two clock reports. release_1_3.rst compares the release with release
-1.2 (runs s31 and t47, built the same way from commit e9f8b3c),
-release_1_2.rst compares 1.2 with 1.1 and release_1_1.rst 1.1 with 1.0.
-The pictures fbc_slice.large.png and mattagami_fbc.large.png show the final
-layouts of s33 and t56 with their clock trees.
+the spare checks and the base-layer fingerprints among them, and ``make
+handoff`` then built every view with the spare lists and wrote
+handoff_checks.txt and the two clock reports. release_1_4.rst compares the
+release with release 1.3 (runs s33 and t56, built the same way from commit
+a2a4d86), release_1_3.rst compares 1.3 with 1.2, release_1_2.rst 1.2 with
+1.1 and release_1_1.rst 1.1 with 1.0. spares_1_4.rst records the trials of
+the spares, s34 to s36 and t57 to t61. The pictures fbc_slice.large.png and
+mattagami_fbc.large.png show the final layouts of s37 and t62 with their
+spares and clock trees.
 
 worst_paths.rst names the worst setup and hold paths at SS and FF of the
-slice, the top and flat timing in release 1.3, with what limits each and
+slice, the top and flat timing in release 1.4, with what limits each and
 what would be tried next. worst_paths.txt holds their path tables, written
 by ``make worst-paths`` from the sign-off reports and the flat timing
 report.

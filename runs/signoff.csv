@@ -2,31 +2,31 @@ name,figure,value
 fbc_slice,bench_cycles,4281
 fbc_slice,bench_pixels_per_cycle,16
 fbc_slice,bench_write_bits_per_cycle,256
-fbc_slice,cell_area_um2,3620.71
+fbc_slice,cell_area_um2,3681.32
 fbc_slice,core_area_um2,11838.7
 fbc_slice,die_area_um2,12318.6
 fbc_slice,excepted_endpoints,0
 fbc_slice,exceptions,4
-fbc_slice,hold_slack_ns,0.013017
+fbc_slice,hold_slack_ns,0.012507
 fbc_slice,period_ns,0.9
-fbc_slice,power_mw,34.1762
-fbc_slice,setup_slack_ns,0.06131
+fbc_slice,power_mw,34.2109
+fbc_slice,setup_slack_ns,0.053885
 fbc_slice,synth_cells,21070
 fbc_slice,timed_endpoints,18238
-fbc_slice,wire_length_um,228610
+fbc_slice,wire_length_um,228724
 mattagami_fbc,bench_cycles,4281
 mattagami_fbc,bench_pixels_per_cycle,16
 mattagami_fbc,bench_write_bits_per_cycle,256
-mattagami_fbc,cell_area_um2,8737.09
+mattagami_fbc,cell_area_um2,8900.89
 mattagami_fbc,core_area_um2,83375.7
 mattagami_fbc,die_area_um2,84628.2
 mattagami_fbc,excepted_endpoints,403
 mattagami_fbc,exceptions,20
-mattagami_fbc,hold_slack_ns,0.006517
+mattagami_fbc,hold_slack_ns,0.008126
 mattagami_fbc,max_delays_ns,0.9
 mattagami_fbc,period_ns,0.9
-mattagami_fbc,power_mw,189.178
-mattagami_fbc,setup_slack_ns,0.088955
-mattagami_fbc,synth_cells,41300
+mattagami_fbc,power_mw,189.164
+mattagami_fbc,setup_slack_ns,0.067772
+mattagami_fbc,synth_cells,41304
 mattagami_fbc,timed_endpoints,55777
-mattagami_fbc,wire_length_um,480127
+mattagami_fbc,wire_length_um,481943

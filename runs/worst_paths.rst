@@ -1,9 +1,9 @@
-Worst paths of release 1.3 (runs s33 and t56)
+Worst paths of release 1.4 (runs s37 and t62)
 =============================================
 
 Both levels of Mattagami-FBC are clocked by ``core_clk`` at 900 ps. Release
-1.3 (slice run s33, top run t56, ``make signoff`` from a clean clone of
-commit a2a4d86) passed with the margins below, in mission mode. The slice
+1.4 (slice run s37, top run t62, ``make signoff`` from a clean clone of
+commit 8a70280) passed with the margins below, in mission mode. The slice
 and top rows are the worst paths of sign-off's own timing reports at SS and
 FF, where the top times each slice by its Liberty view. The flat rows come
 from ``make top_flat_timing`` on the same layouts, which times register to
@@ -18,85 +18,69 @@ margin than mission mode at every corner (runs/release_checks.txt).
 
    * - Level
      - Check
-     - Slack (ps)
+     - Slack (ps), 1.3 in brackets
      - Startpoint
      - Endpoint
-     - Largest stages (ps)
    * - slice
      - setup, SS
-     - +61.3
-     - ``u_predict.above_s3[104]``
-     - ``u_predict.residual_s4[52]``
-     - clock to QN 123.0 (two flops), 17 FAx1 518.7 in all
+     - +53.9 (+61.3)
+     - ``u_rate.out_mode[1]``
+     - ``u_line_store.g_bank[0].u_error`` SRAM, ``wd_in[33]``
    * - slice
      - setup, FF
-     - +152.6
-     - port ``pix_last``
-     - ``u_align.beat_last``
-     - input delay 220.0, AND2x4 9.9, BUFx6f 8.8
+     - +151.2 (+152.6)
+     - port ``pix_valid``
+     - ``u_align.beat_valid``
    * - slice
      - hold, SS
-     - +32.5
-     - ``u_pack.pk_valid``
-     - ``u_align.weights[4]``, pin ``SI``
-     - clock to QN 50.1
+     - +31.3 (+32.5)
+     - ``u_pack.code_s10[55]``
+     - ``u_pack.code_s10[54]``, pin ``SI``
    * - slice
      - hold, FF
-     - +13.0
-     - ``u_pack.pk_valid``
-     - ``u_align.weights[4]``, pin ``SI``
-     - clock to QN 27.5
+     - +12.5 (+13.0)
+     - ``u_pack.code_s10[55]``
+     - ``u_pack.code_s10[54]``, pin ``SI``
    * - top
      - setup, SS
-     - +89.0
+     - +67.8 (+89.0)
+     - ``u_writer.tile_addr[0]``
+     - ``u_writer.next_addr[0][26]``
+   * - top
+     - setup, FF
+     - +240.5 (+264.4)
+     - port ``pix0_tvalid``
+     - clock gate ``u_stream0.u_main_gate``
+   * - top
+     - hold, SS
+     - +23.0 (+23.0)
      - port ``m_axi_awready``
-     - ``u_writer.aw_count[2]``
-     - input delay 360.0, HB3xp67 hold cell 57.7, FAx1 38.8, OA21x2 34.1
-   * - top
-     - setup, FF
-     - +264.4
-     - port ``pix1_tvalid``
-     - clock gate ``u_stream1.u_main_gate``
-     - input delay 405.0, OA211x2 33.9, BUFx3 15.9
-   * - top
-     - hold, SS
-     - +23.0
-     - ``u_buffer1.sh_end``
-     - ``u_buffer1.entry[2].data[256]``, pin ``SI``
-     - clock to QN 42.3, HB1xp67 hold cell 25.2
+     - ``u_writer.aw_addr[3]``
    * - top
      - hold, FF
-     - +6.5
-     - ``u_buffer2.entry[0].data[233]``
-     - ``u_buffer2``'s SRAM, pin ``wd_in[233]``
-     - clock to QN 29.8, BUFx2 22.0, AO221x1 18.2, INVx1 16.4, against
-       50.0 of the SRAM's hold time
+     - +8.1 (+6.5)
+     - ``u_port0.in_code_r[37]``
+     - ``u_buffer0.in_code[37]``
    * - flat
      - setup, slow
-     - +51.6
-     - ``u_slice0/u_rate.out_mode[1]``
-     - ``u_slice0``'s even error SRAM
-     - AO32x2 63.2, AO21x2 48.4, clock to QN 47.7, OR5x1 46.6
+     - +43.5 (+51.6)
+     - ``u_slice0/u_rate.out_mode[0]``
+     - ``u_slice0`` error SRAM of bank 0
    * - flat
      - setup, fast
-     - +285.2
-     - ``u_port1.out_valid_f`` (falling edge)
-     - ``u_slice1/u_align.beat_valid``
-     - clock to QN 51.9, INVx4 14.0
+     - +282.6 (+285.2)
+     - ``u_port1.in_sof_f``
+     - ``u_port1.in_sof_r``
    * - flat
      - hold, slow
-     - +22.4
-     - ``u_stream1.main_data[129]``
-     - ``u_buffer1.in_end``, pin ``SI``
-     - clock to QN 43.5
+     - +23.3 (+22.4)
+     - ``u_writer.stripe_start[2][5]``
+     - ``u_writer.tile_line[11]``
    * - flat
      - hold, fast
-     - +12.0
-     - ``u_buffer1.position[3]``
-     - ``u_buffer1.sh_fine[14]``
-     - clock to QN 25.8, AO32x1 10.1, INVx4 6.8
-
-The slice is the layout of release 1.2, so its four rows are unchanged.
+     - +11.6 (+12.0)
+     - ``u_port0.in_code_r[37]``
+     - ``u_buffer0.in_code[37]``
 
 To refresh these figures after a new release, you run ``make signoff`` and
 then ``make worst-paths``, which reads ``build/signoff`` and
@@ -109,49 +93,43 @@ read.
 Top setup at SS
 ---------------
 
-``m_axi_awready`` counts from the reference register of the AXI inputs'
-budget, ``u_port0.in_code_f[39]``, whose clock arrives at 366.0 ps, so its
-360 ps budget starts the data at 726.0 ps, while the capture register's
-clock arrives at 308.7 ps, 57.3 ps before the reference's. The port's input
-buffer feeds a 57.7 ps hold cell before the W queue's address count logic,
-since the same input's hold counts from that reference with no
-reconvergence credit (runs/hold_1_3.rst). Release 1.2's worst setup path,
-from the merge into ``u_buffer0``'s SRAM, now has more margin: the repair on
-the global routes works to 50 ps. Next to try: the AXI inputs' hold on the
-branch into each register rather than ahead of the shared logic.
+The worst path runs inside the write master, from the tile address through
+a chain of 17 OR2 and OR3 gates and an XOR2 to bit 26 of the next burst's
+address: 765 ps of logic and no hold cell. The SRAM address
+of burst buffer 1, which limited trials t58 and t59 at +48.8 and +34.7 ps
+behind about 240 ps of hold cells, now has more margin, since the routed
+repair works to 60 ps (runs/spares_1_4.rst). Release 1.3's worst path, from
+``m_axi_awready`` into ``u_writer.aw_count[2]``, has +111.9 ps. A faster
+address chain would be an RTL change, which a metal-only change cannot
+make.
 
 Top hold at FF
 --------------
 
-The write data of ``u_buffer2``'s SRAM leaves ``entry[0].data[233]`` after
-29.8 ps and reaches the SRAM 87.5 ps after that clock edge, through a
-buffer, the write multiplexer and an inverter. The SRAM's view asks 50 ps
-of hold, and its clock pin, 243.0 ps late, is 41.5 ps after the register's
-201.5 ps; 18.6 ps of the gap is shared tree and comes back as reconvergence
-credit. The flow's worst hold at FF after fill was +12.0 ps, against +6.5 ps
-here at sign-off, so the SRAMs' write data read about 5 ps worse at
-sign-off, and the clock ECO repairs to 12 ps for it. Next to try: a hold
-margin on the SRAMs' pins alone, or tapping the burst buffers' SRAM clocks
-5 ps further ahead.
+The spine's port register of stream 0 feeds the burst buffer's input
+register through one inverter, 45.7 ps from clock to pin. Both flops hang
+on ``clock_leaf0``, but the capture clock passes the buffer's input clock
+gate and arrives 48.7 ps after the launch, of which 23.1 ps come back as
+reconvergence credit. The clock ECO repaired hold to 12 ps in the flow, and
+sign-off reads +8.1 ps. The write data of the burst buffers' SRAMs, release
+1.3's worst hold at FF at +6.5 ps, has +8.7 ps here (``u_buffer1``,
+``wd_in[107]``). Next to try: a hold margin on these two groups of pins
+alone.
+
+Slice and flat setup
+--------------------
+
+The slice's worst path ends at the write data of an error SRAM, through
+full adders, majority gates and AO32 gates of the carried-error update. The
+spares moved the placement of the line store's logic, and the slice lost
+7.4 ps at sign-off and 8.1 ps in flat timing, where a path of the same kind in slice 0
+is the worst of the block. No target depends on it.
 
 Top and flat hold at SS
 -----------------------
 
-The worst hold at SS is a scan link inside ``u_buffer1``, from ``sh_end`` to
-the scan input of ``entry[2].data[256]`` through one hold cell. The two
-flops hang on different branches below ``clkbuf_1_2__f_clock_slice15919``,
-27.1 ps apart at SS after 33.0 ps of reconvergence credit. Release 1.2's
-worst hold at SS, the frame control of stream 0 into ``u_port0`` at
-+0.5 ps, has +27.0 ps at SS and +20.8 ps at FF in this release, because the
-frame control now hangs on its port registers' clock leaf
-(runs/hold_1_3.rst). Flat timing finds a scan link from ``u_stream1`` into
-``u_buffer1`` at +22.4 ps.
-
-Flat hold at FF
----------------
-
-Inside ``u_buffer1`` the position count feeds the fine shifter through two
-gates, and the capture clock arrives 36.6 ps after the launch, with 16.3 ps
-of credit. Its +12.0 ps is over the +5 ps target. If it thins, the fine
-shifter's flops and the count would be put on one leaf net by the clock
-stage.
+The worst hold at SS in the top's sign-off is ``m_axi_awready`` into the
+write master's address register, which counts from the AXI inputs'
+reference register (runs/hold_1_3.rst). Flat timing, which leaves the ports
+to the top's sign-off, finds a register-to-register path inside the write
+master at +23.3 ps.
