@@ -784,11 +784,10 @@ Note that the rules give the number of clusters as a range, not a count. A
 copy of run s34 without its last cluster, ``spare_049``, passed
 ``check_floorplan.py`` (2.19%, farthest cell 15.29 um), because no number
 is missing and the others still reach every cell. Only the fingerprint
-catches that loss, once a release has written it. No fingerprint file is in
-the repository yet, so ``check-base-slice`` and ``check-base-top``, and with
-them ``own-checks`` and ``make signoff``, fail with ``FAIL fingerprint file
-eco/fbc_slice.base.txt is missing`` until a release runs ``make
-base-fingerprint`` and commits both files.
+catches that loss. Until the fingerprint files were committed,
+``check-base-slice`` and ``check-base-top``, and with them ``own-checks``
+and ``make signoff``, failed with ``FAIL fingerprint file
+eco/fbc_slice.base.txt is missing``.
 
 The fingerprint holds the components alone. The die area, rows, pins and
 the power grid are not in it, and a failing kind is named without the cell
@@ -796,5 +795,11 @@ that changed, which a comparison of the two DEFs gives. The kind is taken
 from the instance name and the master's name, without the LEF. The reach is
 measured to the nearest cluster of any fence. Fence ``port_reset`` holds
 no cluster, and its cells are reached from clusters outside it. The fence
-and status rules are checked for the spares alone. ``make signoff``, the CI
-targets and the other own checks were not run with these changes.
+and status rules are checked for the spares alone.
+
+In release 1.4 (runs s37 and t62, ``make signoff`` from a clean clone of
+commit 8a70280) every spare check passed at both levels: 44 clusters and
+1.99% in the slice, 130 clusters and 2.43% at the top, the farthest cell
+16.14 and 15.68 um from a cluster. ``check-base-slice`` and
+``check-base-top`` matched the fingerprints, which were taken from another
+clean build of the same flow (runs/release_checks.txt).
