@@ -89,10 +89,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the sign-off command's function checks (testbench, coverage and
 mutants) at both levels, the layout flow at full size through detailed
 routing at both levels with a gate on its reports, the floorplan and scan
-check, the early sign-off of each placed level, and the equivalence check of
-each final netlist against the RTL. On this machine, a run from a clean
-clone of commit 53688f1 (release 1.3 with its records) with an empty HOME
-took 13 minutes 13 seconds (2026-12-25).
+check with the spare checks, the early sign-off of each placed level, and
+the equivalence check of each final netlist against the RTL. On this
+machine, a run from a clean clone of commit 40c7db3 (release 1.4 with its
+records) with an empty HOME took 14 minutes 53 seconds (2026-12-25).
 
 | Command | What it does |
 |---|---|
