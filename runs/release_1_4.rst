@@ -16,8 +16,8 @@ come from the two runs' sign-off reports, their flat timing and own checks
 ``runs/*.clock.txt``).
 
 A first release run from commit 5ed95fc, without the routed setup margin,
-was stopped once trial t61 had shown the margin's gain. It had passed the
-slice's sign-off.
+was stopped once trial t61 had shown the margin's gain, during the
+slice's sign-off, with every check that had run passing.
 
 Spares
 ------
