@@ -18,7 +18,7 @@ CHECK_TOP_LIBS = SLOW_LIBS="$(SLOW_LIBS) $(TOP_MACRO_LIBS)" FAST_LIBS="$(FAST_LI
 check_run = $(PNR) -log $(CHECK_BUILD)/$(1).log $(2)
 
 .PHONY: own-checks check-cells-slice check-cells-top check-clocks-slice check-clocks-top
-.PHONY: check-floorplan-slice check-floorplan-top base-fingerprint check-base-slice check-base-top
+.PHONY: check-floorplan-slice check-floorplan-top base-fingerprint check-base-slice check-base-top base-compare
 .PHONY: scan-shift-slice scan-shift-top reset-x reset-x-top reset-x-slice
 
 # Run each of some targets, and fail at the end if any did
@@ -39,18 +39,30 @@ check-floorplan-slice:
 check-floorplan-top:
 	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP)/final.def --lef $(CHECK_SLICE)/fbc_slice.lef
 
-# Base-layer fingerprint of each level's final layout. A release writes both files and commits
-# them, and a metal-only ECO must then match them.
+# Base-layer fingerprint of each level's final DEF and GDS. A release writes both files and
+# commits them. A metal-only ECO must then match their component lines, and base-compare lists
+# the GDS layers that it changed (BASE_OLD and BASE_NEW name two fingerprint files).
 ECO_DIR = eco
+base_fingerprint = $(PYTHON_EXE) scripts/base_fingerprint.py --tech $(LAYER_TECH) \
+  --def $(1)/final.def --gds $(1)/final.gds
 base-fingerprint:
-	python3 scripts/base_fingerprint.py --def $(CHECK_SLICE)/final.def --write $(ECO_DIR)/fbc_slice.base.txt
-	python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --write $(ECO_DIR)/mattagami_fbc.base.txt
+	$(call base_fingerprint,$(CHECK_SLICE)) --write $(ECO_DIR)/fbc_slice.base.txt
+	$(call base_fingerprint,$(CHECK_TOP)) --write $(ECO_DIR)/mattagami_fbc.base.txt
 
 check-base-slice:
-	python3 scripts/base_fingerprint.py --def $(CHECK_SLICE)/final.def --check $(ECO_DIR)/fbc_slice.base.txt
+	$(call base_fingerprint,$(CHECK_SLICE)) --check $(ECO_DIR)/fbc_slice.base.txt
 
+# A metal-only change keeps the cells alone (CHECK_BASE_CELLS_ONLY=1); its masks are listed
+# by base-compare
+CHECK_BASE_CELLS_ONLY =
 check-base-top:
-	python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --check $(ECO_DIR)/mattagami_fbc.base.txt
+	$(if $(CHECK_BASE_CELLS_ONLY),python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --cells-only, \
+	  $(call base_fingerprint,$(CHECK_TOP))) --check $(ECO_DIR)/mattagami_fbc.base.txt
+
+BASE_OLD =
+BASE_NEW =
+base-compare:
+	$(PYTHON_EXE) scripts/base_fingerprint.py --tech $(LAYER_TECH) --compare $(BASE_OLD) $(BASE_NEW)
 
 # Cell mix and utilization. Both levels' flows repair hold, so each must show hold buffers.
 CHECK_HOLD_REPAIR = yes
