@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Floorplan and scan targets of a placed level
 import argparse
+import csv
 import glob
 import os
 import re
@@ -48,6 +49,10 @@ SPARE_REACH = 20.0
 
 # A register-file change of about fifteen gates and two flops needs two clusters in its fence
 SPARE_FENCE_MINIMUM = {"top": {"registers": 2}, "slice": {}}
+
+# Columns of a metal-only change's map, and the function of a row that cuts a port buffer's pin
+ECO_COLUMNS = ["gate", "function", "instance", "pin", "net", "leaves"]
+ECO_CUT = "port buffer"
 
 failures = []
 
@@ -106,10 +111,31 @@ def route_segments(text):
     return segments
 
 
+# Take a net's ( instance pin ) pairs, which end at its first + outside parentheses. A name
+# may hold a + or an escaped parenthesis, so the words are read one by one.
+def net_connections(words):
+    connections = []
+    group = None
+    for word in words[2:]:
+        if group is None:
+            if word == "(":
+                group = []
+            elif word in ("+", ";"):
+                break
+        elif word == ")":
+            if len(group) >= 2:
+                connections.append((group[0], group[1]))
+            group = None
+        else:
+            group.append(word)
+    return connections
+
+
 # Read the parts of a DEF that the checks need
-def read_def(path):
+def read_def(path, wired=()):
     design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
-              "routed_layers": set(), "clock_wires": {}, "regions": {}, "groups": {}}
+              "routed_layers": set(), "clock_wires": {}, "wires": {}, "regions": {}, "groups": {},
+              "declared_nets": None, "unparsed_nets": [], "repeated_nets": []}
     section = None
     statement = ""
     with open(path) as handle:
@@ -132,6 +158,8 @@ def read_def(path):
                 elif line.split()[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
                     section = line.split()[0]
                     statement = ""
+                    if section == "NETS" and re.fullmatch(r"NETS \d+ ;", line):
+                        design["declared_nets"] = int(line.split()[1])
                 continue
             if line.startswith("END " + section):
                 section = None
@@ -165,14 +193,19 @@ def read_def(path):
                     "direction": direction.group(1) if direction else "INPUT",
                     "use": use.group(1) if use else "SIGNAL",
                 }
-            elif section == "NETS" and words[0] == "-":
+            elif section == "NETS" and words[0] != "-":
+                design["unparsed_nets"].append(" ".join(words))
+            elif section == "NETS":
                 text = " ".join(words)
-                connections = re.findall(r"\( (\S+) (\S+)[^)]*\)", text.split("+")[0])
-                design["nets"][words[1]] = [(inst, pin) for inst, pin in connections]
+                if words[1] in design["nets"]:
+                    design["repeated_nets"].append(words[1])
+                design["nets"][words[1]] = net_connections(words)
                 for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", text):
                     design["routed_layers"].add(layer)
                 if "+ USE CLOCK" in text:
                     design["clock_wires"][words[1]] = route_segments(text)
+                if words[1] in wired:
+                    design["wires"][words[1]] = route_segments(text)
             elif section == "REGIONS" and words[0] == "-":
                 corners = re.findall(r"\( (-?\d+) (-?\d+) \)", " ".join(words[2:]).split("+")[0])
                 points = [(int(x), int(y)) for x, y in corners]
@@ -902,8 +935,9 @@ def check_spare_reach(design, cells, centres):
 
 
 # Check that each cluster's tie-low net reaches every input of the cluster and nothing else,
-# and that every other output is open
-def check_spare_ties(design, macros, clusters):
+# and that every other output is open. Pins of a metal-only change's map are left to check_eco.
+def check_spare_ties(design, macros, clusters, mapped=None):
+    mapped = mapped or {}
     names = {name for cells in clusters.values() for name in cells.values()}
     net_of = {}
     for net, connections in design["nets"].items():
@@ -913,6 +947,7 @@ def check_spare_ties(design, macros, clusters):
     before = len(failures)
     inputs = 0
     outputs = 0
+    skipped = 0
     for number, cells in sorted(clusters.items()):
         low = "spare_%s_low" % number
         wanted = set()
@@ -921,6 +956,9 @@ def check_spare_ties(design, macros, clusters):
             if master is None:
                 continue
             for pin, direction in sorted(master["pins"].items()):
+                if (name, pin) in mapped:
+                    skipped += 1
+                    continue
                 net = net_of.get((name, pin))
                 if direction == "INPUT" or (suffix == "tie_lo" and direction == "OUTPUT"):
                     wanted.add((name, pin))
@@ -942,9 +980,160 @@ def check_spare_ties(design, macros, clusters):
         match = re.fullmatch(r"spare_(\d{3})_low", net)
         if match and match.group(1) not in clusters:
             fail("spare tie: net %s has no cluster" % net)
-    if len(failures) == before:
+    if len(failures) == before and mapped:
+        passed("spare tie: %d inputs on their cluster's tie-low net, which holds nothing else, %d outputs open, "
+               "%d pins in the ECO map" % (inputs, outputs, skipped))
+    elif len(failures) == before:
         passed("spare tie: %d inputs on their cluster's tie-low net, which holds nothing else, %d outputs open"
                % (inputs, outputs))
+    return inputs + outputs
+
+
+# Drop the DEF's escapes, so that a map may give a name either way
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def plain_names(names):
+    found = {}
+    for name in names:
+        found.setdefault(plain(name), []).append(name)
+    return found
+
+
+# Read a metal-only change's map into {(instance, pin): row}. A spare input must leave its
+# cluster's tie-low net and a spare output must have been open. Any other row is a port buffer's
+# pin cut from its net. A row that does not fit fails and is left out.
+def read_eco_map(path, design, macros):
+    print("check_floorplan: reading ECO map %s" % path)
+    with open(path, newline="") as handle:
+        lines = list(csv.reader(handle))
+    if not lines or [field.strip() for field in lines[0]] != ECO_COLUMNS:
+        fail("ECO map %s: the header is not %s" % (path, ",".join(ECO_COLUMNS)))
+        return {}
+    if len(lines) == 1:
+        fail("ECO map %s holds no rows" % path)
+        return {}
+    components = plain_names(design["components"])
+    nets = plain_names(design["nets"])
+    mapped = {}
+    for number, fields in enumerate(lines[1:], start=2):
+        where = "ECO map line %d" % number
+        fields = [field.strip() for field in fields]
+        if len(fields) != len(ECO_COLUMNS) or not all(fields):
+            fail("%s does not parse: %s" % (where, ",".join(fields) or "an empty line"))
+            continue
+        gate, function, instance, pin, net, leaves = fields
+
+        # Instance, pin and net as the DEF names them
+        names = components.get(plain(instance), [])
+        if len(names) != 1:
+            fail("%s: instance %s %s" % (where, instance, "is not in the DEF" if not names else "is ambiguous"))
+            continue
+        instance = names[0]
+        master_name = design["components"][instance]["master"]
+        master = macros.get(master_name)
+        if master is None:
+            fail("%s: master %s of %s has no LEF" % (where, master_name, instance))
+            continue
+        if pin not in master["pins"]:
+            fail("%s: %s (%s) has no pin %s" % (where, instance, master_name, pin))
+            continue
+        names = nets.get(plain(net), [])
+        if len(names) != 1:
+            fail("%s: net %s %s" % (where, net, "is not in the DEF" if not names else "is ambiguous"))
+            continue
+        net = names[0]
+        if (instance, pin) in mapped:
+            fail("%s: %s/%s is mapped again" % (where, instance, pin))
+            continue
+        direction = master["pins"][pin]
+
+        # What the pin leaves, by the kind of row
+        spare = SPARE_NAME.fullmatch(instance)
+        if spare and spare.group(2) in SPARE_CELLS and spare.group(2) != "tie_lo":
+            stem = re.match(r"(.+?)x\d", master_name)
+            functions = {re.sub(r"_\d$", "", spare.group(2)).replace("_", "").upper()}
+            functions |= {stem.group(1).upper()} if stem else set()
+            if function.replace("_", "").upper() not in functions:
+                fail("%s: function %s, but %s is %s" % (where, function, instance, master_name))
+                continue
+            kind = "spare"
+            expected = "spare_%s_low" % spare.group(1) if direction == "INPUT" else "open"
+        elif not spare and function == ECO_CUT and master_name.startswith("BUF"):
+            kind = "cut"
+            expected = None
+        else:
+            fail("%s: %s %s/%s is neither a spare cell's pin nor a port buffer's" % (where, function, instance, pin))
+            continue
+        if expected is not None and plain(leaves) != expected:
+            fail("%s: %s/%s leaves %s, but the release holds it on %s" % (where, instance, pin, leaves, expected))
+            continue
+        if plain(leaves) == plain(net) or (kind == "cut" and leaves == "open"):
+            fail("%s: %s/%s leaves %s for %s" % (where, instance, pin, leaves, net))
+            continue
+        leaves = (nets.get(plain(leaves)) or [leaves])[0]
+        mapped[(instance, pin)] = {"line": number, "gate": gate, "kind": kind, "net": net, "leaves": leaves,
+                                   "direction": direction}
+    return mapped
+
+
+# Check that every mapped pin is on its mapped net alone, and that every mapped net has one driver,
+# the mapped output where the map gives one
+def check_eco(design, macros, mapped):
+    before = len(failures)
+    if design["declared_nets"] != len(design["nets"]) + len(design["repeated_nets"]):
+        fail("ECO: the DEF declares %s nets and holds %d" % (design["declared_nets"], len(design["nets"])))
+    for statement in design["unparsed_nets"][:3]:
+        fail("ECO: a statement of the DEF's NETS does not parse: %s" % statement[:120])
+    for net in design["repeated_nets"][:3]:
+        fail("ECO: net %s is given more than once in the DEF" % net)
+
+    # Nets of each mapped pin, and drivers of each mapped net
+    nets_of = defaultdict(list)
+    drivers = defaultdict(list)
+    wanted = {entry["net"] for entry in mapped.values()}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if (inst, pin) in mapped:
+                nets_of[(inst, pin)].append(net)
+            if net not in wanted:
+                continue
+            if inst == "PIN":
+                port = design["pins"].get(pin)
+                if port and port["direction"] == "INPUT":
+                    drivers[net].append("PIN/" + pin)
+                continue
+            component = design["components"].get(inst)
+            master = macros.get(component["master"]) if component else None
+            if master and master["pins"].get(pin) == "OUTPUT":
+                drivers[net].append(inst + "/" + pin)
+
+    for (inst, pin), entry in sorted(mapped.items(), key=lambda item: item[1]["line"]):
+        label = "%s/%s (%s, line %d)" % (inst, pin, entry["gate"], entry["line"])
+        found = nets_of.get((inst, pin), [])
+        if found == [entry["net"]]:
+            continue
+        if entry["kind"] == "cut" and entry["leaves"] in found:
+            fail("ECO: %s is still on %s, which it leaves" % (label, entry["leaves"]))
+        else:
+            fail("ECO: %s is on %s, not %s" % (label, " and ".join(found) or "no net", entry["net"]))
+    for net in sorted(wanted):
+        outputs = sorted("%s/%s" % key for key, entry in mapped.items()
+                         if entry["net"] == net and entry["direction"] == "OUTPUT")
+        if len(drivers[net]) != 1:
+            fail("ECO: net %s has %d drivers (%s)" % (net, len(drivers[net]), ", ".join(drivers[net]) or "none"))
+        elif outputs and drivers[net] != outputs:
+            fail("ECO: net %s is driven by %s, not %s" % (net, drivers[net][0], " and ".join(outputs)))
+
+    spares = sorted({inst for (inst, _), entry in mapped.items() if entry["kind"] == "spare"})
+    clusters = sorted({SPARE_NAME.fullmatch(inst).group(1) for inst in spares})
+    spare_pins = sum(1 for entry in mapped.values() if entry["kind"] == "spare")
+    print("check_floorplan: ECO map uses %d spare cells of clusters %s, %d spare pins and %d cut pins, %d nets"
+          % (len(spares), ", ".join(clusters) or "none", spare_pins, len(mapped) - spare_pins, len(wanted)))
+    if len(failures) == before:
+        passed("ECO: %d mapped pins on their nets alone, %d nets with one driver each" % (len(mapped), len(wanted)))
+    return spares
 
 
 # Find the slice's final DEF beside the LEF that describes it
@@ -969,6 +1158,8 @@ def main():
     parser.add_argument("--no-chains", action="store_true")
     parser.add_argument("--slice-def", default=None,
                         help="the slice's DEF for its chain lengths, by default final.def beside its LEF")
+    parser.add_argument("--eco-map", default=None,
+                        help="map of a metal-only change, whose spare and port-buffer pins are checked on their nets")
     arguments = parser.parse_args()
 
     print("check_floorplan: reading %s" % arguments.def_file)
@@ -978,6 +1169,8 @@ def main():
     for path in lefs:
         if not os.path.exists(path):
             fail("LEF %s is missing" % path)
+    if arguments.eco_map and not os.path.exists(arguments.eco_map):
+        fail("ECO map %s is missing" % arguments.eco_map)
     if failures:
         return 1
     macros = read_lefs(lefs)
@@ -1015,8 +1208,15 @@ def main():
     # Spare cells
     clusters = spare_clusters(design)
     check_spares(design, macros, arguments.level, clusters)
-    if clusters:
-        check_spare_ties(design, macros, clusters)
+    mapped = {}
+    used = []
+    if arguments.eco_map:
+        mapped = read_eco_map(arguments.eco_map, design, macros)
+        used = check_eco(design, macros, mapped)
+    others = check_spare_ties(design, macros, clusters, mapped) if clusters else 0
+    if arguments.eco_map:
+        print("check_floorplan: ECO summary: %d spare cells used, %d mapped pins and %d other spare pins checked"
+              % (len(used), len(mapped), others))
 
     # Scan chains and the flops on them
     on_chain = set()

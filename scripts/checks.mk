@@ -36,8 +36,12 @@ own-checks:
 check-floorplan-slice:
 	python3 scripts/check_floorplan.py --level slice --def $(CHECK_SLICE)/final.def
 
+# A metal-only change's layout is checked against its map, for example
+# CHECK_TOP_ECO_MAP=eco/id_register.map.csv. The release layout is checked without one.
+CHECK_TOP_ECO_MAP =
 check-floorplan-top:
-	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP)/final.def --lef $(CHECK_SLICE)/fbc_slice.lef
+	python3 scripts/check_floorplan.py --level top --def $(CHECK_TOP)/final.def --lef $(CHECK_SLICE)/fbc_slice.lef \
+	  $(if $(CHECK_TOP_ECO_MAP),--eco-map $(CHECK_TOP_ECO_MAP))
 
 # Base-layer fingerprint of each level's final DEF and GDS. A release writes both files and
 # commits them. A metal-only ECO must then match their component lines, and base-compare lists
