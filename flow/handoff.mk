@@ -2,6 +2,9 @@
 
 HANDOFF = build/handoff
 
+# The top that is handed off: release 1.4.1, the ECO on release 1.4
+HANDOFF_TOP = $(ECO)
+
 # Name a file that sign-off built by its full path
 # Make then takes it as it is and never looks at the rules that made it. Through those rules the
 # stamps of the layout stages would be looked at again, and make can redo a stage whose stamp
@@ -23,7 +26,7 @@ drop_driving_cells = sed '/^[[:space:]]*set_driving_cell/d' $< > $@.new && \
 $(SLICE)/views.sdc: $(SLICE_SDC)
 	$(drop_driving_cells)
 
-$(TOP_BUILD)/views.sdc: $(TOP_FUNC_SDC)
+$(HANDOFF_TOP)/views.sdc: $(TOP_FUNC_SDC)
 	$(drop_driving_cells)
 
 # Slice views: the timing models from those constraints, and each mode's constraints as timed
@@ -40,31 +43,31 @@ $(SLICE)/views_func.stamp: $(SLICE_MODE_INPUTS) $(SLICE_SDC)
 $(SLICE)/views_shift.stamp: $(SLICE_MODE_INPUTS) $(SLICE_SHIFT_SDC)
 
 # Top views, each written in a session of its own
-TOP_VIEWS = $(TOP_BUILD)/mattagami_fbc.lef $(foreach view,slow fast typ,$(TOP_BUILD)/mattagami_fbc_$(view).lib) \
-            $(TOP_BUILD)/mattagami_fbc.func.sdc $(TOP_BUILD)/mattagami_fbc.shift.sdc
+TOP_VIEWS = $(HANDOFF_TOP)/mattagami_fbc.lef $(foreach view,slow fast typ,$(HANDOFF_TOP)/mattagami_fbc_$(view).lib) \
+            $(HANDOFF_TOP)/mattagami_fbc.func.sdc $(HANDOFF_TOP)/mattagami_fbc.shift.sdc
 top_views: $(TOP_VIEWS)
 
-$(TOP_BUILD)/mattagami_fbc.lef: $(TOP_BUILD)/views_lef.stamp
-	VIEW=lef $(call run_stage,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_lef.log)
-$(TOP_BUILD)/mattagami_fbc_%.lib: $(TOP_BUILD)/views_%.stamp
-	VIEW=$* VIEW_SDC=$(TOP_BUILD)/views.sdc $(call run_stage,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$*.log)
-$(TOP_BUILD)/mattagami_fbc.%.sdc: $(TOP_BUILD)/views_%.stamp
-	VIEW=$* VIEW_SDC=constraints/mattagami_fbc.$*.sdc $(call run_stage,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$*.log)
+$(HANDOFF_TOP)/mattagami_fbc.lef: $(HANDOFF_TOP)/views_lef.stamp
+	VIEW=lef TOP_BUILD=$(HANDOFF_TOP) $(call run_stage,$(TOP_FLOW)/views.tcl,$(HANDOFF_TOP)/views_lef.log)
+$(HANDOFF_TOP)/mattagami_fbc_%.lib: $(HANDOFF_TOP)/views_%.stamp
+	VIEW=$* VIEW_SDC=$(HANDOFF_TOP)/views.sdc TOP_BUILD=$(HANDOFF_TOP) $(call run_stage,$(TOP_FLOW)/views.tcl,$(HANDOFF_TOP)/views_$*.log)
+$(HANDOFF_TOP)/mattagami_fbc.%.sdc: $(HANDOFF_TOP)/views_%.stamp
+	VIEW=$* VIEW_SDC=constraints/mattagami_fbc.$*.sdc TOP_BUILD=$(HANDOFF_TOP) $(call run_stage,$(TOP_FLOW)/views.tcl,$(HANDOFF_TOP)/views_$*.log)
 
-TOP_DATABASE = $(call signed_off,$(TOP_BUILD)/finish.odb)
-TOP_VIEW_INPUTS = $(TOP_DATABASE) $(call signed_off,$(TOP_BUILD)/final.spef) $(TOP_FLOW)/views.tcl
+TOP_DATABASE = $(call signed_off,$(HANDOFF_TOP)/finish.odb)
+TOP_VIEW_INPUTS = $(TOP_DATABASE) $(call signed_off,$(HANDOFF_TOP)/final.spef) $(TOP_FLOW)/views.tcl
 SLICE_LIBS_SIGNED = $(call signed_off,$(SLICE_SLOW_LIB) $(SLICE_FAST_LIB))
-$(TOP_BUILD)/views_lef.stamp: STAMP_WORDS =
-$(TOP_BUILD)/views_lef.stamp: $(TOP_DATABASE) $(TOP_FLOW)/views.tcl
-$(TOP_BUILD)/views_slow.stamp: STAMP_WORDS = $(TOP_SLOW_LIBS)
-$(TOP_BUILD)/views_slow.stamp: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/views.sdc $(call signed_off,$(SLICE_SLOW_LIB))
-$(TOP_BUILD)/views_fast.stamp: STAMP_WORDS = $(TOP_FAST_LIBS)
-$(TOP_BUILD)/views_fast.stamp: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/views.sdc $(call signed_off,$(SLICE_FAST_LIB))
-$(TOP_BUILD)/views_typ.stamp: STAMP_WORDS = $(TOP_TYP_LIBS)
-$(TOP_BUILD)/views_typ.stamp: $(TOP_VIEW_INPUTS) $(TOP_BUILD)/views.sdc $(call signed_off,$(SLICE)/fbc_slice_typ.lib)
-$(TOP_BUILD)/views_func.stamp $(TOP_BUILD)/views_shift.stamp: STAMP_WORDS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)
-$(TOP_BUILD)/views_func.stamp: $(TOP_VIEW_INPUTS) $(TOP_FUNC_SDC) $(SLICE_LIBS_SIGNED)
-$(TOP_BUILD)/views_shift.stamp: $(TOP_VIEW_INPUTS) $(TOP_SHIFT_SDC) $(SLICE_LIBS_SIGNED)
+$(HANDOFF_TOP)/views_lef.stamp: STAMP_WORDS =
+$(HANDOFF_TOP)/views_lef.stamp: $(TOP_DATABASE) $(TOP_FLOW)/views.tcl
+$(HANDOFF_TOP)/views_slow.stamp: STAMP_WORDS = $(TOP_SLOW_LIBS)
+$(HANDOFF_TOP)/views_slow.stamp: $(TOP_VIEW_INPUTS) $(HANDOFF_TOP)/views.sdc $(call signed_off,$(SLICE_SLOW_LIB))
+$(HANDOFF_TOP)/views_fast.stamp: STAMP_WORDS = $(TOP_FAST_LIBS)
+$(HANDOFF_TOP)/views_fast.stamp: $(TOP_VIEW_INPUTS) $(HANDOFF_TOP)/views.sdc $(call signed_off,$(SLICE_FAST_LIB))
+$(HANDOFF_TOP)/views_typ.stamp: STAMP_WORDS = $(TOP_TYP_LIBS)
+$(HANDOFF_TOP)/views_typ.stamp: $(TOP_VIEW_INPUTS) $(HANDOFF_TOP)/views.sdc $(call signed_off,$(SLICE)/fbc_slice_typ.lib)
+$(HANDOFF_TOP)/views_func.stamp $(HANDOFF_TOP)/views_shift.stamp: STAMP_WORDS = $(TOP_SLOW_LIBS) $(TOP_FAST_LIBS)
+$(HANDOFF_TOP)/views_func.stamp: $(TOP_VIEW_INPUTS) $(TOP_FUNC_SDC) $(SLICE_LIBS_SIGNED)
+$(HANDOFF_TOP)/views_shift.stamp: $(TOP_VIEW_INPUTS) $(TOP_SHIFT_SDC) $(SLICE_LIBS_SIGNED)
 
 # Ports that the timing models leave without an arc. The scan and test controls are held at 0 in
 # mission mode, ahb_htrans[0] drives nothing, and the other ports are outputs that the netlist ties:
@@ -84,6 +87,9 @@ check_view = mkdir -p $(VIEW_CHECKS) && VIEW_KIND=$(1) VIEW_FILE=$< VIEW_CELL=$(
 # Collect a file into the hand-off folder, as a link where the file system allows
 handoff_file = mkdir -p $(dir $@) && { ln -f $< $@ 2>/dev/null || cp $< $@; }
 
+# The top's spare list marks the spares that the ECO uses
+SPARE_MAP_mattagami_fbc = --eco-map $(ECO_MAP)
+
 # The hand-off folder of one level (level, its build folder, the folder of its LEF and Liberty).
 # The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
 define handoff_level
@@ -100,9 +106,9 @@ $(VIEW_CHECKS)/$(1)_%.lib.check: $(HANDOFF)/$(1)/$(1)_%.lib $(HANDOFF)/$(1)/$(1)
 	$$(call check_view,liberty,$(1))
 
 $(HANDOFF)/$(1)/$(1).spares.csv: $(call signed_off,$(2)/final.def) scripts/spare_list.py
-	mkdir -p $$(dir $$@) && python3 scripts/spare_list.py --def $$< --write $$@
+	mkdir -p $$(dir $$@) && python3 scripts/spare_list.py --def $$< $$(SPARE_MAP_$(1)) --write $$@
 $(VIEW_CHECKS)/$(1).spares.check: $(HANDOFF)/$(1)/$(1).spares.csv $(call signed_off,$(2)/final.def) scripts/spare_list.py
-	mkdir -p $(VIEW_CHECKS) && python3 scripts/spare_list.py --def $(2)/final.def --check $$< > $$@.log; \
+	mkdir -p $(VIEW_CHECKS) && python3 scripts/spare_list.py --def $(2)/final.def $$(SPARE_MAP_$(1)) --check $$< > $$@.log; \
 	status=$$$$?; cat $$@.log; test $$$$status -eq 0 && grep '^PASS' $$@.log > $$@
 
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1), .gds .lef .v .func.sdc .shift.sdc \
@@ -110,7 +116,18 @@ HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1), .gds .lef .v .func.sdc .shift
 VIEW_CHECK_FILES += $(addprefix $(VIEW_CHECKS)/$(1), .lef.check _slow.lib.check _fast.lib.check _typ.lib.check .spares.check)
 endef
 $(eval $(call handoff_level,fbc_slice,$(SLICE),$(call signed_off,$(SLICE))))
-$(eval $(call handoff_level,mattagami_fbc,$(TOP_BUILD),$(TOP_BUILD)))
+$(eval $(call handoff_level,mattagami_fbc,$(HANDOFF_TOP),$(HANDOFF_TOP)))
+
+# The top's pins as in release 1.4: its LEF written again from release 1.4's database
+ifneq ($(HANDOFF_TOP),$(TOP_BUILD))
+$(TOP_BUILD)/mattagami_fbc.lef: $(TOP_BUILD)/finish.odb $(TOP_FLOW)/views.tcl
+	$(MAKE) --no-print-directory HANDOFF_TOP=$(TOP_BUILD) $@
+endif
+$(VIEW_CHECKS)/mattagami_fbc.lef_pins.check: $(TOP_BUILD)/mattagami_fbc.lef $(HANDOFF)/mattagami_fbc/mattagami_fbc.lef \
+  scripts/compare_lef_pins.py
+	mkdir -p $(VIEW_CHECKS) && python3 scripts/compare_lef_pins.py $(word 1,$^) $(word 2,$^) > $@.log; \
+	status=$$?; cat $@.log; test $$status -eq 0 && grep '^PASS' $@.log > $@
+VIEW_CHECK_FILES += $(VIEW_CHECKS)/mattagami_fbc.lef_pins.check
 
 handoff: $(HANDOFF_FILES) $(VIEW_CHECK_FILES) clock-reports abstract-vs-flat
 	@echo "handoff: views, read-back checks and clock reports of both levels in $(HANDOFF)"
@@ -122,7 +139,7 @@ clock-reports: $(CLOCK_REPORTS)
 
 # Keep the report lines of a level's logs (level, check target, log name)
 clock_report = mkdir -p $(CLOCK_BUILD) $(dir $@) && \
-  $(MAKE) --no-print-directory $(2) CHECK_BUILD=$(CLOCK_BUILD) > $(CLOCK_BUILD)/$(3).out 2>&1 \
+  $(MAKE) --no-print-directory $(2) CHECK_BUILD=$(CLOCK_BUILD) CHECK_TOP=$(HANDOFF_TOP) > $(CLOCK_BUILD)/$(3).out 2>&1 \
   || { grep -h -E '^(FAIL|Error)|check_clocks' $(CLOCK_BUILD)/$(3)_*.log; echo "clock-reports: FAIL, see $(CLOCK_BUILD)"; exit 1; } && \
   { echo "Clock report of $(1), from scripts/check_clocks.tcl at SS and then FF (make clock-reports)"; \
     for corner in slow fast; do echo; grep -E '^(clocks:|PASS|FAIL|SKIP)' $(CLOCK_BUILD)/$(3)_$$corner.log \
@@ -130,7 +147,7 @@ clock_report = mkdir -p $(CLOCK_BUILD) $(dir $@) && \
 
 CLOCK_SCRIPTS = scripts/check_clocks.tcl scripts/check_common.tcl
 SLICE_SIGNED = $(call signed_off,$(SLICE)/14_final.odb $(SLICE)/final.spef $(SLICE)/final.v)
-TOP_NETLIST_SIGNED = $(call signed_off,$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef)
+TOP_NETLIST_SIGNED = $(call signed_off,$(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef)
 $(HANDOFF)/fbc_slice/fbc_slice.clock.rpt: $(SLICE_SIGNED) $(SLICE_SDC) $(CLOCK_SCRIPTS)
 	$(call clock_report,fbc_slice,check-clocks-slice,clocks_slice)
 $(HANDOFF)/mattagami_fbc/mattagami_fbc.clock.rpt: $(TOP_NETLIST_SIGNED) $(SLICE_SIGNED) $(TOP_FUNC_SDC) $(CLOCK_SCRIPTS)
@@ -138,20 +155,20 @@ $(HANDOFF)/mattagami_fbc/mattagami_fbc.clock.rpt: $(TOP_NETLIST_SIGNED) $(SLICE_
 
 # The top timed with the slices' views against flat timing, on the paths across the slices' edges.
 # Flat timing in mission mode writes the slack at the slices' pins, as it does in sign-off.
-abstract-vs-flat: $(TOP_BUILD)/abstract_vs_flat.rpt
+abstract-vs-flat: $(HANDOFF_TOP)/abstract_vs_flat.rpt
 
-$(TOP_BUILD)/flat_timing.func.boundary: $(TOP_NETLIST_SIGNED) $(SLICE_SIGNED) $(TOP_FUNC_SDC) \
+$(HANDOFF_TOP)/flat_timing.func.boundary: $(TOP_NETLIST_SIGNED) $(SLICE_SIGNED) $(TOP_FUNC_SDC) \
   scripts/flat_timing.tcl scripts/boundary_slack.tcl
-	FLAT_MODE=func $(call run_stage,scripts/flat_timing.tcl,$(TOP_BUILD)/flat_timing.func.log)
+	FLAT_MODE=func TOP_BUILD=$(HANDOFF_TOP) $(call run_stage,scripts/flat_timing.tcl,$(HANDOFF_TOP)/flat_timing.func.log)
 
-$(TOP_BUILD)/abstract_vs_flat.rpt: $(TOP_BUILD)/flat_timing.func.boundary $(TOP_NETLIST_SIGNED) $(SLICE_LIBS_SIGNED) \
+$(HANDOFF_TOP)/abstract_vs_flat.rpt: $(HANDOFF_TOP)/flat_timing.func.boundary $(TOP_NETLIST_SIGNED) $(SLICE_LIBS_SIGNED) \
   $(TOP_FUNC_SDC) scripts/abstract_timing.tcl scripts/boundary_slack.tcl
-	$(call run_stage,scripts/abstract_timing.tcl,$(TOP_BUILD)/abstract_timing.log)
+	TOP_BUILD=$(HANDOFF_TOP) $(call run_stage,scripts/abstract_timing.tcl,$(HANDOFF_TOP)/abstract_timing.log)
 
 # Commit-ready excerpts of the reports, which name the runs that made them, for example
 # make handoff-record SLICE_RUN=s24 TOP_RUN=t24
 RECORD_FILTER = grep -v -E 'SPEF annotation|unannotated drivers|worst pair'
-handoff-record: $(CLOCK_REPORTS) $(VIEW_CHECK_FILES) $(TOP_BUILD)/abstract_vs_flat.rpt
+handoff-record: $(CLOCK_REPORTS) $(VIEW_CHECK_FILES) $(HANDOFF_TOP)/abstract_vs_flat.rpt
 	@test -n "$(SLICE_RUN)" -a -n "$(TOP_RUN)" || { echo "handoff-record: name the runs, as in SLICE_RUN=s24 TOP_RUN=t24"; exit 1; }
 	{ echo "Clock report of the slice of run $(SLICE_RUN), written by 'make handoff-record' from 'make clock-reports' (scripts/check_clocks.tcl at SS, then FF, on extracted parasitics)"; \
 	  tail -n +2 $(HANDOFF)/fbc_slice/fbc_slice.clock.rpt | $(RECORD_FILTER); } > runs/fbc_slice.clock.txt
@@ -159,4 +176,4 @@ handoff-record: $(CLOCK_REPORTS) $(VIEW_CHECK_FILES) $(TOP_BUILD)/abstract_vs_fl
 	  tail -n +2 $(HANDOFF)/mattagami_fbc/mattagami_fbc.clock.rpt | $(RECORD_FILTER); } > runs/mattagami_fbc.clock.txt
 	{ echo "Read-back of the hand-off views of slice run $(SLICE_RUN) and top run $(TOP_RUN), and the top timed on the slice views against flat timing, written by 'make handoff-record' from 'make handoff'"; \
 	  for check in $(VIEW_CHECK_FILES); do echo; echo "$$(basename $$check .check):"; cat $$check; done; \
-	  echo; head -4 $(TOP_BUILD)/abstract_vs_flat.rpt; } > runs/handoff_checks.txt
+	  echo; head -4 $(HANDOFF_TOP)/abstract_vs_flat.rpt; } > runs/handoff_checks.txt

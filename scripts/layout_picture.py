@@ -17,16 +17,34 @@ bin_um = float(os.environ.get("PICTURE_BIN", "2.0"))
 shades = int(os.environ.get("PICTURE_SHADES", "4"))
 draw_clock = os.environ.get("PICTURE_CLOCK", "0") == "1"
 draw_legend = os.environ.get("PICTURE_LEGEND", "0") == "1"
+eco_map = os.environ.get("PICTURE_ECO_MAP", "")
+window_um = [float(value) for value in os.environ.get("PICTURE_WINDOW", "").split()]
+if window_um and len(window_um) != 4:
+    sys.exit("layout_picture: PICTURE_WINDOW takes x1 y1 x2 y2 in microns")
 
 print("layout_picture: reading %s" % def_file)
 lefs = sorted(floorplan.glob.glob(os.path.join(floorplan.PLATFORM_LEF, "asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += [os.path.join(floorplan.PLATFORM_LEF, name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256")]
 macros = floorplan.read_lefs(lefs + extra_lefs)
-design = floorplan.read_def(def_file)
+# Spares and nets of a metal-only change, from its mapping table
+used_names = set()
+eco_nets = set()
+if eco_map:
+    with open(eco_map) as handle:
+        header = handle.readline().strip().split(",")
+        for line in handle:
+            fields = dict(zip(header, line.strip().split(",")))
+            if fields.get("instance", "").startswith("spare_"):
+                used_names.add(fields["instance"])
+            eco_nets.update(name for name in (fields.get("net"), fields.get("leaves")) if name and name != "open")
+    print("layout_picture: %d spares used by %s" % (len(used_names), eco_map))
+design = floorplan.read_def(def_file, wired=eco_nets)
 units = design["units"]
 
-# Size the picture, with a margin on the east for the legend
+# Size the picture, with a margin on the east for the legend. A window draws part of the die.
 die = design["die"]
+if window_um:
+    die = tuple(int(value * units) for value in window_um)
 die_width = float(die[2] - die[0])
 die_height = float(die[3] - die[1])
 margin = 260 if draw_legend else 0
@@ -56,6 +74,7 @@ bins = {}
 step = int(bin_um * units)
 drawn = set()
 spare_clusters = {}
+used_spares = []
 for name, component in design["components"].items():
     master = macros.get(component["master"])
     if master is None or master["size"] is None:
@@ -76,6 +95,8 @@ for name, component in design["components"].items():
         box = (component["x"], component["y"], component["x"] + size_x, component["y"] + size_y)
         known = spare_clusters.get(cluster, box)
         spare_clusters[cluster] = (min(known[0], box[0]), min(known[1], box[1]), max(known[2], box[2]), max(known[3], box[3]))
+        if name in used_names:
+            used_spares.append(box)
         continue
     key = (component["x"] // step, component["y"] // step)
     bins[key] = bins.get(key, 0) + size_x * size_y
@@ -95,6 +116,25 @@ for x1, y1, x2, y2 in spare_clusters.values():
     grow_y = max(0, (least - (y2 - y1)) // 2)
     top.shapes(spare_layer).insert(db.Box(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y))
 print("layout_picture: %d spare clusters" % len(spare_clusters))
+
+# Draw the wires of the change where a window shows them
+eco_layer = layout.layer(45, 0, "eco wire")
+eco_wires = 0
+if window_um:
+    for net in sorted(eco_nets):
+        for _, x1, y1, x2, y2 in design["wires"].get(net, []):
+            top.shapes(eco_layer).insert(db.Path([db.Point(x1, y1), db.Point(x2, y2)], 0))
+            eco_wires += 1
+    print("layout_picture: %d wire segments of %d nets of the change" % (eco_wires, len(eco_nets)))
+
+# Mark the used spares over their clusters
+used_layer = layout.layer(44, 0, "used spare")
+if len(used_spares) != len(used_names):
+    raise SystemExit("layout_picture: %d used spares named, %d found" % (len(used_names), len(used_spares)))
+for x1, y1, x2, y2 in used_spares:
+    grow_x = max(0, (least - (x2 - x1)) // 2)
+    grow_y = max(0, (least - (y2 - y1)) // 2)
+    top.shapes(used_layer).insert(db.Box(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y))
 
 # Mark the pins. Half of each mark lies outside the die, so a picture with a legend
 # makes them at least 3 pixels deep.
@@ -165,6 +205,10 @@ if draw_legend:
     rows.append((density_layers, "cell density"))
     if spare_clusters:
         rows.append((spare_layer, "spare cell cluster"))
+    if used_spares:
+        rows.append((used_layer, "spare cell in use"))
+    if eco_wires:
+        rows.append((eco_layer, "wire of the change"))
     if routed:
         rows.append((clock_layer, "clock wire"))
     if unrouted:
@@ -183,7 +227,7 @@ if draw_legend:
             part = box_size * 4 // shades
             for level, density_layer in enumerate(density_layers):
                 top.shapes(density_layer).insert(db.Box(left + level * part, y, left + (level + 1) * part, y + box_size))
-        elif layer == clock_layer:
+        elif layer in (clock_layer, eco_layer):
             top.shapes(layer).insert(db.Path([db.Point(swatch, middle), db.Point(swatch + box_size, middle)], 0))
         elif layer == clock_cell_layer:
             centre_x = swatch + box_size // 2
@@ -207,7 +251,7 @@ view.add_missing_layers()
 # colour draws the letters.
 styles = {1: (0xffffff, 0xffffff, 1, None), 2: (0x5080ff, 0x5080ff, 0, None), 3: (0xffd040, 0xffd040, 0, None),
           40: (0xff40ff, 0xff40ff, 0, 1), 41: (0xffffff, 0xffffff, 0, None), 42: (0xffd040, 0xffd040, 0, None),
-          43: (0xff4020, 0xff4020, 0, None),
+          43: (0xff4020, 0xff4020, 0, None), 44: (0x30e0ff, 0x30e0ff, 0, None), 45: (0xffffff, 0xffffff, 0, 2),
           50: (0x000000, 0x000000, 0, None)}
 
 # Outline the macros where a legend is drawn, since SRAMs often abut

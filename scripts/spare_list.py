@@ -6,7 +6,7 @@ import csv
 import re
 import sys
 
-COLUMNS = ["instance", "cell", "function", "cluster", "x_um", "y_um", "orientation", "fence"]
+COLUMNS = ["instance", "cell", "function", "cluster", "x_um", "y_um", "orientation", "fence", "serves"]
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 
 
@@ -50,14 +50,30 @@ def read_def(path):
     return spares, fences
 
 
-def rows_of(spares, fences):
+# Gate that each used spare serves, from a metal-only change's mapping table
+def read_map(path):
+    serves = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["gate", "function", "instance", "pin", "net", "leaves"]:
+            raise SystemExit("spare list: %s has columns %s" % (path, reader.fieldnames))
+        for row in reader:
+            if SPARE.match(row["instance"]):
+                if serves.get(row["instance"], row["gate"]) != row["gate"]:
+                    raise SystemExit("spare list: %s serves two gates in %s" % (row["instance"], path))
+                serves[row["instance"]] = row["gate"]
+    return serves
+
+
+def rows_of(spares, fences, serves):
     rows = []
     for name in sorted(spares):
         cluster, function = SPARE.match(name).groups()
         spare = spares[name]
         rows.append({"instance": name, "cell": spare["cell"], "function": re.sub(r"_\d$", "", function),
                      "cluster": cluster, "x_um": "%.3f" % spare["x"], "y_um": "%.3f" % spare["y"],
-                     "orientation": spare["orientation"], "fence": fences.get(name, "")})
+                     "orientation": spare["orientation"], "fence": fences.get(name, ""),
+                     "serves": serves.get(name, "")})
     return rows
 
 
@@ -66,6 +82,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--write", help="write the list to this CSV file")
     parser.add_argument("--check", help="read this CSV file back and compare it with the DEF")
+    parser.add_argument("--eco-map", help="mapping table of a metal-only change, which marks the used spares")
     arguments = parser.parse_args()
     if bool(arguments.write) == bool(arguments.check):
         parser.error("give exactly one of --write and --check")
@@ -75,7 +92,12 @@ def main():
     if not spares:
         print("spare list: FAIL, %s holds no spare cells" % arguments.def_file)
         return 1
-    rows = rows_of(spares, fences)
+    serves = read_map(arguments.eco_map) if arguments.eco_map else {}
+    missing = sorted(set(serves) - set(spares))
+    if missing:
+        print("spare list: FAIL, the map names spares that the layout lacks: %s" % ", ".join(missing))
+        return 1
+    rows = rows_of(spares, fences, serves)
     clusters = sorted({row["cluster"] for row in rows})
 
     # Write the list
@@ -84,7 +106,8 @@ def main():
             writer = csv.DictWriter(handle, fieldnames=COLUMNS)
             writer.writeheader()
             writer.writerows(rows)
-        print("spare list: %d spare cells in %d clusters written to %s" % (len(rows), len(clusters), arguments.write))
+        print("spare list: %d spare cells in %d clusters, %d of them used, written to %s"
+              % (len(rows), len(clusters), len(serves), arguments.write))
         return 0
 
     # Read it back, every row against the DEF
@@ -114,8 +137,9 @@ def main():
         print("spare list: FAIL (%d)" % len(failures))
         return 1
     fenced = sorted({row["fence"] for row in listed if row["fence"]})
-    print("PASS spare list: %d spare cells in %d clusters match the layout, fences %s"
-          % (len(listed), len(clusters), ", ".join(fenced) or "none"))
+    used = sum(1 for row in listed if row["serves"])
+    print("PASS spare list: %d spare cells in %d clusters match the layout, %d used, fences %s"
+          % (len(listed), len(clusters), used, ", ".join(fenced) or "none"))
     return 0
 
 
