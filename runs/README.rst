@@ -304,6 +304,16 @@ Slice (``fbc_slice``)
      - 3,681 with 73 of spares
      - release 1.4, ``make signoff`` from a clean clone of 8a70280: the
        same DEF as s36, SIGNOFF PASS, fbc_slice.signoff.txt
+   * - s38
+     - sign-off
+     - +43.5 (flow), +53.9 (sign-off)
+     - 0
+     - +12.9 (flow), +12.5 (sign-off)
+     - none
+     - 0
+     - 3,681 with 73 of spares
+     - release 1.4.1, ``make signoff`` from a clean clone of f1f47fe: the
+       same DEF as s37, SIGNOFF PASS, fbc_slice.signoff.txt
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -798,6 +808,17 @@ Top (``mattagami_fbc``)
        same DEF as t61, drop 1.19%, SIGNOFF PASS, flat timing and own
        checks met, fingerprints matched, mattagami_fbc.signoff.txt,
        release_checks.txt, release_1_4.rst
+   * - t63
+     - sign-off
+     - +60.4 (flow), +67.8 (sign-off)
+     - 0
+     - +11.6 at FF (flow), +8.1 at FF and +23.0 at SS (sign-off)
+     - none
+     - 0
+     - 64,557 with macros
+     - release 1.4 rebuilt in the run of release 1.4.1 from a clean clone
+       of f1f47fe: the same DEF as t62, SIGNOFF PASS, fingerprints with GDS
+       layers matched; the start of run e8
 
 Runs s37 and t62 are release 1.4, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
@@ -819,3 +840,84 @@ slice, the top and flat timing in release 1.4, with what limits each and
 what would be tried next. worst_paths.txt holds their path tables, written
 by ``make worst-paths`` from the sign-off reports and the flat timing
 report.
+
+Metal-only change of release 1.4.1 (``mattagami_fbc_eco``)
+----------------------------------------------------------
+
+Each trial started from a clean rebuild of release 1.4 at four threads that
+matched both fingerprints, and ran the edit, the scratch route, the splice
+and the finish stage. eco_1_4_1.rst gives the causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checked by
+     - Router markers on the changed nets
+     - Places within a clock rule's spacing
+     - Frozen goals
+     - Record
+   * - e1
+     - finish stage
+     - 0
+     - 3
+     - not run
+     - tie-high cells on the ORs' spare inputs, routes on M2 to M4
+   * - e2
+     - route stage
+     - 33,155 (all markers)
+     - not reached
+     - not run
+     - obstructions round the clock wires; stopped
+   * - e3
+     - route stage
+     - 4,630 (all markers)
+     - not reached
+     - not run
+     - clock wires left as ordinary wires, routed again; stopped
+   * - e4
+     - finish stage, sign-off (frozen, goals)
+     - 0
+     - 1
+     - 2 cells added (the tie-high cells), 33 nets rerouted
+     - changed nets under the clock rule
+   * - e5
+     - finish stage, sign-off (frozen, goals)
+     - 0
+     - 1
+     - met, 31 nets rerouted
+     - no tie-high cell
+   * - e6
+     - finish stage
+     - 0
+     - 4
+     - not run
+     - routes on M2 and M3
+   * - e7
+     - finish stage, own checks, sign-off
+     - 0
+     - 0
+     - met, 31 nets rerouted
+     - held clock wires widened by the rule's extra spacing; whole
+       sign-off passed every check but levels and record, which need the
+       release run
+   * - e8
+     - sign-off
+     - 0
+     - 0
+     - E8_GOALS
+     - release 1.4.1, ``make signoff`` from a clean clone of f1f47fe on
+       the rebuilt start t63: the same DEF as e7, E8_RESULT
+
+Runs s38, t63 and e8 are release 1.4.1. One ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit f1f47fe built release
+1.4 again (s38 and t63, the same DEFs as s37 and t62, both fingerprints
+matched with their GDS layers), signed off both levels, and then built the
+change of release 1.4.1 on t63 and signed it off in its own configuration
+(e8), in 100 minutes at four threads. fbc_slice.signoff.txt,
+mattagami_fbc.signoff.txt and mattagami_fbc_eco.signoff.txt hold the three
+sign-off reports, and release_checks.txt the flat timing and own checks of
+both tops. ``make handoff`` then built the views of the slice and of the
+top of release 1.4.1 and wrote handoff_checks.txt and the clock reports,
+and release_1_4_1.rst compares release 1.4.1 with release 1.4.
+mattagami_fbc.eco.png shows the change's corner of the register file.

@@ -30,3 +30,19 @@ mattagami_fbc,setup_slack_ns,0.067772
 mattagami_fbc,synth_cells,41304
 mattagami_fbc,timed_endpoints,55777
 mattagami_fbc,wire_length_um,481943
+mattagami_fbc_eco,bench_cycles,4281
+mattagami_fbc_eco,bench_pixels_per_cycle,16
+mattagami_fbc_eco,bench_write_bits_per_cycle,256
+mattagami_fbc_eco,cell_area_um2,8900.89
+mattagami_fbc_eco,core_area_um2,83375.7
+mattagami_fbc_eco,die_area_um2,84628.2
+mattagami_fbc_eco,excepted_endpoints,403
+mattagami_fbc_eco,exceptions,20
+mattagami_fbc_eco,hold_slack_ns,0.008126
+mattagami_fbc_eco,max_delays_ns,0.9
+mattagami_fbc_eco,period_ns,0.9
+mattagami_fbc_eco,power_mw,189.165
+mattagami_fbc_eco,setup_slack_ns,0.067771
+mattagami_fbc_eco,synth_cells,41323
+mattagami_fbc_eco,timed_endpoints,55777
+mattagami_fbc_eco,wire_length_um,482310
