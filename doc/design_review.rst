@@ -19,7 +19,13 @@ two-column slices and a nearly square top for release 1.2, before its
 first layout. Rows R30 to R35 were raised from the measurement of release
 1.2's top for release 1.3 (runs/hold_1_3.rst). Rows R36 to R46 were raised
 by the change that adds spare cells to both levels for release 1.4, R45 and R46 in
-the work on that change, before the release run.
+the work on that change, before the release run. Rows R47 to R54 were
+raised by one reading of the plan for the first metal-only change, the
+``ID`` word of release 1.4.1, against the released register file,
+constraints, flow, own checks and testbench and the sign-off command's
+notes on ``[frozen]``, the lock and ECOs, and R55 in the work on it. That
+reading found no fault in normal operation or in the hold, skew and
+hold-buffer budgets.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
@@ -502,8 +508,10 @@ made.
      - the margins in the release record (section *Room for a change* of
        the integration notes), and the first change's frozen check and
        slack
-     - not yet run: the margins stand in the integration notes from runs s37
-       and t62, and no change has been made
+     - covered: release 1.4.1 (run e8) routed its 31 nets alone with
+       54,824 nets held, its frozen check kept M5 to M9 and V4 to V8, the
+       base layers, placement, clock tree and pins, and top hold at FF
+       stayed +8.1 ps and spine skew at SS 53.4 ps (runs/eco_1_4_1.rst)
    * - R38
      - The frozen check of a change compares it with a rebuild of the
        release, not with the released layout. A rebuild at another thread
@@ -519,7 +527,9 @@ made.
      - the fingerprint check, seen to fail on a database with one cell
        moved
      - covered: the check passed on the release build (runs s37 and t62)
-       and failed on a copy with one cell moved (runs/own_checks.rst)
+       and failed on a copy with one cell moved (runs/own_checks.rst). The
+       ECO of release 1.4.1 started only once its rebuilt start matched
+       both levels' fingerprints (run e8)
    * - R39
      - A change in the slice gives new slice views, but the top is built
        and timed with the released ones, and flat timing and the hand-off
@@ -603,3 +613,106 @@ made.
        adds clusters where a cell lies over 16 um from one.
      - the spare reach check of the release layout
      - covered: the farthest cell lies 15.7 um from a cluster in run t62
+   * - R47
+     - The own spare check requires every spare input on its cluster's
+       tie-low net and every output open, so the first used OR2 fails the
+       floorplan check of the change's layout, and ``make signoff`` records
+       the own checks as failed while every figure of release 1.4 holds.
+     - serious
+     - The check reads the change's mapping table
+       (``eco/id_register.map.csv``). A mapped pin must be on its mapped net
+       alone, and every other spare pin stays on its tie-low net or open.
+     - the floorplan check of the change's layout, seen to fail on a mapped
+       pin on a wrong net and on an unmapped spare pin untied
+     - covered: passed on run e8 and failed on both bad inputs
+       (runs/own_checks.rst)
+   * - R48
+     - All inputs of a cluster share one tie-low net, so untying one pin
+       changes that net. Held as special wiring, its stub still lands on
+       the untied pin and shorts tie-low to the new signal. Rerouted, the
+       frozen check counts it among the rerouted nets, over a goal of the
+       mapping's nets alone.
+     - serious
+     - The mapping table names the tie net that each used pin leaves. The
+       edit removes those nets' wires with the changed ones, they are
+       routed again with them, and the goal counts them: 28 nets of the
+       map and 3 tie-low nets.
+     - the route of the change and its frozen goals
+     - covered: 31 nets rerouted against a goal of 31, with no router
+       violation and every net whole (run e8)
+   * - R49
+     - The cell fingerprint hashes the components alone. A rebuild that
+       routes one net otherwise with the same cells matches it, and the
+       change's mask list, judged against that rebuild, would call a layer
+       unchanged that differs from release 1.4's mask.
+     - serious
+     - The fingerprint gains a digest of each GDS layer of both levels,
+       taken from a clean release build at four threads. The change stops
+       unless the rebuilt start matches every line, and the changed masks
+       are listed from the digests.
+     - the fingerprint check, seen to fail on a GDS with one shape moved,
+       and the mask list of release 1.4.1
+     - covered: failed on one M3 box moved by 1 unit (runs/own_checks.rst),
+       passed on the rebuilt start, and listed 7 changed masks (run e8)
+   * - R50
+     - The lock compares only ``rtl/``, ``tb/`` and the limits, which the
+       change leaves alone, and the locked testbench runs simulate the
+       released files. A patch that dropped the unmapped-word loop would
+       pass every check.
+     - serious
+     - The testbench patch only adds checks and changes the two
+       expectations that word 10 breaks. CI runs the change's lock, design
+       and bench checks on the patched copy. The patches are to join the
+       lock once release 1.4.1 is released.
+     - CI, and the change's bench check
+     - covered: CI ran them on the patched copy, and the patched bench
+       failed on the released RTL and on three faulty RTL patches
+       (runs/eco_1_4_1.rst)
+   * - R51
+     - The spare gates, their tie nets and the port buffers are
+       dont-touch, so the change's first edit is refused.
+     - minor
+     - The edit clears dont-touch on exactly the mapped spares, their tie
+       nets and the seven port buffers, and sets it again after the edit.
+     - the edit's log
+     - covered: 21 instances and 3 nets cleared and set again (run e8)
+   * - R52
+     - The testbench's reset-value loop also expects 0 from word 10, and
+       the register table lacks ``ID`` and its reset value.
+     - minor
+     - The testbench patch expects 0x4642_0101 there, and
+       *Mattagami-FBC interface* lists ``ID`` with its reset value.
+     - the change's bench check
+     - covered: every bench run passed on the patched copy (run e8)
+   * - R53
+     - A cluster holds one OR2, and an AO32 in place of the AOI22 first
+       planned, so seven ORs cannot each take an OR2.
+     - minor
+     - The mapping names what serves as each further OR: an AO21 or an
+       AO32 with its spare inputs on the OR's own nets, or a NOR2 and an
+       inverter (*Mattagami-FBC specification*, section *Metal-only change
+       of release 1.4.1*).
+     - equivalence of the change's netlist with the patched RTL
+     - covered: equivalence and the RTL check passed (run e8)
+   * - R54
+     - The grid also lies on M1, M2 and M5 to M7, so a frozen table that
+       holds every layer that the new routes avoid would also hold M1,
+       which any change alters at the pins.
+     - minor
+     - The frozen table holds M5 to M9 and V4 to V8, which neither the old
+       nor the new routes of the changed nets use.
+     - the frozen check of the change
+     - covered: those layers unchanged (run e8)
+   * - R55
+     - The router spaces new wires from special wiring by the layer's own
+       spacing, so a new read-data wire passed an ``hclk`` tree wire on M4
+       at 24 nm against the clock rule's 48 nm (trial e4).
+     - major
+     - The held wires of the clock rule are widened by the spacing that the
+       rule adds, the changed nets are routed under the rule, and an own
+       check stops the flow where a new wire lies within a clock rule's
+       spacing.
+     - the own spacing check of the change's layout, seen to fail on the
+       route of trial e5
+     - covered: no place in run e8, 5 box pairs at one place on the route
+       of e5 (runs/eco_1_4_1.rst)

@@ -19,8 +19,27 @@ floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
 Figures below name the run that made them. Release 1.4 is slice run s37
 and top run t62, built and signed off by one ``make signoff`` from a clean
-clone of commit 8a70280, with the same layouts as runs s36 and t61. Each
-figure comes from a make target, so a later run refreshes it.
+clone of commit 8a70280, with the same layouts as runs s36 and t61. Release
+1.4.1 is release 1.4 with one metal-only change on the top, the read-only
+``ID`` word at 0x28 (run e8, section *Release 1.4.1*). Each figure comes
+from a make target, so a later run refreshes it.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the top's metal alone. The block reads 0x4642_0101
+at offset 0x28 (``ID``, *Mattagami-FBC interface*, section *Registers*),
+where release 1.4 reads 0. Everything else is as in release 1.4: the
+slices and their views, the top's cells and their places, the clock tree,
+the pins, the outline, the constraints and the port budgets. Its LEF's
+pins equal release 1.4's (``make handoff`` compares them), so a floorplan
+made for release 1.4 takes it unchanged.
+
+The change uses 14 spare cells of the top's clusters 006, 107 and 108 and
+reroutes 31 nets near the register file at the south edge. Seven masks
+differ from release 1.4: M1, V1, M2, V2, M3, V3 and M4. M5 to M9, V4 to V8
+and every layer of the cells keep release 1.4's masks, and so do the
+slices'. ``build/eco/masks.txt`` lists them from the GDS digests.
 
 Views
 -----
@@ -30,8 +49,9 @@ Views
 collects them in ``build/handoff/fbc_slice/`` and
 ``build/handoff/mattagami_fbc/``, as hard links to the files in ``build/``
 where the file system allows. For the top, use the files of
-``build/handoff/mattagami_fbc/``. The slice's files are what the top was
-built and timed with.
+``build/handoff/mattagami_fbc/``, which are release 1.4.1's, written from
+the change's layout in ``build/eco/``. The slice's files are release 1.4's,
+which the top was built and timed with.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +89,9 @@ built and timed with.
        (section *Clocks and latency*)
    * - spare list
      - ``LEVEL.spares.csv``
-     - every spare cell with its cluster, place and fence (section *Spare
-       cells and metal-only changes*)
+     - every spare cell with its cluster, place and fence, and the gate
+       that a used spare serves (section *Spare cells and metal-only
+       changes*)
 
 Each Liberty view was written in a session with its corner alone, because
 with several corners loaded a fast view takes the slow corner's
@@ -416,7 +437,8 @@ so the fabric's decoder must give it a 256-byte window through
 ``HMASTLOCK`` inputs, and every access is taken as a 32-bit access to the
 addressed word. Use word accesses only. Connect the bus's ``HREADY`` to
 ``ahb_hready``. ``ahb_hresp`` is always OKAY. Unmapped words read 0 and
-ignore writes.
+ignore writes. From release 1.4.1 the word at 0x28 is ``ID``, which reads
+0x4642_0101 and ignores writes.
 
 ``irq`` is a registered level on ``hclk``, high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set. The register map is in
@@ -538,7 +560,9 @@ its cluster's tie-low cell through the cluster's own net
 cell's too. The spares therefore drive nothing and leave the function as
 it is, and the spare flops add no load to the clock tree. They are scan
 flops (``SDFHx1``, and ``SDFLx1`` in the spine's port lanes) on no chain,
-so the chain lengths of section *Scan and test* do not count them.
+so the chain lengths of section *Scan and test* do not count them. In
+release 1.4.1, 14 spares of the top's clusters 006, 107 and 108 serve the
+``ID`` word, and every other spare is as described here.
 
 Spare lists
 ~~~~~~~~~~~
@@ -570,6 +594,10 @@ different. The list has one row a spare cell.
      - the cell's orientation as in the DEF
    * - ``fence``
      - the fence that holds the cluster, empty outside every fence
+   * - ``serves``
+     - the gate of a metal-only change that the spare serves, as named in
+       the change's mapping table (``select``, ``or_30``), empty for an
+       unused spare
 
 The slice's list is in the slice's own coordinates. Take a spare into the
 block through its slice instance's origin and orientation, since
@@ -578,30 +606,50 @@ block through its slice instance's origin and orientation, since
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO flow is not written yet. A metal-only change will be made as
-follows, and each release from 1.4 keeps what it needs: the spares, the
+Release 1.4.1 was made this way, and a later change follows the same
+steps. Each release from 1.4 keeps what a change needs: the spares, the
 spare lists, and the base-layer fingerprint of each level in
 ``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``. The
-fingerprint (``scripts/base_fingerprint.py``) covers every instance with
-its master, origin, orientation and placement status, fill, decap and tap
-cells included.
+fingerprint (``scripts/base_fingerprint.py``) covers every instance with its
+master, origin, orientation and placement status, fill, decap and tap cells
+included, and a digest of every GDS layer.
 
-1. The released RTL and scripts stay as they are. The changes to the RTL
-   and the testbench are kept as patches in ``eco/``, which make applies to
-   a copy.
-2. The released database is rebuilt, and the ECO flow stops unless it
-   matches the fingerprint. The router's results repeat exactly only at one
-   thread count, so ``make signoff`` refuses any count but 4, the one at
-   which the fingerprints are taken.
-3. A script maps the change onto spares within 20 um of the logic that it
-   joins. It moves no cell and adds none.
-4. The changed nets are routed alone, with every other wire held, as
-   special wiring in a scratch database, and their routes are spliced back.
-   Routed in place, the router also moves neighbouring wires and clock
-   trunks, which costs up to 7 ps of slack on this kit.
-5. The change is signed off with a configuration of its own, with the
-   release's limits, its own targets and a ``[frozen]`` table that holds
-   the base layers, the pins and the outline to the release.
+1. The released RTL, testbench and scripts stay as they are. The changes
+   to the RTL and the testbench are patches in ``eco/``
+   (``id_register.rtl.patch``, ``id_register.tb.patch``), which make
+   applies to a copy in ``build/eco/src``. The patched RTL is synthesised
+   with the released script, as the netlist that equivalence compares.
+2. ``make signoff`` builds the release again at four threads, the only
+   count that it accepts, and the change stops unless both levels match
+   their fingerprints, cells and GDS layers.
+3. A mapping table in ``eco/`` (``id_register.map.csv``) gives each pin
+   that the change moves: the gate, its function, the spare, the pin, the
+   net that it joins and the net that it leaves. Every used spare lies
+   within 20 um of the logic that it joins; in release 1.4.1 the longest
+   connection spans 11.9 um.
+4. ``flow/eco/edit.tcl`` clears dont-touch on exactly the mapped spares,
+   their tie nets and the cut port buffers, moves the pins, removes the
+   wires of every net whose pins changed, the tie-low nets that the used
+   pins leave included, and sets dont-touch again. It moves, adds, removes
+   and resizes no cell.
+5. ``flow/eco/route.tcl`` routes those nets alone in a scratch database,
+   with every other wire held as special wiring, and
+   ``scripts/splice_routes.py`` splices the new routes into the edited
+   layout. Routed in place, the router also moves neighbouring wires and
+   clock trunks, which costs up to 7 ps of slack on this kit. The held
+   clock wires are widened by their rule's extra spacing, so that new
+   wires keep the clock rule's double spacing.
+6. ``flow/eco/finish.tcl`` checks the layout and writes its outputs, and
+   the change is signed off with a configuration of its own
+   (``signoff/mattagami_fbc_eco.toml``) with the release's limits, a
+   ``[frozen]`` table that holds the base layers, placement, clock tree,
+   pins, outline and the unused metal layers to the release, and goals of
+   no cell added, removed, moved or resized and no net rerouted beyond the
+   change's. Flat timing with the released slices and the project's own
+   checks follow, the spare check reading the mapping table.
+7. ``build/eco/masks.txt`` lists the masks that changed, from the GDS
+   digests, and make stops if a layer other than a routing layer or a via
+   changed.
 
 A change in the slice also needs a top ECO configuration. It reads the
 slice's new views and the patched RTL, keeps the top's base layers, and
@@ -612,22 +660,25 @@ A spare flop that a change takes has its clock hung on the leaf net of the
 register that feeds it, so that the two share their clock up to the leaf.
 It is spliced into a scan chain of its own clock and edge and checked for
 hold at FF and for skew. A spare buffer used as a hold delay counts among
-the hold buffers of the level's budget.
+the hold buffers of the level's budget. Release 1.4.1 uses neither.
 
-After a metal-only change you will receive new views of the changed
-levels, whose base layers, pins and outlines are those of the release.
+After a metal-only change you receive new views of the changed levels,
+whose base layers, pins and outlines are those of the release.
 
 Room for a change
 ~~~~~~~~~~~~~~~~~
 
 A metal-only change cannot add hold cells other than spare buffers, so
-it must fit in the margins that the release leaves.
+it must fit in the margins that the release leaves. Release 1.4.1's change
+lies on the read path of the register file, which has more than 0.9 ns of
+setup slack and gains hold slack, and it touches no clock net, so it
+leaves the same room as release 1.4.
 
-.. list-table:: Room that release 1.4 leaves a change (runs s37 and t62)
+.. list-table:: Room that release 1.4.1 leaves a change (runs s38 and e8)
    :header-rows: 1
 
    * - Figure
-     - Release 1.4
+     - Release 1.4.1
      - Limit
      - Room
    * - hold at FF, top, sign-off
@@ -650,6 +701,14 @@ it must fit in the margins that the release leaves.
      - 39.1 ps
      - 60 ps
      - 20.9 ps
+
+The register file's fence keeps cluster 109 whole and the rest of
+clusters 107 and 108: two NAND2, a NOR2, an inverter, an OAI22, an XOR2, a
+buffer and a scan flop of 107, and an AND2, an AO21, an AO32, an OAI22, an
+XOR2, two inverters, a buffer and a scan flop of 108. Cluster 006, west of
+the fence, keeps all but its OR2, AO21 and AO32. M5 and above still hold
+release 1.4's masks, so a change routed below M5 again changes no more
+masks than release 1.4.1 did.
 
 The top's hold at FF is the tightest. A change that reroutes a net near the
 burst buffers' SRAM inputs, whose views ask 50 ps of hold, or near the
@@ -680,7 +739,9 @@ Figures from the runs
 
 Figures in runs/ are committed with the run that made them, release 1.4's
 from runs s37 and t62. The rest stay in ``build/`` after the make target
-that made them.
+that made them. Release 1.4.1's top (run e8) gives the same figures as run
+t62 in this table, setup, hold, drop and flat timing included
+(runs/release_1_4_1.rst).
 
 .. list-table::
    :header-rows: 1

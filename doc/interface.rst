@@ -260,7 +260,13 @@ Registers
 The register file is an AHB-Lite slave without wait states, except after
 an ``hclk`` reset (see Resets). Every
 access is taken as a 32-bit access to the word at ``HADDR[7:2]``. Unmapped
-words read 0 and ignore writes.
+words (0x2C to 0xFC, and 0x28 before release 1.4.1) read 0 and ignore
+writes.
+
+``ID`` is a constant and ignores writes. Software can read it to tell the
+part and its revisions apart: the base-layer revision counts releases with
+new base layers, and the metal revision counts metal-only changes on them.
+Release 1.4 reads 0 at 0x28, as an unmapped word.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +328,12 @@ words read 0 and ignore writes.
      - RO
      - 0
      - ``[7:0]`` frames done since the last core reset, modulo 256
+   * - 0x28
+     - ``ID``, from release 1.4.1
+     - RO
+     - 0x4642_0101
+     - ``[31:16]`` part code 0x4642, ``[15:8]`` base-layer revision (1),
+       ``[7:0]`` metal revision (1)
 
 Normal operation
 ~~~~~~~~~~~~~~~~

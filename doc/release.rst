@@ -1,13 +1,76 @@
-Mattagami-FBC release 1.4
-=========================
+Mattagami-FBC release 1.4.1
+===========================
 
-Release 1.4 is the version of Mattagami-FBC that you take into a chip. Both
-levels give SIGNOFF PASS in one ``make signoff`` from a clean clone of the
-release commit 8a70280 (slice run s37, top run t62), flat timing closes in
-both modes at SS and FF, and every one of the project's own checks passes.
-runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
-runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
-its figures.
+Release 1.4.1 is the version of Mattagami-FBC that you take into a chip. It
+is release 1.4 with one metal-only change on the top, the read-only ``ID``
+word at 0x28. One ``make signoff`` from a clean clone of commit f1f47fe
+builds release 1.4 again, which gives SIGNOFF PASS for the slice (run s38)
+and the top (run t63) with the same layouts as runs s37 and t62, and then
+builds the change on it, which gives SIGNOFF PASS in its own configuration
+(run e8). Flat timing closes in both modes at SS and FF for both tops, and
+every one of the project's own checks passes on both.
+runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt,
+runs/mattagami_fbc_eco.signoff.txt and runs/release_checks.txt hold the
+excerpts of that run, and runs/signoff.csv its figures.
+
+Changes from release 1.4
+------------------------
+
+- The word at 0x28 is ``ID``, which reads 0x4642_0101 (part code 0x4642,
+  base-layer revision 1, metal revision 1) and ignores writes. Release 1.4
+  reads 0 there. Every other word is as in release 1.4, and so are the
+  AHB timing, the slices and every port.
+- The change takes 14 spare cells of the top's clusters 006, 107 and 108
+  and reroutes 31 nets, with no cell added, removed, moved or resized
+  (*Mattagami-FBC specification*, section *Metal-only change of release
+  1.4.1*).
+- Seven masks differ from release 1.4: M1, V1, M2, V2, M3, V3 and M4. M5 to
+  M9, V4 to V8, the cell layers and the slices are release 1.4's.
+- The released RTL, testbench and layout flow are unchanged, so ``make``
+  still rebuilds release 1.4 exactly. The RTL and testbench changes are
+  patches in ``eco/``, and the change has its own flow (``flow/eco/``) and
+  sign-off configuration (``signoff/mattagami_fbc_eco.toml``).
+- The base-layer fingerprints carry a digest of every GDS layer, and the
+  change starts only from a rebuild that matches them.
+- The hand-off's top views are release 1.4.1's. The top's LEF pins equal
+  release 1.4's, and the top's spare list names the gate that each used
+  spare serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (t62)
+     - 1.4.1 (e8)
+   * - ``ahb_hrdata`` setup at SS, worst bit, flow (ps)
+     - +1,027.1
+     - +943.2
+   * - ``ahb_hrdata`` hold at FF, worst bit, flow (ps)
+     - +43.8
+     - +43.8
+   * - nets rerouted, cells added, moved, removed or resized
+     - 
+     - 31, 0
+   * - top setup at SS / hold at SS and FF, sign-off (ps)
+     - +67.8 / +23.0, +8.1
+     - E8_SLACK
+   * - flat setup at SS / hold at SS and FF (ps)
+     - +43.5 / +23.3, +11.6
+     - +43.5 / +23.3, +11.6
+   * - power (mW)
+     - 189.16
+     - E8_POWER
+
+runs/eco_1_4_1.rst records the change, its trials and the slack of the
+touched paths, and runs/release_1_4_1.rst compares the two releases.
+
+Release 1.4
+-----------
+
+Both levels of release 1.4 give SIGNOFF PASS in one ``make signoff`` from a
+clean clone of the release commit 8a70280 (slice run s37, top run t62),
+flat timing closes in both modes at SS and FF, and every one of the
+project's own checks passes.
 
 Changes from release 1.3
 ------------------------
@@ -250,9 +313,13 @@ Contents
      - ``flow/``, ``tools/``
    * - the project's own checks
      - ``scripts/``
-   * - base-layer fingerprints of both levels, for metal-only changes
+   * - base-layer fingerprints of both levels, and the patches and mapping
+       table of the metal-only change of release 1.4.1
      - ``eco/``
-   * - sign-off configuration and the specification's limits
+   * - the metal-only change's edit, route, splice and finish scripts
+     - ``flow/eco/``
+   * - sign-off configurations of the slice, the top and the change, and the
+       specification's limits
      - ``signoff/``
    * - plan, interface, review, verification, integration notes
      - ``doc/``
@@ -264,8 +331,9 @@ Views
 
 ``make handoff``, run after ``make signoff``, builds these views of both
 levels from the final layouts without running the layout again, reads each
-one back, and collects them in ``build/handoff/LEVEL/``. *Mattagami-FBC
-integration notes*, section *Views*, describes each file.
+one back, and collects them in ``build/handoff/LEVEL/``. The top's views
+are release 1.4.1's, and its LEF's pins are compared with release 1.4's.
+*Mattagami-FBC integration notes*, section *Views*, describes each file.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +395,11 @@ Known limits
   into a burst buffer, with the burst buffers' SRAM write data at +8.7 ps.
   The spine's skew is 53.4 ps at SS against 60 ps (runs/worst_paths.rst).
   A metal-only change must fit in these margins.
-- The ECO flow that maps a change onto the spares is not written yet. The
-  spares, the spare lists and the fingerprints are in place for it.
+- The flow of a metal-only change has made one change, on the top. It has
+  not yet taken a spare flop, a spare buffer as a hold delay, or a change
+  in the slice, whose top ECO configuration is not written.
+- ``ID`` is read only after power-on reset in the testbench, with writes
+  of all zeros and all ones by single transfers.
 - Every input's hold counts from one reference register that shares only
   the trunk with the capture register, so each pixel input carries about
   two hold cells whatever the placement (runs/hold_1_3.rst).

@@ -1642,18 +1642,186 @@ Checks
 ``scripts/check_floorplan.py`` checks the spares of each level on its final
 layout. It checks the count and the mix by level and fence, the share of
 1.5 to 3% of the standard-cell area, the farthest cell at most 20 um from a
-cluster's centre, every input tied and every output open. Its scan check
+cluster's centre, every input tied and every output open. On the layout of
+a metal-only change it reads the change's mapping table: each mapped pin
+must be on its mapped net alone, and every other spare pin stays tied or
+open. Its scan check
 requires every scan flop to be on a chain, and lets a spare flop off only
 while its CLK is tied low. ``scripts/spare_list.py`` writes the spare list
 of each level for the hand-off and reads it back against the DEF.
 
 ``scripts/base_fingerprint.py`` hashes every instance of a level's final
 layout with its master, origin, orientation and placement status, by kind
-(standard cells, spares, fill, decap, taps and macros). The release commits
-the result in ``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``,
-and ``make own-checks`` compares a rebuilt layout with them. A rebuild
+(standard cells, spares, fill, decap, taps and macros), and from release
+1.4.1 every layer of the level's GDS, each cell's own shapes and every
+placement of a cell that holds the layer. A rebuild that routes one net
+otherwise therefore fails it too. The release commits the result in
+``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``, taken from a
+clean build of release 1.4 at four threads, and ``make own-checks``
+compares a rebuilt layout with them. A rebuild
 repeats the layout exactly only at the same thread count and tool
 versions, so ``make signoff`` refuses any thread count but 4.
+
+Metal-only change of release 1.4.1
+----------------------------------
+
+Release 1.4.1 adds the read-only word ``ID`` at offset 0x28 (word 10), the
+first unmapped word, as a metal-only change on release 1.4's top. It reads
+0x4642_0101 and resets to that value (*Mattagami-FBC interface*, section
+*Registers*). Only the top changes. The slices, their views and their
+sign-off are those of release 1.4.
+
+Source
+~~~~~~
+
+The released RTL, testbench and flow do not change, so ``make`` still
+rebuilds release 1.4 exactly and the locked files stay as they are. The
+change stands as patches that make applies to a copy in ``build/eco/src``:
+``eco/id_register.rtl.patch`` adds one case item to the read decoder of
+``fbc_regs``, and ``eco/id_register.tb.patch`` adds the testbench's checks
+of the word. The testbench patch changes only the two expectations that
+word 10 breaks, the reset values and the unmapped words, and adds a read
+after reset, a write of zero and of ones each followed by a read, and a
+read after the unmapped writes. Words 0x2C to 0xFC must still read 0. The
+reference model reads no register, so it has no patch. The patched RTL is
+synthesised with the released script (``build/eco/synth.v``) only to show
+the new logic and as the netlist that equivalence compares.
+
+Select
+~~~~~~
+
+The read data is combinational from the registered data-phase address
+``data_addr`` (6 bits) and ``data_read`` to ``ahb_hrdata``, on ``hclk``.
+``ID`` is 0x4642_0101, whose ones are bits 30, 26, 25, 22, 17, 8 and 0,
+and every other word reads 0 at 0x28. The change is therefore a select,
+``data_read`` and ``data_addr`` equal to 0x0A, ORed into those seven bits
+between the read logic and the port buffer. The registers are scan flops
+with an inverted output alone, so the select is built from the
+complements (``~a5`` is ``data_addr[5]``'s QN):
+
+.. list-table:: Select, six gates in three levels
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Function
+   * - ``select_54``
+     - NAND2 of ``~a5``, ``~a4``
+     - a5 | a4
+   * - ``select_20``
+     - NAND2 of ``~a2``, ``~a0``
+     - a2 | a0
+   * - ``select_31``
+     - OR2 of ``~a3``, ``~a1``
+     - ~(a3 & a1)
+   * - ``select_zeros``
+     - NOR2 of the first two
+     - bits 5, 4, 2 and 0 are 0
+   * - ``select_ones``
+     - NOR2 of ``select_31`` and ``~data_read``
+     - bits 3 and 1 are 1, and a read is in its data phase
+   * - ``select``
+     - AND2 of the two
+     - word 10 is read
+
+A cluster holds one OR2, so each of the seven ORs takes what the clusters
+offer: an OR2, an AO21 with A1 and A2 on the data (``d & d | s``), an AO32
+with A1 to A3 on the data and B1 and B2 on the select, or a NOR2 and an
+inverter. Tying the spare inputs to the OR's own nets leaves the
+clusters' tie-high cells unused, and so adds no net. The change takes 14
+cells, six for the select and eight for the ORs, and no flip-flop.
+
+Spares
+~~~~~~
+
+The read logic and the ``ahb_hrdata`` port buffers sit at the south edge
+next to the register file's fence, and ``data_addr`` and ``data_read`` in
+the fence. The three nearest clusters serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Place
+     - Serves
+   * - 108, in the fence
+     - 217.0 to 219.8 um, 7.0 um
+     - ``select_54``, ``select_20``, ``select_31``, ``select_zeros``,
+       ``select_ones``, beside the address registers
+   * - 107, in the fence
+     - 206.3 to 209.1 um, 7.0 um
+     - ``select``, and the ORs of bits 30 (OR2), 25 (AO21), 22 (AO32) and
+       17 (NOR2 and inverter)
+   * - 006, west of the fence
+     - 195.4 to 198.3 um, 10.0 um
+     - the ORs of bits 26 (OR2), 8 (AO21) and 0 (AO32)
+
+The select's final AND2 sits in cluster 107, between the two groups of
+ORs, so that no used spare lies far from a cell that it joins. The
+longest connection of a used spare, from the AO32 of cluster 107 to the
+OR2 of cluster 006 on the select net, spans 11.9 um between cell centres,
+against the limit of 20 um. ``eco/id_register.map.csv`` gives each pin:
+the gate, its function, the spare, the pin, the net that it joins and the
+net that it leaves. It also gives the seven port buffers' inputs, which
+leave the read-data nets for the ORs' outputs.
+
+Edit and route
+~~~~~~~~~~~~~~
+
+The change is made on the rebuilt release database, once both levels'
+fingerprints, cells and GDS layers, match the committed ones
+(``eco/*.base.txt``). ``flow/eco/edit.tcl`` checks every pin of the map
+against the database, clears dont-touch on exactly the 14 spares, their
+three tie-low nets and the seven port buffers, moves each pin onto its
+net, removes the wires of the 31 nets whose pins change, and sets
+dont-touch again. It moves, adds, removes and resizes no cell. The 31
+nets are the 28 nets of the map (7 address and read-enable nets, 6 nets of
+the select, the 7 cut read-data nets and the ORs' 8 new nets)
+and the three tie-low nets that the used pins leave, which must be routed
+again because their stubs would otherwise still land on the untied pins.
+
+``flow/eco/route.tcl`` routes the 31 nets alone in a scratch database read
+from the edited DEF. Every other wire is held as special wiring, so the
+router cannot move it. The wires of the clock nets' non-default rule are
+widened by the spacing that the rule adds, and the changed nets are routed
+under that rule, because special wiring is otherwise spaced by the layer's
+own rule. The new routes are kept to M2 and M3, with M1 to reach the
+pins, and the route must end with no violation on them.
+``scripts/splice_routes.py`` puts the 31 routes back into the edited DEF,
+without the rule, and stops if a net's pins differ or a route leaves the
+allowed layers. ``flow/eco/finish.tcl`` checks placement, wiring and the
+router's rules, checks that no new wire lies within a clock rule's spacing
+(``flow/eco/rule_spacing.tcl``), and writes the database, DEF, netlist,
+parasitics and timing reports.
+
+Masks
+~~~~~
+
+The grid lies on M1, M2 and M5 to M7 (and M8 and M9 from the grid's
+ECO stage), and every cell pin and rail lies on M1, so M1 and its vias
+change with any change. The old routes of five of the changed nets used
+M4, so M4 and V3 change too, by the removal of those wires. M5 to M9 and
+V4 to V8 keep release 1.4's masks, and the sign-off configuration holds
+them. ``make`` lists the changed masks from the GDS digests
+(``build/eco/masks.txt``) and stops if a layer other than a routing layer
+or a via changed.
+
+Sign-off
+~~~~~~~~
+
+The change has its own configuration, ``signoff/mattagami_fbc_eco.toml``,
+which includes the top's limits unchanged and names the patched RTL and
+testbench (``designs/mattagami_fbc_eco.json``), the patched RTL's
+synthesis as ``files.synth``, and the scan chains as inserted, as the
+release does. Its ``[frozen]`` table starts from the rebuilt release
+layout and keeps the base layers, placement, clock tree, pins, pin order
+and outline, and the layers M5 to M9 and V4 to V8. Its own goals hold the
+cells added, removed, moved and resized at 0 and the nets rerouted at 31.
+``make signoff`` builds release 1.4 and signs off the slice and the top,
+then builds the change, signs it off, times the change's top flat with the
+released slices in both modes, and runs the project's checks on it: the
+floorplan check with the map, the cell mix and hold buffers, the clocks,
+the scan shift through the 30 chains, and the cell fingerprint.
 
 Budgets
 -------

@@ -109,6 +109,15 @@ their lanes (``+lanes=4``), and a run fails when the slice was built with
 other lanes. ``tests/run_bench.sh sim slice`` runs them at four lanes in
 the simulator, and ``make lanes-check`` runs two lanes.
 
+The ``ID`` word of release 1.4.1 is checked by ``eco/id_register.tb.patch``,
+which make applies to a copy of the testbench with the RTL patch
+(``build/eco/src``). It changes only the two expectations that word 10
+breaks: ``registers`` expects 0x4642_0101 there after reset, writes zero
+and then ones to it and reads it back after each, reads it again after the
+writes to every unmapped word, and still expects 0 from 0x2C to 0xFC. CI
+runs the change's lock, design and bench checks on that copy, and the
+change's sign-off runs every check of the top on it.
+
 Results
 -------
 
@@ -145,6 +154,10 @@ Results
    * - Slice testbench, two lanes
      - pass, every case
      - ``make lanes-check``
+   * - Top testbench with the ``ID`` patch, on the patched RTL
+     - pass, 12 runs; the patched testbench fails on the released RTL and on
+       three faulty patches (runs/eco_1_4_1.rst)
+     - sign-off of run e8, and CI
 
 The checks added for design review rows R15, R18 and R19 were seen to
 fail on altered copies of the RTL, kept outside the project. The register
