@@ -104,8 +104,8 @@ mutants) at both levels, the lock, design and testbench checks of release
 routing at both levels with a gate on its reports, the floorplan and scan
 check with the spare checks, the early sign-off of each placed level, and
 the equivalence check of each final netlist against the RTL. On this
-machine, a run from a clean clone of commit 40c7db3 (release 1.4 with its
-records) with an empty HOME took 14 minutes 53 seconds (2026-12-25).
+machine, a run from a clean clone of commit d8ef82c (release 1.4.1 with its
+records) with an empty HOME took 13 minutes 21 seconds (2026-12-25).
 
 | Command | What it does |
 |---|---|
