@@ -140,8 +140,7 @@ Top-level ports
      - out
      - 1
      - ``hclk``
-     - 1, except for the wait states of a transfer that arrives in the
-       first two ``hclk`` cycles after ``hresetn`` rises
+     - 1, except for the wait states after an ``hclk`` reset (see Resets)
    * - ``ahb_hresp``
      - out
      - 1
@@ -251,8 +250,9 @@ Slice ports
      - 4, 4
      - scan chains
 
-Configuration inputs hold still while a frame is in the slice. The spine
-sends ``pix_sof`` on the first beat of every frame.
+Configuration inputs are taken with a frame's first beat and hold still
+until its last code has left the slice. The spine sends ``pix_sof`` on the
+first beat of every frame.
 
 Registers
 ---------
@@ -261,7 +261,7 @@ The register file is an AHB-Lite slave without wait states, except after
 an ``hclk`` reset (see Resets). Every
 access is taken as a 32-bit access to the word at ``HADDR[7:2]``. Unmapped
 words (0x2C to 0xFC, and 0x28 before release 1.4.1) read 0 and ignore
-writes.
+writes. Bits outside the fields read 0 and ignore writes.
 
 ``ID`` is a constant and ignores writes. Software can read it to tell the
 part and its revisions apart: the base-layer revision counts releases with
@@ -300,7 +300,7 @@ Release 1.4 reads 0 at 0x28, as an unmapped word.
      - ``FRAME_BASE``
      - RW, configuration
      - 0
-     - ``[31:5]`` base address; ``[4:0]`` read 0
+     - ``[31:5]`` base address
    * - 0x14
      - ``WEIGHTS``
      - RW, configuration
@@ -311,7 +311,9 @@ Release 1.4 reads 0 at 0x28, as an unmapped word.
      - RO
      - 0
      - ``[0]`` ``IDLE``, ``[1]`` ``ENABLED`` (the core's echo), ``[2]``
-       ``CFG_VALID``
+       ``CFG_VALID``. ``CFG_VALID`` is 0 only from a core reset until the
+       configuration has been sent again, and for up to six ``hclk`` cycles
+       after ``hresetn`` rises.
    * - 0x1C
      - ``IRQ_STATUS``
      - RW1C
@@ -361,34 +363,36 @@ rising ``hclk`` edges while ``hresetn`` is low, with both clocks running.
      - ``pix*_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
        ``m_axi_bready`` fall as the pin falls. Frames in flight, stored
        tiles and open bursts are dropped, and the fabric's port must reset
-       with the block. The core's configuration becomes invalid, so
-       ``STATUS.CFG_VALID`` reads 0 until the register file has sent the
-       configuration again, which it does without software. No frame
-       starts until then. ``FRAME_COUNT`` restarts from 0. Registers on
-       ``hclk`` keep their values, and no interrupt is raised by the reset.
+       with the block. The core's configuration becomes invalid until the
+       register file has sent it again, which it does without software,
+       and no frame starts until then. ``FRAME_COUNT`` restarts from 0.
+       Registers on ``hclk`` keep their values, and no interrupt is raised
+       by the reset. An event less than three ``hclk`` periods before
+       ``core_rst_n`` falls, or, with ``hclk`` slower than 2.5 ns, less
+       than two ``hclk`` periods after it rises, may not set its
+       ``IRQ_STATUS`` bit.
    * - ``hresetn`` alone
      - Every register returns to its reset value, so ``ENABLE`` is 0.
        ``FRAME_COUNT`` is kept by the core and still counts the frames
-       since the last core reset. The
-       core acts as if ``ENABLE`` had fallen: frames already started
-       complete and are written, and no new frame starts. The register
-       file then sends its reset configuration to the core once the core
-       is drained. ``STATUS.IDLE`` reads 0 until the core's echo and quiet
-       level have crossed back.
+       since the last core reset. It reads 0 for up to eight ``hclk``
+       cycles after ``hresetn`` rises. The core acts as if ``ENABLE`` had
+       fallen: frames already started complete and are written, and no new
+       frame starts. The register file then sends its reset configuration
+       to the core once the core is drained. ``STATUS.IDLE`` reads 0 until
+       the core's echo and quiet level have crossed back.
    * - Both together
      - The block starts from its reset state. Program the configuration
        and set ``ENABLE`` as in normal operation.
 
-An AHB transfer whose address phase falls in the first two ``hclk`` cycles
-after ``hresetn`` rises is held, because the register file is still in
-reset. Its data phase is extended with ``HREADYOUT`` at 0 until the third
-``hclk`` edge after ``hresetn`` rises, two wait states at most, and then
-completes as usual. ``HREADYOUT`` is 1 while ``hresetn`` is low and at all
+An AHB transfer that arrives before the register file leaves reset is
+held. Counting rising ``hclk`` edges from the first after ``hresetn`` rises,
+a transfer sampled at edge 1 or 2 sees ``HREADYOUT`` 0 up to edge 3 and
+completes at edge 4. ``HREADYOUT`` is 1 while ``hresetn`` is low and at all
 other times. A held transfer that ``hresetn`` cuts is dropped, as AHB-Lite
 drops every transfer in flight at a reset, and the master must drive
-``HTRANS`` IDLE while ``hresetn`` is low. A pixel beat offered in the first two ``core_clk`` cycles
-after ``core_rst_n`` rises sees ``tready`` at 0 and waits, so no beat is
-lost.
+``HTRANS`` IDLE while ``hresetn`` is low. A pixel beat offered in the first
+two ``core_clk`` cycles after ``core_rst_n`` rises sees ``tready`` at 0 and
+waits, so no beat is lost.
 
 Requests that meet
 ------------------

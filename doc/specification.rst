@@ -368,8 +368,9 @@ whatever ``ENABLE`` does, and then waits for the next frame start. A frame
 is unfinished from its start until its frame-done event. While a stream
 waits for a frame start, a beat without ``tuser`` is taken and dropped and
 counts as a framing error of that stripe. Inside a frame a beat with
-``tuser`` is coded as data and counts as a framing error, and the slice
-counts a ``tlast`` that does not match the configured width as one.
+``tuser`` is coded as data and counts as a framing error. Each is counted
+when the spine drops the beat or passes it to the slice. The slice counts a
+``tlast`` that does not match the configured width as a framing error too.
 
 Burst buffer
 ~~~~~~~~~~~~
@@ -430,6 +431,9 @@ Clocks, resets and modes
      - 2.5 ns (400 MHz), asynchronous to ``core_clk``
      - AHB-Lite register file
 
+Either clock can run at a longer period than its rated one, provided the
+``hclk`` period stays below six ``core_clk`` periods.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` and ``test_mode`` are 1, and each scan chain holds registers of
 one clock and one edge only. Uncertainty is 27 ps for setup and 8 ps for
@@ -460,12 +464,8 @@ reset synchronizers are the only asynchronous-reset registers, and
 
 While a domain is in reset no port of it takes a transfer: ``pix*_tready``
 is 0, no AXI valid is raised, and an AHB transfer that arrives while the
-register file is still held by its synchronized reset, in the two ``hclk``
-cycles after ``hresetn`` rises, waits with ``HREADYOUT`` at 0 until the
-register file is out of reset. ``HREADYOUT`` itself is 1 for as long as
-``hresetn`` is low, also
-when the reset falls while such a transfer waits, because AHB-Lite asks that
-of every slave in reset.
+register file is still held by its synchronized reset waits with
+``HREADYOUT`` at 0 until the register file is out of reset.
 
 A slice registers its ``rst_n`` once more inside, so a beat in the first
 cycle after ``rst_n`` rises would be lost. The spine never sends a beat in
@@ -497,11 +497,12 @@ configuration is valid. An ``hclk`` reset alone acts on the core as
 
 Status crosses back through synchronizers that reset to busy. The core
 sends its enable as it sees it (the echo) and a quiet level (disabled,
-drained and configuration valid). ``STATUS.IDLE`` is 1 only when the echo
-matches the enable that the register file sends, no transfer is dirty or in
-flight, and the core is quiet, so a read after any ``ENABLE`` write or
-after an ``hclk`` reset never reports idle early. Events (frame done,
-framing errors, AXI errors) cross as Gray-coded counts.
+drained and configuration valid). The core is drained when every frame
+that it has started has had its frame-done event. ``STATUS.IDLE`` is 1 only
+when the echo matches the enable that the register file sends, no transfer
+is dirty or in flight, and the core is quiet, so a read after any ``ENABLE``
+write or after an ``hclk`` reset never reports idle early. Events (frame
+done, framing errors, AXI errors) cross as Gray-coded counts.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
