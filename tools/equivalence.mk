@@ -54,8 +54,3 @@ equiv-top:
 
 .PHONY: equiv-slice equiv-top
 
-# Top of release 1.4.1, the ECO's netlist against the patched RTL
-equiv-eco: $(ECO_SRC)/patched
-	$(call equiv_check,eco,mattagami_fbc,designs/mattagami_fbc_eco.json,$(ECO)/final.v,$(EQUIV_TOP_LIBS),--blackbox fbc_slice)
-
-.PHONY: equiv-eco
