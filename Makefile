@@ -102,7 +102,6 @@ slice_early: $(SLICE)/10_post_tree.odb
 
 # Top level, the project's own checks and the equivalence check
 include flow/top/top.mk
-include flow/eco/eco.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/paths.mk
@@ -110,9 +109,9 @@ include tools/equivalence.mk
 
 # Continuous integration: the README's test command
 CI_OUT = build/signoff/ci
-.PHONY: ci ci_model ci_function ci_eco_function ci_slice_flow ci_top_flow
+.PHONY: ci ci_model ci_function ci_slice_flow ci_top_flow
 
-ci: ci_model ci_function ci_eco_function ci_slice_flow ci_top_flow
+ci: ci_model ci_function ci_slice_flow ci_top_flow
 	@echo "ci: PASS"
 
 ci_model:
@@ -123,10 +122,6 @@ ci_model:
 ci_function:
 	signoff run -j $(THREADS) signoff/fbc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_slice.function
 	signoff run -j $(THREADS) signoff/mattagami_fbc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mattagami_fbc.function
-
-# The ECO's function checks on the patched copy of the RTL and testbench
-ci_eco_function: $(ECO_SRC)/patched
-	signoff run -j $(THREADS) signoff/mattagami_fbc_eco.toml --only lock,design,bench --out $(CI_OUT)/mattagami_fbc_eco.function
 
 ci_slice_flow: $(SLICE)/14_final.odb
 	python3 scripts/ci_gate.py --level fbc_slice --report $(SLICE)/14_final.rpt --logs $(SLICE)/*.log
@@ -142,8 +137,7 @@ ci_top_flow: $(TOP_BUILD)/finish.odb slice_views
 
 # Layout pictures: macros, cell density and pins, drawn by KLayout without a display. The large
 # pictures add the clock tree and a legend.
-pictures: runs/fbc_slice.png runs/mattagami_fbc.png runs/fbc_slice.large.png runs/mattagami_fbc.large.png \
-  runs/mattagami_fbc.eco.png
+pictures: runs/fbc_slice.png runs/mattagami_fbc.png runs/fbc_slice.large.png runs/mattagami_fbc.large.png
 
 LARGE_PICTURE = PICTURE_LONG_SIDE=1200 PICTURE_SHADES=8 PICTURE_CLOCK=1 PICTURE_LEGEND=1
 
@@ -153,19 +147,13 @@ runs/fbc_slice.png: $(SLICE)/final.def scripts/layout_picture.py scripts/check_f
 runs/fbc_slice.large.png: $(SLICE)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_BIN=1.08 $(LARGE_PICTURE) $(PYTHON_EXE) scripts/layout_picture.py
 
-# The top of release 1.4.1, with the spares that its ECO uses
-runs/mattagami_fbc.png: $(ECO)/final.def $(ECO_MAP) scripts/layout_picture.py scripts/check_floorplan.py
+runs/mattagami_fbc.png: $(TOP)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=200 PICTURE_BIN=4 PICTURE_LEFS="$(SLICE)/fbc_slice.lef" \
-	  PICTURE_ECO_MAP=$(ECO_MAP) $(PYTHON_EXE) scripts/layout_picture.py
+	  $(PYTHON_EXE) scripts/layout_picture.py
 
-runs/mattagami_fbc.large.png: $(ECO)/final.def $(ECO_MAP) scripts/layout_picture.py scripts/check_floorplan.py
+runs/mattagami_fbc.large.png: $(TOP)/final.def scripts/layout_picture.py scripts/check_floorplan.py
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_BIN=2.16 PICTURE_LEFS="$(SLICE)/fbc_slice.lef" $(LARGE_PICTURE) \
-	  PICTURE_ECO_MAP=$(ECO_MAP) $(PYTHON_EXE) scripts/layout_picture.py
-
-# The ECO's corner of the register file: its clusters, the spares in use and the new wires
-runs/mattagami_fbc.eco.png: $(ECO)/final.def $(ECO_MAP) scripts/layout_picture.py scripts/check_floorplan.py
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LONG_SIDE=900 PICTURE_BIN=0.54 PICTURE_SHADES=8 \
-	  PICTURE_WINDOW="193 0 223 12" PICTURE_ECO_MAP=$(ECO_MAP) $(PYTHON_EXE) scripts/layout_picture.py
+	  $(PYTHON_EXE) scripts/layout_picture.py
 
 .PHONY: pictures
 
@@ -184,16 +172,11 @@ $(error signoff: a release is built at THREADS=$(RELEASE_THREADS), not $(THREADS
 endif
 endif
 
-# Release 1.4 is built and signed off first, then the ECO of release 1.4.1 starts from it.
 signoff: $(SLICE)/final.gds slice_views $(TOP_BUILD)/final.gds
 	@mkdir -p build/signoff && rm -f build/signoff/failed_steps
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/fbc_slice.toml --out build/signoff/fbc_slice || echo fbc_slice >> build/signoff/failed_steps
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mattagami_fbc.toml --out build/signoff/mattagami_fbc || echo mattagami_fbc >> build/signoff/failed_steps
 	$(MAKE) top_flat_timing || echo top_flat_timing >> build/signoff/failed_steps
 	$(MAKE) own-checks || echo own-checks >> build/signoff/failed_steps
-	$(MAKE) eco $(ECO)/synth.v $(ECO)/masks.txt || echo eco >> build/signoff/failed_steps
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/mattagami_fbc_eco.toml --out build/signoff/mattagami_fbc_eco || echo mattagami_fbc_eco >> build/signoff/failed_steps
-	$(MAKE) eco_flat_timing || echo eco_flat_timing >> build/signoff/failed_steps
-	$(MAKE) eco-own-checks || echo eco-own-checks >> build/signoff/failed_steps
 	@if [ -s build/signoff/failed_steps ]; then echo "sign-off steps: FAIL in" $$(cat build/signoff/failed_steps); exit 1; fi
 	@echo "sign-off steps: all passed"

@@ -2,8 +2,8 @@
 
 HANDOFF = build/handoff
 
-# The top that is handed off: release 1.4.1, the ECO on release 1.4
-HANDOFF_TOP = $(ECO)
+# The top that is handed off
+HANDOFF_TOP = $(TOP_BUILD)
 
 # Name a file that sign-off built by its full path
 # Make then takes it as it is and never looks at the rules that made it. Through those rules the
@@ -87,9 +87,6 @@ check_view = mkdir -p $(VIEW_CHECKS) && VIEW_KIND=$(1) VIEW_FILE=$< VIEW_CELL=$(
 # Collect a file into the hand-off folder, as a link where the file system allows
 handoff_file = mkdir -p $(dir $@) && { ln -f $< $@ 2>/dev/null || cp $< $@; }
 
-# The top's spare list marks the spares that the ECO uses
-SPARE_MAP_mattagami_fbc = --eco-map $(ECO_MAP)
-
 # The hand-off folder of one level (level, its build folder, the folder of its LEF and Liberty).
 # The kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
 define handoff_level
@@ -117,17 +114,6 @@ VIEW_CHECK_FILES += $(addprefix $(VIEW_CHECKS)/$(1), .lef.check _slow.lib.check 
 endef
 $(eval $(call handoff_level,fbc_slice,$(SLICE),$(call signed_off,$(SLICE))))
 $(eval $(call handoff_level,mattagami_fbc,$(HANDOFF_TOP),$(HANDOFF_TOP)))
-
-# The top's pins as in release 1.4: its LEF written again from release 1.4's database
-ifneq ($(HANDOFF_TOP),$(TOP_BUILD))
-$(TOP_BUILD)/mattagami_fbc.lef: $(TOP_BUILD)/finish.odb $(TOP_FLOW)/views.tcl
-	$(MAKE) --no-print-directory HANDOFF_TOP=$(TOP_BUILD) $@
-endif
-$(VIEW_CHECKS)/mattagami_fbc.lef_pins.check: $(TOP_BUILD)/mattagami_fbc.lef $(HANDOFF)/mattagami_fbc/mattagami_fbc.lef \
-  scripts/compare_lef_pins.py
-	mkdir -p $(VIEW_CHECKS) && python3 scripts/compare_lef_pins.py $(word 1,$^) $(word 2,$^) > $@.log; \
-	status=$$?; cat $@.log; test $$status -eq 0 && grep '^PASS' $@.log > $@
-VIEW_CHECK_FILES += $(VIEW_CHECKS)/mattagami_fbc.lef_pins.check
 
 handoff: $(HANDOFF_FILES) $(VIEW_CHECK_FILES) clock-reports abstract-vs-flat
 	@echo "handoff: views, read-back checks and clock reports of both levels in $(HANDOFF)"
