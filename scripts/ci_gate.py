@@ -30,6 +30,19 @@ def read_pending(path):
     return keys
 
 
+# Count the markers in the router's check; a clean check is an empty file
+def count_router_markers(path):
+    count = 0
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if line.startswith("violation type:"):
+                count += 1
+            elif line and not re.match(r"(srcs:|bbox = )", line):
+                raise ValueError("line %d is not part of a marker: %s" % (number, line[:80]))
+    return count
+
+
 def read_report(path):
     figures = {}
     with open(path) as handle:
@@ -46,7 +59,10 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--logs", nargs="+", default=[], help="stage logs, searched for SDC objects that matched nothing")
+    parser.add_argument("--drc", help="the router's check of the final layout; default STAGE.drc.rpt beside the report")
     arguments = parser.parse_args()
+    if arguments.drc is None:
+        arguments.drc = re.sub(r"\.rpt$", "", arguments.report) + ".drc.rpt"
 
     print("ci_gate: %s from %s" % (arguments.level, arguments.report))
     try:
@@ -68,6 +84,20 @@ def main():
             print("FAIL log %s is missing" % log)
             return 1
     figures["unmatched constraints"] = unmatched
+
+    # The report's count must be that of the final check, which is read here as well
+    try:
+        markers = count_router_markers(arguments.drc)
+    except FileNotFoundError:
+        print("FAIL router check %s is missing" % arguments.drc)
+        return 1
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        print("FAIL router check %s is unreadable: %s" % (arguments.drc, error))
+        return 1
+    print("router check %s: %d markers" % (arguments.drc, markers))
+    if "router violations" in figures and figures["router violations"] != markers:
+        print("FAIL router violations: %g in the report, %d in %s" % (figures["router violations"], markers, arguments.drc))
+        return 1
     try:
         pending = read_pending(arguments.pending)
     except FileNotFoundError:

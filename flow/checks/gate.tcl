@@ -89,12 +89,21 @@ proc count_unrouted {} {
 }
 
 # Count the router's markers in its report
+# A clean check leaves the report empty, so a missing report, or a line that is not part of
+# a marker, stops the stage rather than passing as no markers.
 proc count_router_markers {report} {
+    if {![file isfile $report] || ![file readable $report]} {
+        error "gate: router check $report is missing or unreadable"
+    }
     set count 0
     set file [open $report]
     while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
             incr count
+        } elseif {$line ne "" && ![regexp {^(srcs:|bbox = )} $line]} {
+            close $file
+            error "gate: unknown line in router check $report: $line"
         }
     }
     close $file

@@ -21,6 +21,9 @@ foreach y [lsort -integer [dict keys $row_specs]] {
     incr index
 }
 
+# Check the filled layout against the router's rules
+drt::check_drc -output_file $design_dir/14_final.drc.rpt
+
 # Write the layout before extraction, which drops the router's patches
 write_db $design_dir/final.odb
 write_def $design_dir/final.def
@@ -53,4 +56,4 @@ save_stage 14_final
 
 # Add the figures that CI holds the layout to
 source flow/checks/gate.tcl
-report_gate $design_dir/14_final.rpt $design_dir/12_detail_route.drc.rpt
+report_gate $design_dir/14_final.rpt $design_dir/14_final.drc.rpt

@@ -63,4 +63,4 @@ write_spef $::env(TOP_BUILD)/final.spef
 
 # Add the figures that CI holds the layout to
 source flow/checks/gate.tcl
-report_gate $report $::env(TOP_BUILD)/clock_eco.drc.rpt {u_slice0 MY u_slice1 R0 u_slice2 MY u_slice3 R0}
+report_gate $report $::env(TOP_BUILD)/finish.drc.rpt {u_slice0 MY u_slice1 R0 u_slice2 MY u_slice3 R0}
