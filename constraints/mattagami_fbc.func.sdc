@@ -64,17 +64,12 @@ set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # Resets
 # Both resets are asynchronous and each is synchronized in its own domain, so they
-# are bounded to the synchronizers without a hold check.
+# are bounded to the synchronizers without a hold check. No path from the ports runs
+# on past the synchronizers, because the stages' clear arcs are not timed and with
+# test_mode at 0 each bypass cell passes only its second stage.
 set reset_ports [get_ports {core_rst_n hresetn}]
 set_max_delay 900 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
-
-# With test_mode at 0 the resets reach registers and outputs only through their
-# synchronizers. The synthesized test-mode bypass keeps a redundant consensus term, so
-# the timer still sees paths from the ports past the synchronizers, which are false in
-# mission mode. The bound above stays on the synchronizers' own reset pins.
-set_false_path -from $reset_ports -to [concat [all_registers -data_pins] \
-    [get_ports {pix*_tready m_axi_awvalid m_axi_wvalid m_axi_bready}]]
 
 # HREADYOUT rises as hresetn falls, whatever the register file holds. By the release the
 # held-transfer flops have cleared, so the path carries no edge that the fabric samples.
