@@ -53,13 +53,13 @@ Changes from release 1.4
      - 31, 0
    * - top setup at SS / hold at SS and FF, sign-off (ps)
      - +67.8 / +23.0, +8.1
-     - E8_SLACK
+     - +67.8 / +23.0, +8.1
    * - flat setup at SS / hold at SS and FF (ps)
      - +43.5 / +23.3, +11.6
      - +43.5 / +23.3, +11.6
    * - power (mW)
      - 189.16
-     - E8_POWER
+     - 189.16
 
 runs/eco_1_4_1.rst records the change, its trials and the slack of the
 touched paths, and runs/release_1_4_1.rst compares the two releases.

@@ -905,9 +905,10 @@ and the finish stage. eco_1_4_1.rst gives the causes and fixes.
      - sign-off
      - 0
      - 0
-     - E8_GOALS
+     - met, 31 nets rerouted, no cell added, removed, moved or resized
      - release 1.4.1, ``make signoff`` from a clean clone of f1f47fe on
-       the rebuilt start t63: the same DEF as e7, E8_RESULT
+       the rebuilt start t63: the same DEF as e7, SIGNOFF PASS, flat timing
+       and own checks met, mattagami_fbc_eco.signoff.txt
 
 Runs s38, t63 and e8 are release 1.4.1. One ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean clone of commit f1f47fe built release
