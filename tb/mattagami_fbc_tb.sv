@@ -10,7 +10,7 @@ module mattagami_fbc_tb;
   localparam int MAX_EXPECT = 16384;
   localparam int MAX_INST = 1024;
   localparam int MAX_SEG = 1024;
-  localparam int MAX_AHB = 64;
+  localparam int MAX_AHB = 256;
 
   // Register word addresses
   localparam logic [5:0] REG_CTRL = 6'h00;
@@ -23,6 +23,10 @@ module mattagami_fbc_tb;
   localparam logic [5:0] REG_IRQ_STATUS = 6'h07;
   localparam logic [5:0] REG_IRQ_ENABLE = 6'h08;
   localparam logic [5:0] REG_FRAME_COUNT = 6'h09;
+  localparam logic [5:0] REG_ID = 6'h0A;
+
+  // Part code 4642, base-layer revision 2, metal revision 0
+  localparam logic [31:0] ID_VALUE = 32'h4642_0200;
 
   // AHB transfer types
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
@@ -44,6 +48,7 @@ module mattagami_fbc_tb;
   real core_drive = 0.225;
   real hclk_drive = 0.625;
   real hclk_phase = 0.0;
+  real hclk_delay = 0.0;
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
   logic core_rst_n = 1'b1;
@@ -273,10 +278,14 @@ module mattagami_fbc_tb;
     end
   end
 
+  // A delay set from outside stretches the next half cycle once
   initial begin
+    real stretch;
     #(hclk_phase);
     forever begin
-      #(hclk_period / 2.0);
+      stretch = hclk_delay;
+      hclk_delay = 0.0;
+      #(hclk_period / 2.0 + stretch);
       hclk = ~hclk;
     end
   end
@@ -659,6 +668,7 @@ module mattagami_fbc_tb;
   int first_done_cycle = -1;
   int last_done_cycle = -1;
   int done_since_reset = 0;
+  real last_axi_time = -1.0e9;
 
   // Previous samples for the stability checks
   logic prev_awvalid = 1'b0;
@@ -849,6 +859,10 @@ module mattagami_fbc_tb;
         w_total++;
         w_in_burst = wl ? 0 : w_in_burst + 1;
       end
+
+      // Time of the last handshake on any channel
+      if ((awv && m_axi_awready) || (wv && m_axi_wready) || (m_axi_bvalid && br))
+        last_axi_time = $realtime;
 
       // Response handshake
       if (m_axi_bvalid && br) begin
@@ -2105,7 +2119,7 @@ module mattagami_fbc_tb;
     for (int w = 0; w < 64; w++) begin
       if (w == REG_STATUS)
         continue;
-      expect_reg(w[5:0], (w < 10) ? reset_value[w] : 0, "reset value");
+      expect_reg(w[5:0], (w < 10) ? reset_value[w] : (w == REG_ID) ? ID_VALUE : 0, "reset value");
     end
     wait_idle("after reset", 500);
     expect_reg(REG_STATUS, 32'h5, "idle after reset");
@@ -2133,10 +2147,15 @@ module mattagami_fbc_tb;
     reg_write(REG_STATUS, 32'hFFFFFFFF);
     reg_write(REG_FRAME_COUNT, 32'hFFFFFFFF);
     reg_write(REG_IRQ_STATUS, 32'hFFFFFFFF);
+    reg_write(REG_ID, 32'h0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write of zero");
+    reg_write(REG_ID, 32'hFFFFFFFF);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write of ones");
     for (int w = 10; w < 64; w++)
       reg_write(w[5:0], 32'hFFFFFFFF);
-    for (int w = 10; w < 64; w++)
+    for (int w = 11; w < 64; w++)
       expect_reg(w[5:0], 32'd0, "unmapped word");
+    expect_reg(REG_ID, ID_VALUE, "after unmapped writes");
     for (int w = 0; w < 6; w++)
       expect_reg(w[5:0], 32'd0, "after unmapped writes");
     expect_reg(REG_IRQ_ENABLE, 32'd0, "after unmapped writes");
@@ -2752,6 +2771,384 @@ module mattagami_fbc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS.IDLE around short ENABLE pulses, configuration transfers and core resets
+  // ---------------------------------------------------------------------------
+
+  int line_frame = -1;
+  int waiting_inst = -1;
+
+  // The first line of frame 0 as a frame of its own (HEIGHT 0). The slices never see HEIGHT, so
+  // the line's codes are those of the case.
+  task automatic add_line_frame();
+    int f;
+    int k;
+    int tile_bits;
+    logic [1023:0] tile;
+    logic [139:0] word;
+    logic [31:0] address;
+
+    f = frames;
+    line_frame = f;
+    if (frame_tiles(0) != 1 || frame_tile_bytes(0) != 128)
+      fail("line frame: frame 0 of the case must have one 128-byte tile a line");
+    for (int field = 0; field < 6; field++)
+      cfg_words[6 * f + field] = cfg_words[field];
+    cfg_words[6 * f + 2] = 32'd0;
+    exp_first[f] = exp_total;
+    exp_count[f] = 0;
+    frame_bursts[f] = 4;
+    for (int s = 0; s < 4; s++) begin
+      frame_begin[s][f] = frame_first[s][0];
+      frame_first[s][f] = frame_first[s][0];
+      frame_end[s][f] = frame_first[s][0] + 16;
+      if (!beat_word(s, frame_first[s][f] + 15)[128])
+        fail($sformatf("line frame: beat 15 of stream %0d has no tlast", s));
+
+      // Join the tile from the line's 16 group codes
+      tile = '0;
+      tile_bits = 0;
+      for (int g = 0; g < 16; g++) begin
+        word = code_word(s, g);
+        tile = tile | ({896'd0, word[127:0]} << tile_bits);
+        tile_bits = tile_bits + int'(word[135:128]);
+      end
+      address = cfg_field(f, 3) + 128 * s;
+      for (int b = 0; b < 4; b++) begin
+        k = exp_total;
+        exp_addr[k] = address + 32 * b;
+        exp_data[k] = tile[256 * b +: 256];
+        exp_stripe[k] = s;
+        exp_line[k] = 0;
+        exp_tile[k] = 0;
+        exp_beat[k] = b;
+        exp_tile_beats[k] = 4;
+        exp_lookup[lookup_key(f, exp_addr[k])] = k;
+        exp_total++;
+        exp_count[f]++;
+      end
+    end
+    note($sformatf("line frame: 16 beats a stream, %0d writes", exp_count[f]));
+  endtask
+
+  // Value of a configuration word as the line frame programs it
+  function automatic logic [31:0] line_config(input logic [5:0] addr);
+    return cfg_field(line_frame, int'(addr) - 1) + ((addr == REG_FRAME_BASE) ? base_offset : 32'd0);
+  endfunction
+
+  // Shift hclk against core_clk by a random part of a core_clk period, stretching one half cycle
+  task automatic shift_phase();
+    @(posedge hclk);
+    hclk_delay = core_period * ctl_random(1000) / 1000.0;
+    hclk_wait(3);
+  endtask
+
+  task automatic set_core_period(input real period);
+    @(posedge core_clk);
+    core_period = period;
+    core_drive = period / 4.0;
+    note($sformatf("core_clk period %0.3f ns, hclk %0.3f ns", core_period, hclk_period));
+  endtask
+
+  function automatic void add_status_reads(input int count);
+    for (int r = 0; r < count; r++)
+      ahb_add(1'b0, REG_STATUS, 32'd0, HTRANS_NONSEQ, 1'b1);
+  endfunction
+
+  // Check the STATUS reads of the last sequence. Reads after transfer enable_on and before transfer
+  // enable_off see ENABLE at 1. No read may show IDLE while instance k has started and is not
+  // done, and once IDLE is read after ENABLE fell it must stay 1.
+  task automatic check_status_reads(input int k, input int enable_on, input int enable_off,
+                                    input string where, output real first_idle);
+    logic [31:0] value;
+    real when;
+    bit started;
+    first_idle = -1.0;
+    for (int r = 0; r < ahb_count; r++) begin
+      if (ahb_op_write[r] || ahb_op_addr[r] != REG_STATUS)
+        continue;
+      value = ahb_op_rdata[r];
+      when = ahb_op_time[r];
+      if (value[31:3] != 0 || (value[0] && (value[1] || !value[2])))
+        fail($sformatf("%s: STATUS %h at %0.3f ns", where, value, when));
+      if (!value[0]) begin
+        if (first_idle >= 0.0)
+          fail($sformatf("%s: STATUS.IDLE read 1 at %0.3f ns and 0 again at %0.3f ns", where, first_idle,
+                         when));
+        continue;
+      end
+      if (r > enable_on && r < enable_off)
+        fail($sformatf("%s: STATUS %h at %0.3f ns, idle while ENABLE is 1 (read %0d after the write of 1)",
+                       where, value, when, r - enable_on));
+      started = k >= 0 && inst_state[k] != ABORTED && inst_start_time[k] >= 0.0 && inst_start_time[k] < when;
+      if (started && !(inst_done_time[k] >= 0.0 && inst_done_time[k] < when))
+        fail($sformatf("%s: STATUS.IDLE read 1 at %0.3f ns, the frame started at %0.3f ns and was done at %0.3f ns",
+                       where, when, inst_start_time[k], inst_done_time[k]));
+      if (r > enable_off && first_idle < 0.0)
+        first_idle = when;
+    end
+  endtask
+
+  // After the first idle read, nothing may move on AXI and no frame may start
+  task automatic check_quiet_after(input int k, input int enable_off, input real first_idle, input string where);
+    core_wait(300);
+    if (first_idle < 0.0) begin
+      fail($sformatf("%s: STATUS.IDLE not read as 1 in %0d cycles after ENABLE fell", where,
+                     ahb_count - enable_off - 1));
+      return;
+    end
+    if (last_axi_time >= first_idle)
+      fail($sformatf("%s: AXI handshake at %0.3f ns after STATUS.IDLE was read as 1 at %0.3f ns", where,
+                     last_axi_time, first_idle));
+    if (inst_start_time[k] >= first_idle)
+      fail($sformatf("%s: frame started at %0.3f ns after STATUS.IDLE was read as 1 at %0.3f ns", where,
+                     inst_start_time[k], first_idle));
+    check_in_step(k, where);
+  endtask
+
+  // A line frame waiting in the register slices: the one held back last time, or a new one
+  task automatic offer_line_frame(output int k, input string where);
+    if (waiting_inst >= 0 && inst_state[waiting_inst] == OPEN && streams_started(waiting_inst) == 0)
+      k = waiting_inst;
+    else
+      k = open_frame(line_frame);
+    waiting_inst = k;
+    core_wait(40);
+    for (int s = 0; s < 4; s++)
+      if (inst_taken[k][s] != 2)
+        fail($sformatf("%s: stream %0d took %0d beats of the waiting frame, its register slice holds 2", where, s,
+                       inst_taken[k][s]));
+  endtask
+
+  // An ENABLE pulse: CTRL = 1 and, gap cycles later, CTRL = 0, optionally behind a configuration
+  // write, with STATUS read in every cycle after
+  task automatic enable_pulse(input bit behind_write, input int gap, input int reads, input string where,
+                              output bit taken);
+    int k;
+    int enable_on;
+    int enable_off;
+    real first_idle;
+
+    // Idle with the line frame's configuration and a frame waiting
+    program_config(line_frame);
+    wait_idle(where, 500);
+    expect_reg(REG_STATUS, 32'h5, where);
+    offer_line_frame(k, where);
+    shift_phase();
+
+    // Pulse and reads as one run of back-to-back transfers
+    ahb_clear();
+    if (behind_write)
+      ahb_add(1'b1, REG_WEIGHTS, line_config(REG_WEIGHTS), HTRANS_NONSEQ, 1'b1);
+    enable_on = ahb_count;
+    ahb_add(1'b1, REG_CTRL, 32'd1, HTRANS_NONSEQ, 1'b1);
+    add_status_reads(gap);
+    enable_off = ahb_count;
+    ahb_add(1'b1, REG_CTRL, 32'd0, HTRANS_NONSEQ, 1'b1);
+    add_status_reads(reads);
+    ahb_run();
+    if (behind_write)
+      last_config_write = ahb_op_time[0];
+    ctrl_value = 32'd0;
+
+    check_status_reads(k, enable_on, enable_off, where, first_idle);
+    check_quiet_after(k, enable_off, first_idle, where);
+    taken = streams_started(k) == 4;
+    if (taken)
+      waiting_inst = -1;
+    if (first_idle >= 0.0)
+      note($sformatf("%s: frame %s, STATUS.IDLE first read %0.1f ns after the write of 0", where,
+                     taken ? "taken" : "held back", first_idle - ahb_op_time[enable_off]));
+  endtask
+
+  // A configuration write with ENABLE at 0, then CTRL = 1 gap cycles later while it is in flight
+  task automatic enable_behind_transfer(input logic [5:0] addr, input int gap, input string where);
+    int enable_on;
+    real first_idle;
+    shift_phase();
+    ahb_clear();
+    ahb_add(1'b1, addr, line_config(addr), HTRANS_NONSEQ, 1'b1);
+    add_status_reads(gap);
+    enable_on = ahb_count;
+    ahb_add(1'b1, REG_CTRL, 32'd1, HTRANS_NONSEQ, 1'b1);
+    add_status_reads(48);
+    ahb_run();
+    last_config_write = ahb_op_time[0];
+    ctrl_value = 32'd1;
+    check_status_reads(-1, enable_on, ahb_count, where, first_idle);
+    wait_enabled(where, 100);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle(where, 500);
+  endtask
+
+  // A reload with ENABLE at 1 and echoed: one write, or two written gap cycles apart
+  task automatic reload_enabled(input logic [5:0] first, input logic [5:0] second, input int gap,
+                                input string where);
+    real first_idle;
+    wait_enabled(where, 100);
+    shift_phase();
+    ahb_clear();
+    ahb_add(1'b1, first, line_config(first), HTRANS_NONSEQ, 1'b1);
+    if (gap >= 0) begin
+      add_status_reads(gap);
+      ahb_add(1'b1, second, line_config(second), HTRANS_NONSEQ, 1'b1);
+    end
+    add_status_reads(48);
+    ahb_run();
+    last_config_write = ahb_op_time[0];
+    check_status_reads(-1, -1, ahb_count, where, first_idle);
+  endtask
+
+  // ENABLE written 1 just before a core reset and 0 during it: the core leaves reset disabled,
+  // so the frame offered from the first cycle after the reset must wait
+  task automatic enable_into_core_reset(input int delay, input string where);
+    int k;
+    real write_time;
+    real release_time;
+    logic [31:0] value;
+
+    program_config(line_frame);
+    wait_idle(where, 500);
+    offer_line_frame(k, where);
+    shift_phase();
+    reg_write(REG_CTRL, 32'd1);
+    core_wait(delay);
+    fork
+      core_reset_pulse(32, line_frame, line_frame);
+      begin
+        wait (core_rst_n === 1'b0);
+        hclk_wait(1 + ctl_random(3));
+        reg_write(REG_CTRL, 32'd0);
+        write_time = $realtime;
+      end
+    join
+    release_time = last_core_reset;
+    if (write_time >= release_time)
+      fail($sformatf("%s: CTRL = 0 written at %0.3f ns, after core_rst_n rose at %0.3f ns", where, write_time,
+                     release_time));
+
+    // The configuration is sent again, then the block is idle with the frame still waiting
+    k = inst_count - 1;
+    waiting_inst = k;
+    wait_idle(where, 2000);
+    core_wait(300);
+    read_status(value, where);
+    if (!value[0])
+      fail($sformatf("%s: STATUS %h no longer idle", where, value));
+    if (streams_started(k) != 0)
+      fail($sformatf("%s: frame started at %0.3f ns, after a core reset released at %0.3f ns with ENABLE written 0",
+                     where, inst_start_time[k], release_time));
+    note($sformatf("%s: frame %s after the core reset", where, (streams_started(k) == 0) ? "held back" : "taken"));
+  endtask
+
+  task automatic test_idle();
+    int k;
+    int group;
+    int gap;
+    int taken_count [0:2];
+    int held_count [0:2];
+    bit taken;
+    logic [5:0] config_word;
+    string where;
+
+    aw_ready_percent = 90;
+    w_ready_percent = 90;
+    b_latency_max = 4;
+    for (int i = 0; i < 3; i++) begin
+      taken_count[i] = 0;
+      held_count[i] = 0;
+    end
+    add_line_frame();
+    base_offset = 32'h1A000000 - cfg_field(line_frame, 3);
+    wait_idle("after reset", 500);
+
+    // Pulses at rated clocks, then behind a configuration write with ENABLE falling near the end
+    // of its transfer, then with core_clk slower than hclk, where the echo and the quiet level can
+    // cross in separate samples. A single call site keeps the code that Verilator inlines small.
+    for (int t = 0; t < 151; t++) begin
+      group = (t < 48) ? 0 : (t < 103) ? 1 : 2;
+      gap = (group == 1) ? (t - 48) % 11 : 0;
+      if (t == 103)
+        set_core_period(3.0);
+      case (group)
+        0: where = $sformatf("pulse %0d", t);
+        1: where = $sformatf("pulse behind a write, gap %0d, round %0d", gap, (t - 48) / 11);
+        default: where = $sformatf("pulse %0d at core_clk 3.0 ns", t - 103);
+      endcase
+      enable_pulse(group == 1, gap, (group == 2) ? 200 : 96, where, taken);
+      if (taken)
+        taken_count[group]++;
+      else
+        held_count[group]++;
+    end
+    set_core_period(0.9);
+    note($sformatf("frames taken on %0d of 48 pulses, %0d of 55 behind a write, %0d of 48 at core_clk 3.0 ns",
+                   taken_count[0], taken_count[1], taken_count[2]));
+    if (taken_count[0] == 0 || taken_count[2] == 0)
+      fail("no frame taken on a short pulse");
+    if (taken_count[1] == 0 || held_count[1] == 0)
+      fail($sformatf("pulses behind a write never saw the frame both taken and held back (%0d, %0d)",
+                     taken_count[1], held_count[1]));
+
+    // A frame left waiting goes out now
+    if (waiting_inst >= 0) begin
+      enable_core();
+      wait_instance(waiting_inst, 20000);
+      waiting_inst = -1;
+      reg_write(REG_CTRL, 32'd0);
+      wait_idle("after the pulses", 500);
+    end
+
+    // ENABLE set while a transfer is in flight
+    for (int round = 0; round < 6; round++) begin
+      for (int gap = 0; gap < 8; gap++) begin
+        config_word = REG_RATE + 6'((round + gap) % 5);
+        where = $sformatf("ENABLE %0d cycles behind a write of word 0x%02h, round %0d", gap,
+                          {config_word, 2'b00}, round);
+        enable_behind_transfer(config_word, gap, where);
+      end
+      note($sformatf("ENABLE behind a transfer, round %0d of 6 done", round + 1));
+    end
+
+    // Reloads with ENABLE at 1
+    enable_core();
+    for (int round = 0; round < 6; round++) begin
+      for (int gap = -1; gap < 8; gap++) begin
+        config_word = REG_RATE + 6'((round + gap + 5) % 5);
+        if (gap < 0)
+          where = $sformatf("reload of word 0x%02h with ENABLE at 1, round %0d", {config_word, 2'b00}, round);
+        else
+          where = $sformatf("reload of word 0x%02h with ENABLE at 1, WEIGHTS %0d cycles later, round %0d",
+                            {config_word, 2'b00}, gap, round);
+        reload_enabled(config_word, REG_WEIGHTS, gap, where);
+      end
+      note($sformatf("reloads with ENABLE at 1, round %0d of 6 done", round + 1));
+    end
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("after the reloads", 500);
+
+    // ENABLE set just before a core reset and cleared during it
+    for (int t = 0; t < 16; t++)
+      enable_into_core_reset(t % 8, $sformatf("ENABLE into a core reset %0d core cycles later, try %0d", t % 8,
+                                              t));
+
+    // The waiting frame, then the case in order at its own base
+    enable_core();
+    wait_instance(waiting_inst, 20000);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("before the case frames", 500);
+    base_offset = 32'd0;
+    program_config(0);
+    enable_core();
+    for (int f = 0; f < frames; f++)
+      k = open_frame(f);
+    wait_all(100000);
+    reg_write(REG_CTRL, 32'd0);
+    wait_idle("end of idle", 500);
+    final_irq_check("end of idle");
+    check_memory(1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -2805,6 +3202,7 @@ module mattagami_fbc_tb;
       "resets": begin case_name = "small"; watchdog_ns = 10000.0; end
       "sweep": begin case_name = "small"; watchdog_ns = 80000.0; end
       "frame_start": begin case_name = "small"; watchdog_ns = 80000.0; end
+      "idle": begin case_name = "small"; watchdog_ns = 700000.0; end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2831,6 +3229,7 @@ module mattagami_fbc_tb;
       "resets": test_resets();
       "sweep": test_sweep();
       "frame_start": test_frame_start();
+      "idle": test_idle();
       default: ;
     endcase
     note($sformatf("%0d stream beats taken, %0d W beats, %0d bursts", total_taken[0] + total_taken[1] +

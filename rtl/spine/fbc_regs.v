@@ -42,6 +42,7 @@ module fbc_regs (
   localparam ADDR_IRQ_STATUS  = 6'h07;
   localparam ADDR_IRQ_ENABLE  = 6'h08;
   localparam ADDR_FRAME_COUNT = 6'h09;
+  localparam ADDR_ID          = 6'h0A;
 
   // Signals of the core side
   reg         core_ack;
@@ -184,6 +185,8 @@ module fbc_regs (
   wire dirty_next = write_config | resend | (dirty & ~send);
   wire request_next = send | (request & ~ack_sync);
   wire ctrl_enable_next = write_ctrl ? ahb_hwdata[0] : ctrl_enable;
+  wire enable_target = ctrl_enable_next & ~dirty_next & ~request_next & ~ack_sync;
+  wire enable_echoed = (echo_sync == enable_level) | ~alive_sync;
 
   fbc_clock_gate u_shadow_gate (
     .clk       (hclk),
@@ -196,6 +199,9 @@ module fbc_regs (
     shadow <= {reg_rate, reg_stripe, reg_height, reg_base, reg_weights};
 
   // The core is sent ENABLE only while no configuration is dirty or in flight
+  // Hold a sent level until the core echoes it, so that the core sees every level however
+  // short, and STATUS.IDLE can wait for the echo of the last one. A core in reset echoes
+  // nothing and takes the level afresh when it leaves reset, so the hold is released then.
   always @(posedge hclk) begin
     if (!hrst_n) begin
       ctrl_enable  <= 1'b0;
@@ -206,7 +212,8 @@ module fbc_regs (
       ctrl_enable  <= ctrl_enable_next;
       dirty        <= dirty_next;
       request      <= request_next;
-      enable_level <= ctrl_enable_next & ~dirty_next & ~request_next & ~ack_sync;
+      if (enable_echoed)
+        enable_level <= enable_target;
     end
   end
 
@@ -307,7 +314,7 @@ module fbc_regs (
 
   // Read data
   // Idle needs ENABLE low as well, because the echo and quiet bits cross in separate samples
-  wire status_idle = ~enable_level & ~echo_sync & ~dirty & ~in_flight & quiet_sync;
+  wire status_idle = ~ctrl_enable & ~enable_level & ~echo_sync & ~dirty & ~in_flight & quiet_sync;
   reg [31:0] read_data;
 
   always @(*) begin
@@ -324,6 +331,7 @@ module fbc_regs (
         ADDR_IRQ_STATUS:  read_data = {26'd0, irq_status};
         ADDR_IRQ_ENABLE:  read_data = {26'd0, irq_enable};
         ADDR_FRAME_COUNT: read_data = {24'd0, frame_count};
+        ADDR_ID:          read_data = 32'h4642_0200;
         default:          read_data = 32'd0;
       endcase
     end
