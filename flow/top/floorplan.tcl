@@ -273,7 +273,10 @@ proc add_enclosed {members} {
 }
 
 # Keep each slice's spine port registers in the lane beside its pins, so that only
-# the short hop across the boundary is a half-cycle path
+# the short hop across the boundary is a half-cycle path. The lane takes its unnamed
+# gates too, such as the inverters between its falling- and rising-edge registers.
+# Left outside, they were placed in the lane beside a burst buffer, where no spare
+# cluster clear of the fences fits within reach.
 set lane_dbu [ord::microns_to_dbu $port_lane]
 foreach inst $slices {
     set stripe [stripe_of $inst]
@@ -285,7 +288,7 @@ foreach inst $slices {
         set x2 [$box xMin]
         set x1 [expr {$x2 - $lane_dbu}]
     }
-    fence port_lane$stripe "^u_port${stripe}\\." $x1 [$box yMin] $x2 [$box yMax]
+    fence port_lane$stripe "^u_port${stripe}\\." $x1 [$box yMin] $x2 [$box yMax] 1
 }
 
 # Keep the synchronizer that gates the ready and valid outputs at the middle of the
