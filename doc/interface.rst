@@ -260,13 +260,13 @@ Registers
 The register file is an AHB-Lite slave without wait states, except after
 an ``hclk`` reset (see Resets). Every
 access is taken as a 32-bit access to the word at ``HADDR[7:2]``. Unmapped
-words (0x2C to 0xFC, and 0x28 before release 1.4.1) read 0 and ignore
-writes. Bits outside the fields read 0 and ignore writes.
+words (0x2C to 0xFC) read 0 and ignore writes. Bits outside the fields read
+0 and ignore writes.
 
 ``ID`` is a constant and ignores writes. Software can read it to tell the
 part and its revisions apart: the base-layer revision counts releases with
 new base layers, and the metal revision counts metal-only changes on them.
-Release 1.4 reads 0 at 0x28, as an unmapped word.
+Releases before 1.4.1 read 0 at 0x28.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +331,11 @@ Release 1.4 reads 0 at 0x28, as an unmapped word.
      - 0
      - ``[7:0]`` frames done since the last core reset, modulo 256
    * - 0x28
-     - ``ID``, from release 1.4.1
+     - ``ID``
      - RO
-     - 0x4642_0101
-     - ``[31:16]`` part code 0x4642, ``[15:8]`` base-layer revision (1),
-       ``[7:0]`` metal revision (1)
+     - 0x4642_0200
+     - ``[31:16]`` part code 0x4642, ``[15:8]`` base-layer revision (2),
+       ``[7:0]`` metal revision (0)
 
 Normal operation
 ~~~~~~~~~~~~~~~~
@@ -406,8 +406,12 @@ Requests that meet
        in one ``hclk`` cycle
      - The bit is 1: the event wins.
    * - A ``STATUS`` read while the core changes state
-     - Either the old or the new state. ``IDLE`` is never 1 before the core
-       has seen the last ``ENABLE`` written and is disabled and drained.
+     - Either the old or the new state. ``IDLE`` is never 1 while
+       ``ENABLE`` is 1, nor before the core has seen the last ``ENABLE``
+       written and is disabled and drained.
+   * - ``ENABLE`` set and cleared again within a few ``hclk`` cycles
+     - The core sees the 1, unless a configuration transfer held it back,
+       and may start frames on it. They are written before ``IDLE`` reads 1.
    * - A configuration write while a transfer is in flight
      - The transfer carries the values of its start. The write marks the
        configuration dirty, and a second transfer follows.

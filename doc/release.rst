@@ -22,8 +22,8 @@ Changes from release 1.4
   AHB timing, the slices and every port.
 - The change takes 14 spare cells of the top's clusters 006, 107 and 108
   and reroutes 31 nets, with no cell added, removed, moved or resized
-  (*Mattagami-FBC specification*, section *Metal-only change of release
-  1.4.1*).
+  (*Mattagami-FBC specification* of release 1.4.1, section *Metal-only
+  change of release 1.4.1*).
 - Seven masks differ from release 1.4: M1, V1, M2, V2, M3, V3 and M4. M5 to
   M9, V4 to V8, the cell layers and the slices are release 1.4's.
 - The released RTL, testbench and layout flow are unchanged, so ``make``

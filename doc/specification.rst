@@ -491,17 +491,20 @@ file sees that through a synchronizer and sends its configuration again.
 ``ENABLE`` reaches the core as a level through a synchronizer, and the
 register file holds that level at 0 while a transfer is dirty or in flight.
 The core therefore never sees a new enable ahead of the configuration that
-goes with it. The core starts a frame only while it sees enable and its
-configuration is valid. An ``hclk`` reset alone acts on the core as
-``ENABLE`` falling.
+goes with it. The register file changes the level that it sends only once
+the core's echo (below) matches it, so the core sees every level, however
+briefly ``ENABLE`` was set. While the core is in reset the level follows at
+once, since the core takes it afresh when it leaves reset. The core starts
+a frame only while it sees enable and its configuration is valid. An
+``hclk`` reset alone acts on the core as ``ENABLE`` falling.
 
 Status crosses back through synchronizers that reset to busy. The core
 sends its enable as it sees it (the echo) and a quiet level (disabled,
 drained and configuration valid). The core is drained when every frame
 that it has started has had its frame-done event. ``STATUS.IDLE`` is 1 only
-when the echo matches the enable that the register file sends, no transfer
-is dirty or in flight, and the core is quiet, so a read after any ``ENABLE``
-write or after an ``hclk`` reset never reports idle early. Events (frame
+when ``ENABLE`` is 0, the register file sends 0 and the echo matches it, no
+transfer is dirty or in flight, and the core is quiet, so a read after any
+``ENABLE`` write or after an ``hclk`` reset never reports idle early. Events (frame
 done, framing errors, AXI errors) cross as Gray-coded counts.
 
 Scan and clock gating
@@ -876,7 +879,7 @@ channel between the slices of a side is 8.1 um, within the 10 um of the
 budget.
 
 The spine's width follows from its contents. The synthesized top has
-6,472 um² of standard cells without the slices and SRAMs (run t36). In
+6,444 um² of standard cells without the slices and SRAMs (run t65). In
 release 1.1 the cells grew from 6,473 um² after synthesis to 9,953 um² in
 the routed top with its tap cells (run t33), a factor of 1.54, so the
 floorplan takes 1.54 times the netlist's cells. With the four burst buffers
@@ -884,8 +887,8 @@ floorplan takes 1.54 times the netlist's cells. With the four burst buffers
 inside the 35 to 65% that ``check_floorplan.py`` asks for.
 
 Across the spine, a lane of 4.32 um beside each slice holds that slice's
-spine port registers, fenced next to its pins, so that only the short hop
-across the boundary is a half-cycle path. In run t27 the port registers of a
+spine port registers and the unnamed gates between them, fenced next to its
+pins, so that only the short hop across the boundary is a half-cycle path. In run t27 the port registers of a
 slice and the hold cells on their paths took 229 um², which fills 41% of the
 lane along the slice's 128.52 um edge. The rest of the lane takes the
 slice's clock leaf and the repair buffers of the boundary paths. Inside each
@@ -896,7 +899,7 @@ data of all four SRAMs, 1,024 wires. In run t28, an early trial of release
 1.1's one-column floorplan, a strip of 21.6 um beside a column facing one
 way carried as many, and the global router found 9,218 crowded gcells and
 overflowed once hold repair had added its buffers. The central strip of
-29.512 um has 819 tracks on M3, 614 on M5 and 461 on M7, over a third more
+29.242 um has 812 tracks on M3, 609 on M5 and 456 on M7, over a third more
 than that strip.
 
 .. list-table::
@@ -909,23 +912,23 @@ than that strip.
      - 16.2 + 2 x 128.52 + 8.1
      - 281.34
    * - spine width
-     - (6,472 x 1.54 + 6,224) / 0.55 / 281.34, rounded to sites
-     - 104.652
+     - (6,444 x 1.54 + 6,224) / 0.55 / 281.34, rounded to sites
+     - 104.382
    * - central strip
-     - 104.652 - 2 x (4.32 + 33.25)
-     - 29.512
+     - 104.382 - 2 x (4.32 + 33.25)
+     - 29.242
    * - core width
-     - 2 x 95.85 + 104.652
-     - 296.352
+     - 2 x 95.85 + 104.382
+     - 296.082
    * - die
      - core with a margin of 1.08 on every side
-     - 298.512 x 283.5
+     - 298.242 x 283.5
    * - west burst-buffer column, x
      - 96.93 + 4.32
      - 101.25
    * - east burst-buffer column, x
-     - 201.582 - 4.32 - 33.25, rounded to sites
-     - 163.998
+     - 201.312 - 4.32 - 33.25, rounded to sites
+     - 163.728
    * - south burst buffers, y
      - 17.28 + (14.172 + 61.068 - 46.98) / 2, rounded to rows
      - 31.32
@@ -933,10 +936,10 @@ than that strip.
      - 153.9 + (14.172 + 61.068 - 46.98) / 2, rounded to rows
      - 167.94
    * - register file fence
-     - x from 201.582 + 1.08, 32.4 wide, over the south band
-     - 202.662 to 235.062, y 1.08 to 17.28
+     - x from 201.312 + 1.08, 32.4 wide, over the south band
+     - 202.392 to 234.792, y 1.08 to 17.28
 
-The die is 84,628 um² with an aspect of 1.05. That is 11% less than release
+The die is 84,552 um² with an aspect of 1.05. That is 11% less than release
 1.1's 177.552 x 536.22 um (95,207 um², aspect 3.02), and under the top's
 outline goal of 90,000 um². The slices are flush with the core's west and
 east sides, the south slices on the south band and the north slices one
@@ -944,8 +947,8 @@ channel above them. The placed macros' lower edges lie on multiples of 0.048
 um, so in run t36 the north slices stand at 153.936 um instead of 153.9 um
 and the channel is 8.136 um. The south burst buffers stand at 31.344 um and
 the north ones at 167.952 um for the same reason. The spine runs from x
-96.93 to 201.582 um. Its cells and SRAMs fill 50.5% of the spine between the
-slices, against 40.6% in release 1.1 (``check_floorplan.py`` on run t36).
+96.93 to 201.312 um. Its cells and SRAMs fill 50.6% of the spine between the
+slices, against 40.6% in release 1.1 (``check_floorplan.py`` on run t65).
 
 Each burst-buffer SRAM takes 174 rows (46.98 um). The west column holds
 ``u_buffer0`` (north-west slice) and ``u_buffer2`` (south-west), mirrored
@@ -996,8 +999,8 @@ Top pins
 The top's pins are on its north and south edges, on the vertical layers M5
 and M7, at least two tracks apart. Each group of ports is kept to a span of
 its edge, measured from the west corner. The pixel streams enter over the
-spine, which runs from 96.93 to 201.582 um. Between the port lanes it is cut
-into quarters of 24.003 um, one stream each, with the streams of the south
+spine, which runs from 96.93 to 201.312 um. Between the port lanes it is cut
+into quarters of 23.936 um, one stream each, with the streams of the south
 slices in the middle two since they run down the spine. A stream's span
 keeps 0.5 um from the ends of its quarter. On the south edge the AXI pins
 keep 1 um inside the spine, and the test and reset pins 2 um from the west
@@ -1011,28 +1014,28 @@ over the register file's fence, with ``hclk`` at its middle.
      - Ports
      - Pins
      - Span (um)
-     - Placed in run t36 (um)
+     - Placed in run t65 (um)
    * - north
      - ``pix0_*``, 132 a stream (``tdata`` 128, ``tvalid``, ``tlast``,
        ``tuser``, ``tready``)
      - 132
-     - 101.75 to 124.753
-     - 101.82 to 124.752
+     - 101.75 to 124.686
+     - 101.82 to 124.668
    * - north
      - ``pix2_*``
      - 132
-     - 125.753 to 148.756
-     - 125.776 to 145.744
+     - 125.686 to 148.621
+     - 125.724 to 148.092
    * - north
      - ``pix3_*``
      - 132
-     - 149.756 to 172.759
-     - 165.564 to 172.752
+     - 149.621 to 172.557
+     - 165.328 to 172.496
    * - north
      - ``pix1_*``
      - 132
-     - 173.759 to 196.762
-     - 179.408 to 196.688
+     - 173.557 to 196.492
+     - 181.692 to 196.476
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``core_rst_n``
      - 63
@@ -1041,27 +1044,27 @@ over the register file's fence, with ``hclk`` at its middle.
    * - south
      - ``m_axi_*`` (300 out, 5 in)
      - 305
-     - 97.93 to 200.582, under the spine
-     - 112.08 to 174.672
+     - 97.93 to 200.312, under the spine
+     - 118.524 to 175.696
    * - south
      - ``core_clk``
      - 1
-     - 149.256, the centre
-     - 149.244
+     - 149.121, the centre
+     - 149.1
    * - south
      - ``ahb_*`` (43 in, 34 out), ``irq``, ``hresetn``
      - 79
-     - 202.662 to 235.062, over the register file
-     - 202.704 to 234.96
+     - 202.392 to 234.792, over the register file
+     - 202.428 to 234.704
    * - south
      - ``hclk``
      - 1
-     - 218.862, the fence's middle
-     - 218.844
+     - 218.592, the fence's middle
+     - 218.604
 
-In run t36 the pin placer kept each stream towards its own slice's side of
+In run t65 the pin placer kept each stream towards its own slice's side of
 its quarter, so the pins of stream 3 lie within 7.2 um and those of
-stream 0 fill their span. Each stream has 73 to 78 pins on M5 and the rest
+stream 0 fill their span. Each stream has 74 to 77 pins on M5 and the rest
 on M7. ``core_clk`` and ``hclk`` are on the nearest track to their places.
 
 Routing layers
@@ -1491,8 +1494,8 @@ area there and grows it by what release 1.3 grew from global placement to
 the routed layout. That is 7.8% in the slice (3,358.5 um² to 3,620.7 um²,
 run s33) and 17.9% at the top level (7,413.4 um² to 8,737.1 um², run t56).
 The count is the grown area times 2% over the cluster's 1.662 um², rounded.
-The table gives the areas that the spare stage read in release 1.4 (runs
-s37 and t62).
+The table gives the areas that the spare stage read in slice run s37, whose
+layout the slice still has, and top run t65.
 
 .. list-table:: Clusters by area
    :header-rows: 1
@@ -1502,26 +1505,26 @@ s37 and t62).
      - Top level
    * - cells at global placement
      - 3,327.7 um²
-     - 7,785.7 um²
+     - 7,725.1 um²
    * - growth to the routed layout
      - 1.078
      - 1.179
    * - expected routed cells
      - 3,587.2 um²
-     - 9,179.4 um²
+     - 9,107.9 um²
    * - clusters, 2% of them over 1.662 um², rounded
      - 43
      - 110
    * - clusters added for reach
      - 1
-     - 11 at the first placement, 6 after port buffering, 3 after the
+     - 11 at the first placement, 6 after port buffering, 2 after the
        tree's repairs
    * - clusters in all
      - 44
-     - 130
+     - 129
    * - spare area
      - 73.1 um²
-     - 216.1 um²
+     - 214.4 um²
 
 Spread
 ~~~~~~
@@ -1579,10 +1582,9 @@ with the floor and the flops below.
      - ``SDFHx1``
 
 The register file's fence of 525 um² holds about three clusters at the mean
-density, and a share by area could round below that. The likely first
-change, a read-only ID register, needs two flip-flops and about fifteen
-gates there: an address decode and about ten OR or AO gates into the read
-data. The fence therefore gets at least three clusters. The cells of
+density, and a share by area could round below that. A small change such
+as a read-only register needs about fifteen gates there: an address decode
+and about ten OR or AO gates into the read data. The fence therefore gets at least three clusters. The cells of
 ``port_reset`` lie within reach of the spine's clusters, so it gets a
 cluster only if one of its cells is out of reach. The slice has no fences.
 
@@ -1653,176 +1655,15 @@ of each level for the hand-off and reads it back against the DEF.
 
 ``scripts/base_fingerprint.py`` hashes every instance of a level's final
 layout with its master, origin, orientation and placement status, by kind
-(standard cells, spares, fill, decap, taps and macros), and from release
-1.4.1 every layer of the level's GDS, each cell's own shapes and every
+(standard cells, spares, fill, decap, taps and macros), and every layer of
+the level's GDS, each cell's own shapes and every
 placement of a cell that holds the layer. A rebuild that routes one net
 otherwise therefore fails it too. The release commits the result in
 ``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``, taken from a
-clean build of release 1.4 at four threads, and ``make own-checks``
+clean build of the release at four threads, and ``make own-checks``
 compares a rebuilt layout with them. A rebuild
 repeats the layout exactly only at the same thread count and tool
 versions, so ``make signoff`` refuses any thread count but 4.
-
-Metal-only change of release 1.4.1
-----------------------------------
-
-Release 1.4.1 adds the read-only word ``ID`` at offset 0x28 (word 10), the
-first unmapped word, as a metal-only change on release 1.4's top. It reads
-0x4642_0101 and resets to that value (*Mattagami-FBC interface*, section
-*Registers*). Only the top changes. The slices, their views and their
-sign-off are those of release 1.4.
-
-Source
-~~~~~~
-
-The released RTL, testbench and flow do not change, so ``make`` still
-rebuilds release 1.4 exactly and the locked files stay as they are. The
-change stands as patches that make applies to a copy in ``build/eco/src``:
-``eco/id_register.rtl.patch`` adds one case item to the read decoder of
-``fbc_regs``, and ``eco/id_register.tb.patch`` adds the testbench's checks
-of the word. The testbench patch changes only the two expectations that
-word 10 breaks, the reset values and the unmapped words, and adds a read
-after reset, a write of zero and of ones each followed by a read, and a
-read after the unmapped writes. Words 0x2C to 0xFC must still read 0. The
-reference model reads no register, so it has no patch. The patched RTL is
-synthesised with the released script (``build/eco/synth.v``) only to show
-the new logic and as the netlist that equivalence compares.
-
-Select
-~~~~~~
-
-The read data is combinational from the registered data-phase address
-``data_addr`` (6 bits) and ``data_read`` to ``ahb_hrdata``, on ``hclk``.
-``ID`` is 0x4642_0101, whose ones are bits 30, 26, 25, 22, 17, 8 and 0,
-and every other word reads 0 at 0x28. The change is therefore a select,
-``data_read`` and ``data_addr`` equal to 0x0A, ORed into those seven bits
-between the read logic and the port buffer. The registers are scan flops
-with an inverted output alone, so the select is built from the
-complements (``~a5`` is ``data_addr[5]``'s QN):
-
-.. list-table:: Select, six gates in three levels
-   :header-rows: 1
-
-   * - Gate
-     - Cell
-     - Function
-   * - ``select_54``
-     - NAND2 of ``~a5``, ``~a4``
-     - a5 | a4
-   * - ``select_20``
-     - NAND2 of ``~a2``, ``~a0``
-     - a2 | a0
-   * - ``select_31``
-     - OR2 of ``~a3``, ``~a1``
-     - ~(a3 & a1)
-   * - ``select_zeros``
-     - NOR2 of the first two
-     - bits 5, 4, 2 and 0 are 0
-   * - ``select_ones``
-     - NOR2 of ``select_31`` and ``~data_read``
-     - bits 3 and 1 are 1, and a read is in its data phase
-   * - ``select``
-     - AND2 of the two
-     - word 10 is read
-
-A cluster holds one OR2, so each of the seven ORs takes what the clusters
-offer: an OR2, an AO21 with A1 and A2 on the data (``d & d | s``), an AO32
-with A1 to A3 on the data and B1 and B2 on the select, or a NOR2 and an
-inverter. Tying the spare inputs to the OR's own nets leaves the
-clusters' tie-high cells unused, and so adds no net. The change takes 14
-cells, six for the select and eight for the ORs, and no flip-flop.
-
-Spares
-~~~~~~
-
-The read logic and the ``ahb_hrdata`` port buffers sit at the south edge
-next to the register file's fence, and ``data_addr`` and ``data_read`` in
-the fence. The three nearest clusters serve:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cluster
-     - Place
-     - Serves
-   * - 108, in the fence
-     - 217.0 to 219.8 um, 7.0 um
-     - ``select_54``, ``select_20``, ``select_31``, ``select_zeros``,
-       ``select_ones``, beside the address registers
-   * - 107, in the fence
-     - 206.3 to 209.1 um, 7.0 um
-     - ``select``, and the ORs of bits 30 (OR2), 25 (AO21), 22 (AO32) and
-       17 (NOR2 and inverter)
-   * - 006, west of the fence
-     - 195.4 to 198.3 um, 10.0 um
-     - the ORs of bits 26 (OR2), 8 (AO21) and 0 (AO32)
-
-The select's final AND2 sits in cluster 107, between the two groups of
-ORs, so that no used spare lies far from a cell that it joins. The
-longest connection of a used spare, from the AO32 of cluster 107 to the
-OR2 of cluster 006 on the select net, spans 11.9 um between cell centres,
-against the limit of 20 um. ``eco/id_register.map.csv`` gives each pin:
-the gate, its function, the spare, the pin, the net that it joins and the
-net that it leaves. It also gives the seven port buffers' inputs, which
-leave the read-data nets for the ORs' outputs.
-
-Edit and route
-~~~~~~~~~~~~~~
-
-The change is made on the rebuilt release database, once both levels'
-fingerprints, cells and GDS layers, match the committed ones
-(``eco/*.base.txt``). ``flow/eco/edit.tcl`` checks every pin of the map
-against the database, clears dont-touch on exactly the 14 spares, their
-three tie-low nets and the seven port buffers, moves each pin onto its
-net, removes the wires of the 31 nets whose pins change, and sets
-dont-touch again. It moves, adds, removes and resizes no cell. The 31
-nets are the 28 nets of the map (7 address and read-enable nets, 6 nets of
-the select, the 7 cut read-data nets and the ORs' 8 new nets)
-and the three tie-low nets that the used pins leave, which must be routed
-again because their stubs would otherwise still land on the untied pins.
-
-``flow/eco/route.tcl`` routes the 31 nets alone in a scratch database read
-from the edited DEF. Every other wire is held as special wiring, so the
-router cannot move it. The wires of the clock nets' non-default rule are
-widened by the spacing that the rule adds, and the changed nets are routed
-under that rule, because special wiring is otherwise spaced by the layer's
-own rule. The new routes are kept to M2 and M3, with M1 to reach the
-pins, and the route must end with no violation on them.
-``scripts/splice_routes.py`` puts the 31 routes back into the edited DEF,
-without the rule, and stops if a net's pins differ or a route leaves the
-allowed layers. ``flow/eco/finish.tcl`` checks placement, wiring and the
-router's rules, checks that no new wire lies within a clock rule's spacing
-(``flow/eco/rule_spacing.tcl``), and writes the database, DEF, netlist,
-parasitics and timing reports.
-
-Masks
-~~~~~
-
-The grid lies on M1, M2 and M5 to M7 (and M8 and M9 from the grid's
-ECO stage), and every cell pin and rail lies on M1, so M1 and its vias
-change with any change. The old routes of five of the changed nets used
-M4, so M4 and V3 change too, by the removal of those wires. M5 to M9 and
-V4 to V8 keep release 1.4's masks, and the sign-off configuration holds
-them. ``make`` lists the changed masks from the GDS digests
-(``build/eco/masks.txt``) and stops if a layer other than a routing layer
-or a via changed.
-
-Sign-off
-~~~~~~~~
-
-The change has its own configuration, ``signoff/mattagami_fbc_eco.toml``,
-which includes the top's limits unchanged and names the patched RTL and
-testbench (``designs/mattagami_fbc_eco.json``), the patched RTL's
-synthesis as ``files.synth``, and the scan chains as inserted, as the
-release does. Its ``[frozen]`` table starts from the rebuilt release
-layout and keeps the base layers, placement, clock tree, pins, pin order
-and outline, and the layers M5 to M9 and V4 to V8. Its own goals hold the
-cells added, removed, moved and resized at 0 and the nets rerouted at 31.
-``make signoff`` builds release 1.4 and signs off the slice and the top,
-then builds the change, signs it off, times the change's top flat with the
-released slices in both modes, and runs the project's checks on it: the
-floorplan check with the map, the cell mix and hold buffers, the clocks,
-the scan shift through the 30 chains, and the cell fingerprint.
 
 Budgets
 -------

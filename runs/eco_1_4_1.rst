@@ -3,8 +3,9 @@ Metal-only change of release 1.4.1
 
 Release 1.4.1 adds the read-only word ``ID`` (0x4642_0101 at 0x28) to
 release 1.4's top as a metal-only change on its spare cells. The
-specification's section *Metal-only change of release 1.4.1* derives the
-select, the gate count and the choice of spares. This record gives the
+specification of release 1.4.1 (commit 1277b2a), section *Metal-only
+change of release 1.4.1*, derives the select, the gate count and the
+choice of spares. This record gives the
 mapping, the nets and layers that changed, the slack of the touched paths,
 and every trial, failed ones included. Trials e1 to e7 started from a clean
 rebuild of release 1.4 at four threads, whose DEFs equal those of release
