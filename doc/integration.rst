@@ -609,7 +609,8 @@ Making a metal-only change
 Release 1.4.1 was made this way, and a later change follows the same
 steps. Each release from 1.4 keeps what a change needs: the spares, the
 spare lists, and the base-layer fingerprint of each level in
-``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``. The
+``fingerprints/fbc_slice.base.txt`` and ``fingerprints/mattagami_fbc.base.txt``
+(release 1.4's, on which release 1.4.1 was made, in ``eco/``). The
 fingerprint (``scripts/base_fingerprint.py``) covers every instance with its
 master, origin, orientation and placement status, fill, decap and tap cells
 included, and a digest of every GDS layer.
@@ -810,7 +811,8 @@ t62 in this table, setup, hold, drop and flat timing included
      - ``build/handoff/LEVEL/LEVEL.spares.csv``
      - ``make handoff``
    * - base-layer fingerprint of each level
-     - ``eco/fbc_slice.base.txt``, ``eco/mattagami_fbc.base.txt``
+     - ``fingerprints/fbc_slice.base.txt``,
+       ``fingerprints/mattagami_fbc.base.txt``
      - ``make base-fingerprint``, compared by ``make own-checks``
    * - cells of each unit
      - ``runs/unit_cells.rst``

@@ -1656,14 +1656,14 @@ of each level for the hand-off and reads it back against the DEF.
 ``scripts/base_fingerprint.py`` hashes every instance of a level's final
 layout with its master, origin, orientation and placement status, by kind
 (standard cells, spares, fill, decap, taps and macros), and every layer of
-the level's GDS, each cell's own shapes and every
-placement of a cell that holds the layer. A rebuild that routes one net
-otherwise therefore fails it too. The release commits the result in
-``eco/fbc_slice.base.txt`` and ``eco/mattagami_fbc.base.txt``, taken from a
-clean build of the release at four threads, and ``make own-checks``
-compares a rebuilt layout with them. A rebuild
-repeats the layout exactly only at the same thread count and tool
-versions, so ``make signoff`` refuses any thread count but 4.
+the level's GDS, each cell's own shapes and every placement of a cell that
+holds the layer. A rebuild that routes one net otherwise therefore fails it
+too. The release commits the result in ``fingerprints/fbc_slice.base.txt``
+and ``fingerprints/mattagami_fbc.base.txt``, taken from a clean build of the
+release at four threads, and ``make own-checks`` compares a rebuilt layout
+with them. A rebuild repeats the layout exactly only at the same thread
+count and tool versions, so ``make signoff`` refuses any thread count but
+4.
 
 Budgets
 -------

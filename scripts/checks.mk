@@ -45,23 +45,24 @@ check-floorplan-top:
 
 # Base-layer fingerprint of each level's final DEF and GDS. A release writes both files and
 # commits them. A metal-only ECO must then match their component lines, and base-compare lists
-# the GDS layers that it changed (BASE_OLD and BASE_NEW name two fingerprint files).
-ECO_DIR = eco
+# the GDS layers that it changed (BASE_OLD and BASE_NEW name two fingerprint files). Release
+# 1.4's, on which the ECO in eco/ was made, stay in eco/.
+BASE_DIR = fingerprints
 base_fingerprint = $(PYTHON_EXE) scripts/base_fingerprint.py --tech $(LAYER_TECH) \
   --def $(1)/final.def --gds $(1)/final.gds
 base-fingerprint:
-	$(call base_fingerprint,$(CHECK_SLICE)) --write $(ECO_DIR)/fbc_slice.base.txt
-	$(call base_fingerprint,$(CHECK_TOP)) --write $(ECO_DIR)/mattagami_fbc.base.txt
+	$(call base_fingerprint,$(CHECK_SLICE)) --write $(BASE_DIR)/fbc_slice.base.txt
+	$(call base_fingerprint,$(CHECK_TOP)) --write $(BASE_DIR)/mattagami_fbc.base.txt
 
 check-base-slice:
-	$(call base_fingerprint,$(CHECK_SLICE)) --check $(ECO_DIR)/fbc_slice.base.txt
+	$(call base_fingerprint,$(CHECK_SLICE)) --check $(BASE_DIR)/fbc_slice.base.txt
 
 # A metal-only change keeps the cells alone (CHECK_BASE_CELLS_ONLY=1); its masks are listed
 # by base-compare
 CHECK_BASE_CELLS_ONLY =
 check-base-top:
 	$(if $(CHECK_BASE_CELLS_ONLY),python3 scripts/base_fingerprint.py --def $(CHECK_TOP)/final.def --cells-only, \
-	  $(call base_fingerprint,$(CHECK_TOP))) --check $(ECO_DIR)/mattagami_fbc.base.txt
+	  $(call base_fingerprint,$(CHECK_TOP))) --check $(BASE_DIR)/mattagami_fbc.base.txt
 
 BASE_OLD =
 BASE_NEW =
