@@ -25,7 +25,9 @@ raised by one reading of the plan for the first metal-only change, the
 constraints, flow, own checks and testbench and the sign-off command's
 notes on ``[frozen]``, the lock and ECOs, and R55 in the work on it. That
 reading found no fault in normal operation or in the hold, skew and
-hold-buffer budgets.
+hold-buffer budgets. Rows R56 and R57, and R18's second case, were found
+after release 1.4.1 in the released register file, CI gate and
+constraints.
 
 The cover column names the runs of the top testbench by their ``+test=``
 plusarg, the slice's own testbench, or the layout run that must show the
@@ -250,19 +252,26 @@ made.
    * - R18
      - Software cleared ``ENABLE`` and read ``STATUS`` at once. The core,
        quiet between frames, still showed idle from before the write, so
-       ``IDLE`` read 1 while the core could still start a frame.
+       ``IDLE`` read 1 while the core could still start a frame. In release
+       1.4.1 an ``ENABLE`` pulse shorter than the round trip between the
+       clocks still did so, since the echo and the quiet level were those
+       from before the pulse, and ``IDLE`` read 1 with ``ENABLE`` set in the
+       cycle in which a configuration transfer's acknowledge fell.
      - serious
-     - ``STATUS.IDLE`` is 1 only when the core's echo matches the enable
-       that the register file sends, no configuration transfer is dirty or
-       in flight, and the core is quiet.
-     - ``frame_start``, ``hreset``, ``registers``, ``sweep``. In
+     - ``STATUS.IDLE`` is 1 only when ``ENABLE`` is 0, the register file
+       sends 0 and the core's echo matches it, no configuration transfer is
+       dirty or in flight, and the core is quiet. The register file holds
+       each level that it sends until the echo matches it, except while the
+       core is in reset.
+     - ``frame_start``, ``hreset``, ``registers``, ``sweep``, ``idle``. In
        ``frame_start`` ``ENABLE`` is cleared at 20 offsets around the first
-       beats of a frame and ``STATUS`` is read in every ``hclk`` cycle
-       after. ``IDLE`` must not read 1 before a started frame is done, no
-       frame may start after it, and a new ``FRAME_BASE`` must reach the
-       next frame.
-     - covered: ``frame_start``, ``hreset``, ``registers`` and ``sweep``
-       pass
+       beats of a frame, and ``idle`` sends short pulses alone, behind a
+       configuration write and at ``core_clk`` 3.0 ns, with ``STATUS`` read
+       in every ``hclk`` cycle after. ``IDLE`` must not read 1 while
+       ``ENABLE`` is 1 or before a started frame is done, no frame may
+       start after it, and a new ``FRAME_BASE`` must reach the next frame.
+     - covered: ``frame_start``, ``hreset``, ``registers``, ``sweep`` and
+       ``idle`` pass, and ``idle`` fails on release 1.4.1's register file
    * - R19
      - An AHB transfer whose address phase fell in the first two ``hclk``
        cycles after ``hresetn`` rose was accepted with ``HREADYOUT`` at 1
@@ -716,3 +725,27 @@ made.
        route of trial e5
      - covered: no place in run e8, 5 box pairs at one place on the route
        of e5 (runs/eco_1_4_1.rst)
+   * - R56
+     - CI's router gate read the detailed route's report at both levels,
+       from before the top's grid straps, the slice's routed repairs and
+       the fill of each level. A marker made by one of them showed in no
+       report that CI reads, and sign-off's DRC deck checks a sample of
+       windows only.
+     - major
+     - Each level checks its final layout with the router's rules after
+       every repair and the fill, and the gate and CI read that check. A
+       missing check or an unreadable line stops both.
+     - the final check of each level in CI, seen to fail on a report with
+       one marker, on a missing report and on a line that is not a marker
+     - covered: 0 markers at both levels (runs s39 and t65)
+   * - R57
+     - The reset ports' false path to every register data pin gave as its
+       reason a consensus term that the bypass no longer has, and would
+       have left a later use of a reset port as data untimed.
+     - minor
+     - The exception is removed. The timer follows no path from the ports
+       past the synchronizers, and every path from them keeps the 900 ps
+       bound.
+     - sign-off's exception, constraint and slack checks
+     - covered: no exception from the reset ports but the hold and
+       ``HREADYOUT`` ones, slack met (run t65)

@@ -60,7 +60,9 @@ tests/run_bench.sh runs it in Verilator and in the simulator.
    * - ``registers``
      - a ``STATUS`` read as soon as both resets are released (one wait
        state, reads 0), reset values, read and write, W1C, unmapped words,
-       ``IRQ_ENABLE``, ``FRAME_COUNT`` over 264 frames
+       ``ID`` after reset, after writes of zero and of ones and after the
+       writes to every unmapped word, ``IRQ_ENABLE``, ``FRAME_COUNT`` over
+       264 frames
    * - ``hreset``
      - ``ENABLE`` falling in mid-frame, an ``hclk`` reset alone in
        mid-traffic with a write in the first cycle after it and five
@@ -99,6 +101,19 @@ tests/run_bench.sh runs it in Verilator and in the simulator.
        after (R18). Each case ends with a new ``FRAME_BASE`` that the next
        frame must use, and each group must see the frame both taken and
        held back
+   * - ``idle``
+     - ``STATUS`` read in every ``hclk`` cycle around short ``ENABLE``
+       pulses (R18): 48 one-cycle pulses with a one-line frame waiting in
+       the register slices, 55 pulses behind a configuration write with
+       ``ENABLE`` cleared 0 to 10 cycles after it is set, and 48 pulses with
+       ``core_clk`` at 3.0 ns, each at a new clock phase. Then ``ENABLE``
+       set 0 to 7 cycles behind a configuration write, 54 reloads with
+       ``ENABLE`` at 1, and 16 cases of ``ENABLE`` set just before a core
+       reset and cleared during it. ``IDLE`` must never read 1 while
+       ``ENABLE`` is 1, before a started frame's last write response, or
+       before an AXI handshake or a frame start, and must read 1 once the
+       block is drained. A frame started after a core reset with ``ENABLE``
+       written 0 fails the run
 
 ``fbc_slice_tb`` drives one slice with the beats of each case's stripes and
 random bubbles, compares every group code with ``codes``\ *s*\ ``.hex``,
@@ -108,15 +123,6 @@ the latency is 10 cycles, at two lanes 12. Its runs in tb/runs.txt name
 their lanes (``+lanes=4``), and a run fails when the slice was built with
 other lanes. ``tests/run_bench.sh sim slice`` runs them at four lanes in
 the simulator, and ``make lanes-check`` runs two lanes.
-
-The ``ID`` word of release 1.4.1 is checked by ``eco/id_register.tb.patch``,
-which make applies to a copy of the testbench with the RTL patch
-(``build/eco/src``). It changes only the two expectations that word 10
-breaks: ``registers`` expects 0x4642_0101 there after reset, writes zero
-and then ones to it and reads it back after each, reads it again after the
-writes to every unmapped word, and still expects 0 from 0x2C to 0xFC. CI
-runs the change's lock, design and bench checks on that copy, and the
-change's sign-off runs every check of the top on it.
 
 Results
 -------
@@ -154,10 +160,6 @@ Results
    * - Slice testbench, two lanes
      - pass, every case
      - ``make lanes-check``
-   * - Top testbench with the ``ID`` patch, on the patched RTL
-     - pass, 12 runs; the patched testbench fails on the released RTL and on
-       three faulty patches (runs/eco_1_4_1.rst)
-     - sign-off of run e8, and CI
 
 The checks added for design review rows R15, R18 and R19 were seen to
 fail on altered copies of the RTL, kept outside the project. The register
@@ -165,8 +167,15 @@ file from before the R19 fix fails ``registers``, ``hreset``, ``resets``,
 ``sweep`` and ``frame_start``. A frame start decided for each stream alone
 fails ``frame_start`` only (the block never goes idle). An ``IDLE`` built
 from the ``ENABLE`` register and a quiet level that ignores the core's
-enable fails ``frame_start`` only. A slice run with ``+lanes=4`` fails
-when the slice is built with two lanes.
+enable fails ``frame_start`` only. The register file of release 1.4.1 fails
+``idle`` at its first pulse, where ``IDLE`` reads 1 two cycles after the
+frame started and before it is written. Copies without the hold fail there
+too, without its release in a core reset at the first core reset (a frame
+starts with ``ENABLE`` written 0), without the ``ENABLE`` term behind a
+configuration write (``IDLE`` with ``ENABLE`` at 1), and without the echo
+term at ``core_clk`` 3.0 ns. Every other run passes on each of these
+copies. A slice run with ``+lanes=4`` fails when the slice is built with
+two lanes.
 
 Survivors and weaknesses
 ------------------------
@@ -203,8 +212,10 @@ are weaknesses found by reasoning.
        *Mattagami-FBC specification*, section *Merge and AXI write master*,
        gives the figure, and ``stalls`` checks it.
    * - The echo term of ``STATUS.IDLE``
-     - With ``ENABLE`` low required as well, a stale quiet level is always
-       0 while the echo is 1, so the term never decides the result.
+     - At the rated clocks the quiet level has crossed as 0 before the held
+       enable falls, so the term does not decide the result. With
+       ``core_clk`` slower than ``hclk`` it does, and ``idle`` fails without
+       it in its pulses at ``core_clk`` 3.0 ns.
    * - The line-store write buffer's read bypass
      - A line has at least 16 groups, and at most six lie between a
        group's read and its write, so the bypass cannot fire. The slice
@@ -212,6 +223,17 @@ are weaknesses found by reasoning.
        lines fails it. A frame that ends partway through a line could fire
        it, which the spine rules out, since each stream takes exactly
        ``G H`` beats a frame. That case was not simulated.
+   * - ``idle`` takes a frame as started at its third beat, about one
+       ``core_clk`` cycle after the block takes its first
+     - Its check that no AXI handshake follows an ``IDLE`` of 1 covers that
+       cycle.
+   * - ``idle``'s one-line frame (``HEIGHT`` 0 at 0x1A00_0000) is built from
+       the first line of the case ``small``, not by the model
+     - The slices take no ``HEIGHT``, so the line's codes are the case's.
+       The model was not run for that configuration.
+   * - Two of ``idle``'s own checks, that two beats wait in each register
+       slice and that ``CTRL`` is written 0 before a core reset ends
+     - Preconditions of the run, never seen to fail.
 
 Not covered by any run: an EXOKAY response, ``PIXEL_LANES`` = 2 at the top
 level (it is simulated at slice level only), and scan capture.
