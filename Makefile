@@ -116,7 +116,7 @@ ci: ci_model ci_function ci_slice_flow ci_top_flow
 
 ci_model:
 	python3 model/check_model.py
-	$(MAKE) lanes-check reset-x
+	$(MAKE) lanes-check reset-x clock-gates
 	BENCH_BUILD=build/h_checks/slice tests/run_bench.sh sim slice
 
 ci_function:

@@ -204,6 +204,18 @@ are weaknesses found by reasoning.
        core reset in mid-frame. A copy of the RTL with slice 0's ``rst_n``
        tied high fails it at both resets. The sign-off command's mutant
        check runs only the testbench, so it still lists the mutant.
+   * - A clock gate held open (``test_mode`` inverted at the ``SE`` pin of
+       ``u_slice2.u_predict.u_gate_s4``)
+     - No run of the testbench shows it at the ports. ``make clock-gates``
+       (in CI and the own checks) shows it: it runs ``registers`` and
+       ``workload`` in the simulator with a check bound into each of the
+       101 clock gates, which fails when a gate's clock rises while its
+       enable and ``test_mode`` are 0. A copy of the RTL with that gate's
+       ``SE`` inverted fails it 3 ns into the run, and so does one with
+       every gate's, while the check itself fails when no gate is bound.
+       The testbench may not reach inside the design, and the sign-off
+       command's mutant check runs only the testbench, so it still lists
+       the mutant.
    * - The error SRAM of odd groups written in every cycle
      - The extra writes put a word that the next odd group overwrites
        before any line reads it.

@@ -19,7 +19,7 @@ check_run = $(PNR) -log $(CHECK_BUILD)/$(1).log $(2)
 
 .PHONY: own-checks check-cells-slice check-cells-top check-clocks-slice check-clocks-top
 .PHONY: check-floorplan-slice check-floorplan-top base-fingerprint check-base-slice check-base-top base-compare
-.PHONY: scan-shift-slice scan-shift-top reset-x reset-x-top reset-x-slice
+.PHONY: scan-shift-slice scan-shift-top reset-x reset-x-top reset-x-slice clock-gates
 
 # Run each of some targets, and fail at the end if any did
 run_each = failed=; for target in $(1); do \
@@ -27,8 +27,8 @@ run_each = failed=; for target in $(1); do \
   done; if [ -n "$$failed" ]; then echo "$(2): FAIL:$$failed"; exit 1; fi; echo "$(2): PASS"
 
 OWN_CHECKS = check-floorplan-slice check-floorplan-top check-cells-slice check-cells-top \
-             check-clocks-slice check-clocks-top scan-shift-slice scan-shift-top reset-x lanes-check \
-             check-base-slice check-base-top
+             check-clocks-slice check-clocks-top scan-shift-slice scan-shift-top reset-x clock-gates \
+             lanes-check check-base-slice check-base-top
 own-checks:
 	@$(call run_each,$(OWN_CHECKS),own checks)
 
@@ -140,6 +140,23 @@ scan-shift-top: $(CHECK_BUILD)/cell_models.v
 	$(call sim_four_state,$(CHECK_BUILD)/scan_top.f,scan_shift_tb, \
 	  $(SIM_NETLIST_OPTIONS) $(call sim_parameter,TOP,1) +lengths=$(CHECK_BUILD)/scan_top.lengths, \
 	  $(CHECK_BUILD)/scan_top.log); $(call sim_judge,$(CHECK_BUILD)/scan_top.log,scan shift)
+
+# Clock gates held closed while disabled, on the RTL: the top testbench with a check bound into
+# every gate. A gate left open changes no port, so the testbench alone cannot see it.
+CLOCK_GATE_FILES = $(sort $(wildcard sim/*.v rtl/common/*.v rtl/slice/*.v rtl/spine/*.v)) rtl/mattagami_fbc.v \
+                   tb/mattagami_fbc_tb.sv tests/clock_gate_check.sv
+CLOCK_GATE_RUNS = registers workload
+clock-gates:
+	@mkdir -p $(CHECK_BUILD)
+	printf '%s\n' $(CLOCK_GATE_FILES) > $(CHECK_BUILD)/clock_gates.f
+	@failed=; for run in $(CLOCK_GATE_RUNS); do \
+	  log=$(CHECK_BUILD)/clock_gates_$$run.log; echo "clock gates: run $$run"; \
+	  $(call sim_four_state,$(CHECK_BUILD)/clock_gates.f,mattagami_fbc_tb,+test=$$run +seed=16 +period_ns=0.9,$$log); \
+	  status=$$?; last=$$(grep -v -e 'warning:' -e '^\s*$$' $$log | tail -n 1); \
+	  gates=$$(grep -c '^clock gate check: ' $$log); echo "clock gates: $$gates gates checked"; \
+	  if [ $$status -ne 0 ] || [ $$gates -eq 0 ] || grep -q -e 'ERROR' -e 'BENCH FAIL' $$log || [ "$$last" != "BENCH PASS" ]; then \
+	    grep -m 2 -e 'ERROR' -e 'BENCH FAIL' $$log; echo "clock gates: FAIL in run $$run, see $$log"; failed=1; fi; \
+	done; test -z "$$failed" && echo "clock gates: PASS"
 
 # Control outputs known after reset, on the RTL of the top and of the slice
 RESET_X_FILES = $(sort $(wildcard rtl/common/*.v rtl/slice/*.v rtl/spine/*.v)) rtl/mattagami_fbc.v \
