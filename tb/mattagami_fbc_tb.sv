@@ -3059,7 +3059,7 @@ module mattagami_fbc_tb;
     end
     add_line_frame();
     base_offset = 32'h1A000000 - cfg_field(line_frame, 3);
-    wait_idle("after reset", 500);
+    wait_idle("start of idle", 500);
 
     // Pulses at rated clocks, then behind a configuration write with ENABLE falling near the end
     // of its transfer, then with core_clk slower than hclk, where the echo and the quiet level can
@@ -3148,6 +3148,16 @@ module mattagami_fbc_tb;
     check_memory(1'b1);
   endtask
 
+  // The idle test straight after another one, with no reset between them. The memory image is
+  // emptied first, so that the final compare sees only the idle test's own writes.
+  task automatic continue_with_idle(input string previous);
+    note($sformatf("end of %s, test idle follows in the same run", previous));
+    memory.delete();
+    last_writer.delete();
+    stray_writes = 0;
+    test_idle();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -3201,7 +3211,7 @@ module mattagami_fbc_tb;
       "core_reset": begin case_name = "workload"; watchdog_ns = 40000.0; end
       "resets": begin case_name = "small"; watchdog_ns = 10000.0; end
       "sweep": begin case_name = "small"; watchdog_ns = 80000.0; end
-      "frame_start": begin case_name = "small"; watchdog_ns = 80000.0; end
+      "frame_start": begin case_name = "small"; watchdog_ns = 780000.0; end
       "idle": begin case_name = "small"; watchdog_ns = 700000.0; end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
@@ -3228,7 +3238,10 @@ module mattagami_fbc_tb;
       "core_reset": test_core_reset();
       "resets": test_resets();
       "sweep": test_sweep();
-      "frame_start": test_frame_start();
+      "frame_start": begin
+        test_frame_start();
+        continue_with_idle("frame_start");
+      end
       "idle": test_idle();
       default: ;
     endcase
