@@ -263,15 +263,15 @@ made.
        dirty or in flight, and the core is quiet. The register file holds
        each level that it sends until the echo matches it, except while the
        core is in reset.
-     - ``frame_start``, ``hreset``, ``registers``, ``sweep``, ``idle``. In
+     - ``frame_start``, ``hreset``, ``registers``, ``sweep``. In
        ``frame_start`` ``ENABLE`` is cleared at 20 offsets around the first
-       beats of a frame, and ``idle`` sends short pulses alone, behind a
-       configuration write and at ``core_clk`` 3.0 ns, with ``STATUS`` read
-       in every ``hclk`` cycle after. ``IDLE`` must not read 1 while
+       beats of a frame, and its idle cases send short pulses alone, behind
+       a configuration write and at ``core_clk`` 3.0 ns, with ``STATUS``
+       read in every ``hclk`` cycle after. ``IDLE`` must not read 1 while
        ``ENABLE`` is 1 or before a started frame is done, no frame may
        start after it, and a new ``FRAME_BASE`` must reach the next frame.
-     - covered: ``frame_start``, ``hreset``, ``registers``, ``sweep`` and
-       ``idle`` pass, and ``idle`` fails on release 1.4.1's register file
+     - covered: ``frame_start``, ``hreset``, ``registers`` and ``sweep``
+       pass, and ``frame_start`` fails on release 1.4.1's register file
    * - R19
      - An AHB transfer whose address phase fell in the first two ``hclk``
        cycles after ``hresetn`` rose was accepted with ``HREADYOUT`` at 1

@@ -100,10 +100,9 @@ tests/run_bench.sh runs it in Verilator and in the simulator.
        frame's first beats, with ``STATUS`` read in every ``hclk`` cycle
        after (R18). Each case ends with a new ``FRAME_BASE`` that the next
        frame must use, and each group must see the frame both taken and
-       held back
-   * - ``idle``
-     - ``STATUS`` read in every ``hclk`` cycle around short ``ENABLE``
-       pulses (R18): 48 one-cycle pulses with a one-line frame waiting in
+       held back. Then, with the memory image emptied, the idle cases
+       (``+test=idle`` runs them alone): ``STATUS`` read in every ``hclk``
+       cycle around short ``ENABLE`` pulses (R18), 48 one-cycle pulses with a one-line frame waiting in
        the register slices, 55 pulses behind a configuration write with
        ``ENABLE`` cleared 0 to 10 cycles after it is set, and 48 pulses with
        ``core_clk`` at 3.0 ns, each at a new clock phase. Then ``ENABLE``
@@ -113,7 +112,8 @@ tests/run_bench.sh runs it in Verilator and in the simulator.
        ``ENABLE`` is 1, before a started frame's last write response, or
        before an AXI handshake or a frame start, and must read 1 once the
        block is drained. A frame started after a core reset with ``ENABLE``
-       written 0 fails the run
+       written 0 fails the run. The sign-off command takes at most 12 runs,
+       so the idle cases share this one
 
 ``fbc_slice_tb`` drives one slice with the beats of each case's stripes and
 random bubbles, compares every group code with ``codes``\ *s*\ ``.hex``,
@@ -168,8 +168,8 @@ file from before the R19 fix fails ``registers``, ``hreset``, ``resets``,
 fails ``frame_start`` only (the block never goes idle). An ``IDLE`` built
 from the ``ENABLE`` register and a quiet level that ignores the core's
 enable fails ``frame_start`` only. The register file of release 1.4.1 fails
-``idle`` at its first pulse, where ``IDLE`` reads 1 two cycles after the
-frame started and before it is written. Copies without the hold fail there
+the idle cases of ``frame_start`` at their first pulse, where ``IDLE`` reads
+1 two cycles after the frame started and before it is written. Copies without the hold fail there
 too, without its release in a core reset at the first core reset (a frame
 starts with ``ENABLE`` written 0), without the ``ENABLE`` term behind a
 configuration write (``IDLE`` with ``ENABLE`` at 1), and without the echo
@@ -226,8 +226,8 @@ are weaknesses found by reasoning.
    * - The echo term of ``STATUS.IDLE``
      - At the rated clocks the quiet level has crossed as 0 before the held
        enable falls, so the term does not decide the result. With
-       ``core_clk`` slower than ``hclk`` it does, and ``idle`` fails without
-       it in its pulses at ``core_clk`` 3.0 ns.
+       ``core_clk`` slower than ``hclk`` it does, and ``frame_start`` fails
+       without it in its idle cases' pulses at ``core_clk`` 3.0 ns.
    * - The line-store write buffer's read bypass
      - A line has at least 16 groups, and at most six lie between a
        group's read and its write, so the bypass cannot fire. The slice
@@ -235,15 +235,15 @@ are weaknesses found by reasoning.
        lines fails it. A frame that ends partway through a line could fire
        it, which the spine rules out, since each stream takes exactly
        ``G H`` beats a frame. That case was not simulated.
-   * - ``idle`` takes a frame as started at its third beat, about one
+   * - The idle cases take a frame as started at its third beat, about one
        ``core_clk`` cycle after the block takes its first
      - Its check that no AXI handshake follows an ``IDLE`` of 1 covers that
        cycle.
-   * - ``idle``'s one-line frame (``HEIGHT`` 0 at 0x1A00_0000) is built from
+   * - The idle cases' one-line frame (``HEIGHT`` 0 at 0x1A00_0000) is built from
        the first line of the case ``small``, not by the model
      - The slices take no ``HEIGHT``, so the line's codes are the case's.
        The model was not run for that configuration.
-   * - Two of ``idle``'s own checks, that two beats wait in each register
+   * - Two of the idle cases' own checks, that two beats wait in each register
        slice and that ``CTRL`` is written 0 before a core reset ends
      - Preconditions of the run, never seen to fail.
 
