@@ -17,29 +17,32 @@ constraints, a LEF abstract and Liberty timing models. The ports, registers
 and behaviour are given in *Mattagami-FBC interface*, and the coding,
 floorplan, clocking and budgets in *Mattagami-FBC specification*.
 
-Figures below name the run that made them. Release 1.4 is slice run s37
-and top run t62, built and signed off by one ``make signoff`` from a clean
-clone of commit 8a70280, with the same layouts as runs s36 and t61. Release
-1.4.1 is release 1.4 with one metal-only change on the top, the read-only
-``ID`` word at 0x28 (run e8, section *Release 1.4.1*). Each figure comes
-from a make target, so a later run refreshes it.
+Figures below name the run that made them. Release 1.5 is slice run s39
+and top run t66, built and signed off by one ``make signoff`` from a clean
+clone of commit 524d93d. The slice's layout is that of release 1.4 (run
+s37), and the top's that of run t65. Each figure comes from a make target,
+so a later run refreshes it.
 
-Release 1.4.1
--------------
+Release 1.5
+-----------
 
-Release 1.4.1 changes the top's metal alone. The block reads 0x4642_0101
-at offset 0x28 (``ID``, *Mattagami-FBC interface*, section *Registers*),
-where release 1.4 reads 0. Everything else is as in release 1.4: the
-slices and their views, the top's cells and their places, the clock tree,
-the pins, the outline, the constraints and the port budgets. Its LEF's
-pins equal release 1.4's (``make handoff`` compares them), so a floorplan
-made for release 1.4 takes it unchanged.
+Release 1.5 lays out the top again with new base layers. ``STATUS.IDLE``
+now stays 0 while ``ENABLE`` is 1 and until the core has seen the last
+``ENABLE`` written, however short (*Mattagami-FBC interface*, section
+*Requests that meet*), so the software sequence of section *Software
+sequence* holds after a short or aborted enable as well. The ``ID`` word
+at 0x28 reads 0x4642_0200, base-layer revision 2. Every other register,
+the AHB timing, the port budgets and the slices and their views are as in
+release 1.4.1.
 
-The change uses 14 spare cells of the top's clusters 006, 107 and 108 and
-reroutes 31 nets near the register file at the south edge. Seven masks
-differ from release 1.4: M1, V1, M2, V2, M3, V3 and M4. M5 to M9, V4 to V8
-and every layer of the cells keep release 1.4's masks, and so do the
-slices'. ``build/eco/masks.txt`` lists them from the GDS digests.
+The top's outline is 298.242 x 283.5 um, 0.27 um narrower than release
+1.4.1's, because its spine is sized from the synthesized cells. Its LEF is
+new: 895 of its 979 pins lie elsewhere than in release 1.4.1, by up to
+28.8 um, and the east slices, the east burst-buffer column and the
+register file's fence lie 0.27 um further west, with the spine's east
+edge.
+Take the top's LEF, netlist and views of this release together, and place
+it again.
 
 Views
 -----
@@ -48,10 +51,8 @@ Views
 ``make signoff`` leaves in ``build/``, without running the layout again. It
 collects them in ``build/handoff/fbc_slice/`` and
 ``build/handoff/mattagami_fbc/``, as hard links to the files in ``build/``
-where the file system allows. For the top, use the files of
-``build/handoff/mattagami_fbc/``, which are release 1.4.1's, written from
-the change's layout in ``build/eco/``. The slice's files are release 1.4's,
-which the top was built and timed with.
+where the file system allows. The slice's files are those that the top was
+built and timed with.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,8 @@ listed under *Ports without timing*. The results are in
 runs/handoff_checks.txt (``make handoff-record``).
 
 The top timed with the slice views gives the slack of flat timing at the
-slices' pins to within 1.1 ps for setup at SS and 0.7 ps for hold at FF in
-release 1.4, run t62 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
+slices' pins to within 1.2 ps for setup at SS and 0.7 ps for hold at FF in
+release 1.5, run t66 (runs/handoff_checks.txt, and runs/abstract_vs_flat.rst
 for the method). You can therefore time the top with its slices as Liberty
 views, as the top's own flow does, or flat, with each slice's netlist and
 its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
@@ -116,22 +117,22 @@ its SPEF read with ``-path u_slice0`` to ``-path u_slice3``.
 Placing the block
 -----------------
 
-The block is a rectangle of 298.512 x 283.5 um (run t36), nearly square.
+The block is a rectangle of 298.242 x 283.5 um (run t65), nearly square.
 Release 1.1 was 177.552 x 536.22 um. Its pins are on the north and south
 edges only, on M5 and M7. Spans are measured from the west corner, as the
-pins are placed in run t36:
+pins are placed in run t65:
 
 - north: the four pixel streams over the middle of the edge, in the order
-  0, 2, 3, 1 from the west, between 101.8 and 196.7 um. Each stream keeps to
-  a quarter of about 24 um: ``pix0_*`` from 101.8 to 124.8 um, ``pix2_*``
-  from 125.8 to 145.7 um, ``pix3_*`` from 165.6 to 172.8 um and ``pix1_*``
-  from 179.4 to 196.7 um.
+  0, 2, 3, 1 from the west, between 101.8 and 196.5 um. Each stream keeps to
+  a quarter of about 24 um: ``pix0_*`` from 101.8 to 124.7 um, ``pix2_*``
+  from 125.7 to 148.1 um, ``pix3_*`` from 165.3 to 172.5 um and ``pix1_*``
+  from 181.7 to 196.5 um.
 - south: the test and reset ports between 2 and 94.9 um, the AXI ports
-  between 112.1 and 174.7 um, ``core_clk`` at the centre (149.24 um), the
-  AHB-Lite ports, ``irq`` and ``hresetn`` between 202.7 and 235.0 um, and
-  ``hclk`` among them at 218.84 um
+  between 118.5 and 175.7 um, ``core_clk`` at the centre (149.10 um), the
+  AHB-Lite ports, ``irq`` and ``hresetn`` between 202.4 and 234.7 um, and
+  ``hclk`` among them at 218.60 um
 
-The floorplan allows the AXI ports anywhere from 97.9 to 200.6 um, so a
+The floorplan allows the AXI ports anywhere from 97.9 to 200.3 um, so a
 later run can move them within that span. The four slices stand one in each
 quadrant of the block, each 95.85 x 128.52 um (the slice's LEF), with all
 296 of their pins on M4 along the edge that faces the spine in the middle of
@@ -269,10 +270,10 @@ runs from the ``core_clk`` pin straight up the middle of the block to a
 split at mid-height, and four branches of matched length lead from there to
 the four slices' clock pins. Each branch also clocks the spine's registers
 in its quadrant, and each stream's register slice and frame control hang
-on the branch of the slice that they feed. In run t62 a slice's clock pin
-is reached 202.6 to 207.6 ps after the block's at SS (167.5 to 184.1 ps in
-release 1.3, run t56), since the slice's own tree is 14 ps shorter and the
-branches are balanced to the spine's port registers.
+on the branch of the slice that they feed. In run t66 a slice's clock pin
+is reached 184.2 to 207.4 ps after the block's at SS (202.6 to 207.6 ps in
+release 1.4.1, run e8), and the branches are balanced to the spine's port
+registers.
 
 Balance your tree so that the registers that exchange data with the block
 see the clock when the block's registers do, which is the latency below
@@ -282,27 +283,27 @@ the late latency of each register's active edge, with the constraints'
 driver on the clock pin, from ``scripts/check_clocks.tcl`` as ``make
 clock-reports`` runs it for the hand-off.
 
-.. list-table:: Latency of ``core_clk`` (clock reports of runs s37 and t62)
+.. list-table:: Latency of ``core_clk`` (clock reports of runs s39 and t66)
    :header-rows: 1
 
    * - Sinks
      - SS: range, mean
      - FF: range, mean
    * - top: spine registers
-     - 355.5 to 408.9 ps, 377.7 ps
-     - 222.0 to 261.0 ps, 243.4 ps
+     - 346.7 to 398.6 ps, 373.6 ps
+     - 217.6 to 263.6 ps, 241.0 ps
    * - top: spine SRAM clock pins
-     - 357.8 to 373.9 ps
-     - 227.2 to 236.7 ps
+     - 352.5 to 366.5 ps
+     - 222.2 to 236.1 ps
    * - top: slice registers, four slices
-     - 362.8 to 390.4 ps, 371.5 to 374.6 ps
-     - 226.6 to 248.4 ps, 233.9 to 234.8 ps
+     - 343.8 to 394.6 ps, 352.4 to 378.8 ps
+     - 215.8 to 259.2 ps, 223.2 to 245.7 ps
    * - top: slice SRAM clock pins
-     - 350.0 to 368.0 ps
-     - 222.4 to 232.1 ps
+     - 330.9 to 372.2 ps
+     - 211.7 to 242.9 ps
    * - top: slice clock pins
-     - 202.6 to 207.6 ps
-     - 134.7 to 136.6 ps
+     - 184.2 to 207.4 ps
+     - not in the clock report at FF
    * - slice: registers
      - 164.7 to 189.3 ps, 173.4 ps
      - 94.5 to 115.5 ps, 101.9 ps
@@ -316,18 +317,18 @@ none of these figures.
 The view figures are the early and late latency that each Liberty view
 publishes, at zero input transition, as ``make handoff`` reads them back.
 
-.. list-table:: Latency published by the views (runs s37 and t62)
+.. list-table:: Latency published by the views (runs s39 and t66)
    :header-rows: 1
 
    * - View
      - SS: early, late
      - FF: early, late
    * - top, ``core_clk``
-     - 311.0 ps, 366.9 ps
-     - 196.8 ps, 239.5 ps
+     - 293.5 ps, 366.6 ps
+     - 189.5 ps, 245.1 ps
    * - top, ``hclk``
-     - 60.9 ps, 81.8 ps
-     - 37.8 ps, 54.6 ps
+     - 61.0 ps, 77.5 ps
+     - 36.7 ps, 52.4 ps
    * - slice
      - 129.8 ps, 171.5 ps
      - 79.0 ps, 106.0 ps
@@ -338,10 +339,11 @@ clock reports cover ``core_clk`` only. They also give the skew within each
 slice and the spine and between the spine's and each slice's port
 registers, the tree's cells by type and its depth, and the worst transition
 over every pin of the tree at SS and FF. runs/fbc_slice.clock.txt and
-runs/mattagami_fbc.clock.txt hold the reports of release 1.4. Release 1.3
-(run t56) published 292.1 and 358.3 ps for ``core_clk`` at SS and 187.9
-and 238.4 ps at FF, so a tree balanced to it is 1.1 to 18.9 ps early
-against release 1.4.
+runs/mattagami_fbc.clock.txt hold the reports of release 1.5. Release
+1.4.1 (run e8) published 311.0 and 366.9 ps for ``core_clk`` at SS and
+196.8 and 239.5 ps at FF, so a tree balanced to it lies between 17.5 ps
+late (early latency at SS) and 5.6 ps early (late latency at FF) against
+release 1.5.
 
 Resets
 ------
@@ -437,8 +439,8 @@ so the fabric's decoder must give it a 256-byte window through
 ``HMASTLOCK`` inputs, and every access is taken as a 32-bit access to the
 addressed word. Use word accesses only. Connect the bus's ``HREADY`` to
 ``ahb_hready``. ``ahb_hresp`` is always OKAY. Unmapped words read 0 and
-ignore writes. From release 1.4.1 the word at 0x28 is ``ID``, which reads
-0x4642_0101 and ignores writes.
+ignore writes. The word at 0x28 is ``ID``, which reads 0x4642_0200 and
+ignores writes.
 
 ``irq`` is a registered level on ``hclk``, high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set. The register map is in
@@ -483,8 +485,8 @@ which covers the whole block. Connect the chip's grid to them there. The
 block keeps its static drop within 2% of the supply on each rail, from
 those pins to any cell or SRAM pin. That budget is shared between the
 levels: 0.5% inside a slice, counted from the slice's M6 straps, and 1.5%
-at the top. In release 1.4 sign-off gave 0.44% for the slice (s37) and
-1.19% for the top (t62), from the sign-off command's IR check in ``make
+at the top. In release 1.5 sign-off gave 0.44% for the slice (s39) and
+1.19% for the top (t66), from the sign-off command's IR check in ``make
 signoff`` (runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt). The
 top reaches that figure with the second set of M8 and M9 straps that its
 power-grid ECO stage adds. Without them it was 1.51% (run t37). The drop of
@@ -534,8 +536,8 @@ lockup latch.
      - 250
 
 No chain is longer than the slice's longest, so a full load or unload takes
-1,069 shift cycles. The flop counts are those of runs t33, t47, t56 and
-t62, which agree (``check_floorplan.py`` on each run's DEF).
+1,069 shift cycles. The flop counts are those of runs t33, t47, t56, t62
+and t65, which agree (``check_floorplan.py`` on each run's DEF).
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns
 (100 MHz). ``test_mode`` bypasses the reset synchronizers, so the reset
@@ -560,9 +562,8 @@ its cluster's tie-low cell through the cluster's own net
 cell's too. The spares therefore drive nothing and leave the function as
 it is, and the spare flops add no load to the clock tree. They are scan
 flops (``SDFHx1``, and ``SDFLx1`` in the spine's port lanes) on no chain,
-so the chain lengths of section *Scan and test* do not count them. In
-release 1.4.1, 14 spares of the top's clusters 006, 107 and 108 serve the
-``ID`` word, and every other spare is as described here.
+so the chain lengths of section *Scan and test* do not count them. Every
+spare of release 1.5 is unused.
 
 Spare lists
 ~~~~~~~~~~~
@@ -670,53 +671,45 @@ Room for a change
 ~~~~~~~~~~~~~~~~~
 
 A metal-only change cannot add hold cells other than spare buffers, so
-it must fit in the margins that the release leaves. Release 1.4.1's change
-lies on the read path of the register file, which has more than 0.9 ns of
-setup slack and gains hold slack, and it touches no clock net, so it
-leaves the same room as release 1.4.
+it must fit in the margins that the release leaves.
 
-.. list-table:: Room that release 1.4.1 leaves a change (runs s38 and e8)
+.. list-table:: Room that release 1.5 leaves a change (runs s39 and t66)
    :header-rows: 1
 
    * - Figure
-     - Release 1.4.1
+     - Release 1.5
      - Limit
      - Room
    * - hold at FF, top, sign-off
-     - +8.1 ps
+     - +6.1 ps
      - +5 ps
-     - 3.1 ps
+     - 1.1 ps
    * - hold at FF, slice, sign-off
      - +12.5 ps
      - met
      - 12.5 ps
    * - hold at FF, flat timing
-     - +11.6 ps
+     - +11.5 ps
      - +5 ps
-     - 6.6 ps
+     - 6.5 ps
    * - spine skew at SS
-     - 53.4 ps
+     - 51.9 ps
      - 60 ps
-     - 6.6 ps
+     - 8.1 ps
    * - spine skew at FF
-     - 39.1 ps
+     - 46.0 ps
      - 60 ps
-     - 20.9 ps
+     - 14.0 ps
 
-The register file's fence keeps cluster 109 whole and the rest of
-clusters 107 and 108: two NAND2, a NOR2, an inverter, an OAI22, an XOR2, a
-buffer and a scan flop of 107, and an AND2, an AO21, an AO32, an OAI22, an
-XOR2, two inverters, a buffer and a scan flop of 108. Cluster 006, west of
-the fence, keeps all but its OR2, AO21 and AO32. M5 and above still hold
-release 1.4's masks, so a change routed below M5 again changes no more
-masks than release 1.4.1 did.
+Every spare of both levels is unused, and M1 to M9 are free for a change.
 
 The top's hold at FF is the tightest. A change that reroutes a net near the
 burst buffers' SRAM inputs, whose views ask 50 ps of hold, or near the
 spine's port registers must be timed at FF before it is taken. The spares
 leak 0.67 uW in a slice and 1.99 uW at the top level on sign-off's activity
-at the typical corner, 4.7 uW over the block with four slices, against
-2.97 mW of leakage in all. These figures are estimates from the sign-off
+at the typical corner in release 1.4 (runs s37 and t62), 4.7 uW over the
+block with four slices, against 2.97 mW of leakage in all. These figures are
+estimates from the sign-off
 command's per-instance power table; at SS leakage is several times
 higher.
 
@@ -738,42 +731,40 @@ view with power on its clock pin alone, a LEF and no drawn layout. So:
 Figures from the runs
 ---------------------
 
-Figures in runs/ are committed with the run that made them, release 1.4's
-from runs s37 and t62. The rest stay in ``build/`` after the make target
-that made them. Release 1.4.1's top (run e8) gives the same figures as run
-t62 in this table, setup, hold, drop and flat timing included
-(runs/release_1_4_1.rst).
+Figures in runs/ are committed with the run that made them, release 1.5's
+from runs s39 and t66. The rest stay in ``build/`` after the make target
+that made them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slice, run s37
-     - Top, run t62
+     - Slice, run s39
+     - Top, run t66
    * - outline (um)
      - 95.85 x 128.52
-     - 298.512 x 283.5
+     - 298.242 x 283.5
    * - utilization
      - 67.2% of the core (own check)
      - 50.6% of the spine (own check)
    * - spare cells
      - 44 clusters, 1.99% of the cell area
-     - 130 clusters, 2.43% of the cell area
+     - 129 clusters, 2.42% of the cell area
    * - setup at SS, sign-off
      - +53.9 ps
-     - +67.8 ps
+     - +96.9 ps
    * - hold at SS and FF, sign-off
      - +31.3 ps, +12.5 ps
-     - +23.0 ps, +8.1 ps
+     - +17.5 ps, +6.1 ps
    * - decap area
      - 2,817.7 um²
-     - 13,678.5 um²
+     - 13,645.7 um²
    * - static drop, sign-off
      - 0.44%
      - 1.19%
    * - flat timing in ``func``, setup at SS, hold at SS and FF
      -
-     - +43.5 ps, +23.3 ps, +11.6 ps
+     - +43.5 ps, +17.6 ps, +11.5 ps
 
 .. list-table::
    :header-rows: 1
