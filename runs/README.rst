@@ -314,6 +314,17 @@ Slice (``fbc_slice``)
      - 3,681 with 73 of spares
      - release 1.4.1, ``make signoff`` from a clean clone of f1f47fe: the
        same DEF as s37, SIGNOFF PASS, fbc_slice.signoff.txt
+   * - s39
+     - sign-off
+     - +43.5 (flow), +53.9 (sign-off)
+     - 0
+     - +12.9 (flow), +12.5 (sign-off)
+     - none
+     - 0 in the check of the final layout
+     - 3,681 with 73 of spares
+     - release 1.5, ``make signoff`` from a clean clone of 524d93d: the
+       same DEF as s37, SIGNOFF PASS, fbc_slice.signoff.txt,
+       release_1_5.rst
 
 The figures of runs s1 to s17 come from the narrow core of 44.77 um. Run
 s24 is the slice that the top uses, and fbc_slice.signoff.txt holds its
@@ -819,25 +830,68 @@ Top (``mattagami_fbc``)
      - release 1.4 rebuilt in the run of release 1.4.1 from a clean clone
        of f1f47fe: the same DEF as t62, SIGNOFF PASS, fingerprints with GDS
        layers matched; the start of run e8
+   * - t64
+     - place
+     -
+     -
+     -
+     -
+     -
+     -
+     - the new register file: stopped, no room for spare cluster 116
+       within 20 um of (199.2, 196.7); the port lanes' unnamed gates lay
+       outside their fences, release_1_5.rst
+   * - t65
+     - finish, sign-off (19 checks)
+     - +109.8 (flow), +96.9 (sign-off)
+     - 0
+     - +11.4 at FF (flow), +6.1 at FF and +17.5 at SS (sign-off)
+     - none
+     - 0 in the check of the final layout
+     - 64,359 with macros
+     - t64 with each lane's unnamed gates in its fence, 129 clusters; the
+       partial sign-off passed every check that it ran, release_1_5.rst
+   * - t66
+     - sign-off
+     - +109.8 (flow), +96.9 (sign-off)
+     - 0
+     - +11.4 at FF (flow), +6.1 at FF and +17.5 at SS (sign-off)
+     - none
+     - 0 in the check of the final layout
+     - 64,359 with macros
+     - release 1.5, ``make signoff`` from a clean clone of 524d93d: the
+       same DEF as t65, drop 1.19%, SIGNOFF PASS, flat timing and own
+       checks met, fingerprints matched, mattagami_fbc.signoff.txt,
+       release_checks.txt, release_1_5.rst
 
-Runs s37 and t62 are release 1.4, the runs that the sign-off reports in
+Runs s39 and t66 are release 1.5, the runs that the sign-off reports in
 fbc_slice.signoff.txt and mattagami_fbc.signoff.txt were made on. They were
 built by ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
-commit 8a70280 in 68 minutes, at four threads.
-release_checks.txt holds the flat timing and own check lines of that run,
-the spare checks and the base-layer fingerprints among them, and ``make
-handoff`` then built every view with the spare lists and wrote
-handoff_checks.txt and the two clock reports. release_1_4.rst compares the
-release with release 1.3 (runs s33 and t56, built the same way from commit
-a2a4d86), release_1_3.rst compares 1.3 with 1.2, release_1_2.rst 1.2 with
-1.1 and release_1_1.rst 1.1 with 1.0. spares_1_4.rst records the trials of
-the spares, s34 to s36 and t57 to t61. The pictures fbc_slice.large.png and
-mattagami_fbc.large.png show the final layouts of s37 and t62 with their
-spares and clock trees.
+commit 524d93d in 120 minutes, at four threads, beside a CI run. release_checks.txt holds
+the flat timing and own check lines of that run. ``make handoff``,
+``make handoff-record`` and ``make pictures`` ran on the build of run t65,
+whose DEFs, SPEF and slice views are byte-identical to t66's, and wrote
+handoff_checks.txt, the two clock reports and the pictures.
+release_1_5.rst records the release's causes and trials (t64, t65) and
+compares it with release 1.4.1. Area from run t65 on is sign-off's cell
+and macro area. The DRC column from runs s39 and t65 on counts the
+router's check of the final layout, after every repair and the fill;
+earlier rows count the detailed route's markers. The pictures
+fbc_slice.png, mattagami_fbc.png and their large forms show the final
+layouts of s39 and t65, which t66 repeats.
+
+Runs s37 and t62 are release 1.4, built the same way from commit 8a70280
+in 68 minutes. Their sign-off excerpts, release checks, hand-off checks,
+clock reports and pictures were replaced by those of later releases and
+stay in the history of runs/. release_1_4.rst compares release 1.4 with
+release 1.3 (runs s33 and t56, built the same way from commit a2a4d86),
+release_1_3.rst compares 1.3 with 1.2, release_1_2.rst 1.2 with 1.1 and
+release_1_1.rst 1.1 with 1.0. spares_1_4.rst records the trials of the
+spares, s34 to s36 and t57 to t61.
 
 worst_paths.rst names the worst setup and hold paths at SS and FF of the
 slice, the top and flat timing in release 1.4, with what limits each and
-what would be tried next. worst_paths.txt holds their path tables, written
+what would be tried next. It was not made again for release 1.5. worst_paths.txt holds their path tables, written
 by ``make worst-paths`` from the sign-off reports and the flat timing
 report.
 
@@ -915,10 +969,7 @@ SIGNOFF_FLAGS=--record`` from a clean clone of commit f1f47fe built release
 1.4 again (s38 and t63, the same DEFs as s37 and t62, both fingerprints
 matched with their GDS layers), signed off both levels, and then built the
 change of release 1.4.1 on t63 and signed it off in its own configuration
-(e8), in 100 minutes at four threads. fbc_slice.signoff.txt,
-mattagami_fbc.signoff.txt and mattagami_fbc_eco.signoff.txt hold the three
-sign-off reports, and release_checks.txt the flat timing and own checks of
-both tops. ``make handoff`` then built the views of the slice and of the
-top of release 1.4.1 and wrote handoff_checks.txt and the clock reports,
-and release_1_4_1.rst compares release 1.4.1 with release 1.4.
-mattagami_fbc.eco.png shows the change's corner of the register file.
+(e8), in 100 minutes at four threads. mattagami_fbc_eco.signoff.txt holds
+the change's sign-off report; the other excerpts of that run were replaced
+by release 1.5's. release_1_4_1.rst compares release 1.4.1 with release
+1.4. mattagami_fbc.eco.png, drawn by ``make pictures`` at commit 1277b2a, shows the change's corner of the register file.
