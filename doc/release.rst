@@ -1,9 +1,75 @@
-Mattagami-FBC release 1.4.1
-===========================
+Mattagami-FBC release 1.5
+=========================
 
-Release 1.4.1 is the version of Mattagami-FBC that you take into a chip. It
-is release 1.4 with one metal-only change on the top, the read-only ``ID``
-word at 0x28. One ``make signoff`` from a clean clone of commit f1f47fe
+Release 1.5 is the version of Mattagami-FBC that you take into a chip. It
+lays the top out again with new base layers. One ``make signoff`` from a
+clean clone of commit 524d93d gives SIGNOFF PASS for the slice (run s39,
+with the layout of release 1.4) and the top (run t66), flat timing closes
+in both modes at SS and FF, and every one of the project's own checks
+passes. runs/fbc_slice.signoff.txt, runs/mattagami_fbc.signoff.txt and
+runs/release_checks.txt hold the excerpts of that run, and runs/signoff.csv
+its figures.
+
+Changes from release 1.4.1
+--------------------------
+
+- ``STATUS.IDLE`` is 0 while ``CTRL.ENABLE`` is 1, and until the core has
+  seen the last ``ENABLE`` written and every frame that it started has its
+  last write response. In release 1.4.1 an ``ENABLE`` set and cleared
+  within about 20 ns could start a frame that was written after ``IDLE``
+  read 1, and ``IDLE`` could read 1 for one cycle with ``ENABLE`` set at
+  the end of a configuration transfer. The register file now holds the
+  enable that it sends until the core echoes it (*Mattagami-FBC
+  specification*, section *Configuration crossing*).
+- ``ID`` reads 0x4642_0200 (base-layer revision 2, metal revision 0) and
+  is part of the RTL. Every other register is as in release 1.4.1.
+- The top is laid out again. Its outline is 298.242 x 283.5 um (84,552
+  um²), 0.27 um narrower, and 895 of its 979 pins moved, by up to 28.8 um,
+  so its LEF, netlist and views are new. The slice and its views are
+  unchanged.
+- Each level's flow checks its final layout with the router's rules after
+  every repair and the fill, and CI gates on that check.
+- The false path from the reset ports to every register data pin is
+  removed; every path from those ports keeps the 900 ps bound.
+- ``make clock-gates``, in CI and the own checks, checks that every clock
+  gate stays closed while disabled.
+- Release 1.4.1's metal-only change is no longer built. Its patches,
+  scripts and configuration stay in the tree and run at commit 1277b2a.
+  The base-layer fingerprints of this release are in ``fingerprints/``,
+  and release 1.4's stay in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1 (s38, e8)
+     - 1.5 (s39, t66)
+   * - top setup at SS / hold at SS and FF, sign-off (ps)
+     - +67.8 / +23.0, +8.1
+     - +96.9 / +17.5, +6.1
+   * - flat setup at SS / hold at SS and FF (ps)
+     - +43.5 / +23.3, +11.6
+     - +43.5 / +17.6, +11.5
+   * - spine skew at SS and FF (ps)
+     - 53.4, 39.1
+     - 51.9, 46.0
+   * - top hold buffers
+     - 4.51%
+     - 4.27%
+   * - top static drop
+     - 1.19%
+     - 1.19%
+   * - power (mW)
+     - 189.16
+     - 189.00
+
+runs/release_1_5.rst records the causes, the trials and the figures.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with one metal-only change on the top, the
+read-only ``ID`` word at 0x28. One ``make signoff`` from a clean clone of commit f1f47fe
 builds release 1.4 again, which gives SIGNOFF PASS for the slice (run s38)
 and the top (run t63) with the same layouts as runs s37 and t62, and then
 builds the change on it, which gives SIGNOFF PASS in its own configuration
@@ -313,13 +379,15 @@ Contents
      - ``flow/``, ``tools/``
    * - the project's own checks
      - ``scripts/``
-   * - base-layer fingerprints of both levels, and the patches and mapping
-       table of the metal-only change of release 1.4.1
+   * - base-layer fingerprints of both levels
+     - ``fingerprints/``
+   * - release 1.4's fingerprints, and the patches and mapping table of the
+       metal-only change of release 1.4.1, which runs at commit 1277b2a
      - ``eco/``
-   * - the metal-only change's edit, route, splice and finish scripts
+   * - that change's edit, route, splice and finish scripts
      - ``flow/eco/``
-   * - sign-off configurations of the slice, the top and the change, and the
-       specification's limits
+   * - sign-off configurations of the slice, the top and release 1.4.1's
+       change, and the specification's limits
      - ``signoff/``
    * - plan, interface, review, verification, integration notes
      - ``doc/``
@@ -331,8 +399,7 @@ Views
 
 ``make handoff``, run after ``make signoff``, builds these views of both
 levels from the final layouts without running the layout again, reads each
-one back, and collects them in ``build/handoff/LEVEL/``. The top's views
-are release 1.4.1's, and its LEF's pins are compared with release 1.4's.
+one back, and collects them in ``build/handoff/LEVEL/``.
 *Mattagami-FBC integration notes*, section *Views*, describes each file.
 
 .. list-table::
@@ -381,7 +448,8 @@ Known limits
   framing-error count through a core reset and the odd-group error SRAM
   written in every cycle, which no port shows, and slice 0's reset held
   high, which the four-state reset run shows but the mutant check does not
-  run.
+  run. A clock gate held open, which it listed once, is shown by ``make
+  clock-gates``.
 - No run covers an EXOKAY response, ``PIXEL_LANES`` = 2 at the top level,
   or scan capture. Scan shift is simulated through every chain.
 - The path from ``hresetn`` to ``HREADYOUT`` is excluded from timing. It
@@ -389,22 +457,23 @@ Known limits
   ``HREADYOUT`` at every release of ``hresetn``.
 - Layout results repeat exactly only at the same thread count (``THREADS``
   = 4, the default).
-- The top testbench takes about 20 minutes to build in Verilator through
-  ``tests/run_bench.sh``.
-- The top's thinnest hold is +8.1 ps at FF, from a spine port register
-  into a burst buffer, with the burst buffers' SRAM write data at +8.7 ps.
-  The spine's skew is 53.4 ps at SS against 60 ps (runs/worst_paths.rst).
-  A metal-only change must fit in these margins.
-- The flow of a metal-only change has made one change, on the top. It has
-  not yet taken a spare flop, a spare buffer as a hold delay, or a change
-  in the slice, whose top ECO configuration is not written.
+- The top testbench takes 43 to 69 minutes to build in Verilator through
+  ``tests/run_bench.sh`` on this machine, with other builds beside it.
+- The top's thinnest hold is +6.1 ps at FF, from slice 3's spine port
+  register ``u_port3.in_code_r[68]`` into stream 0's credit count in the
+  frame control. The spine's skew is 51.9 ps at SS against 60 ps. A
+  metal-only change must fit in these margins.
+- The flow of a metal-only change has made one change, on release 1.4's
+  top, and runs at commit 1277b2a only. It has not yet taken a spare flop,
+  a spare buffer as a hold delay, or a change in the slice, whose top ECO
+  configuration is not written.
 - ``ID`` is read only after power-on reset in the testbench, with writes
   of all zeros and all ones by single transfers.
 - Every input's hold counts from one reference register that shares only
   the trunk with the capture register, so each pixel input carries about
   two hold cells whatever the placement (runs/hold_1_3.rst).
 - The top's static drop is 1.19%, against 1.5%, with the M8 and M9 straps
-  of the power-grid ECO stage. Without them it was 1.51%.
-- The spine holds 41,300 cells against the plan's first estimate of 25,000,
+  of the power-grid ECO stage. Without them it was 1.51% in release 1.2.
+- The spine holds 41,349 cells against the plan's first estimate of 25,000,
   and a slice 21,070 against 65,000. *Mattagami-FBC specification* gives the
   measured sizes.

@@ -138,22 +138,26 @@ Results
      - CI
    * - Top testbench, 12 runs, both levels
      - pass, 16.000 pixels and 256.000 write bits a cycle
-     - sign-off of release runs s26 and t27 (runs/fbc_slice.signoff.txt,
+     - sign-off of release runs s39 and t66 (runs/fbc_slice.signoff.txt,
        runs/mattagami_fbc.signoff.txt)
-   * - Top testbench, 12 runs in Verilator and in the simulator
-     - pass, 12 runs in each tool; building the testbench in Verilator takes
-       about 20 minutes there (the sign-off command's own build about one)
-     - ``tests/run_bench.sh all top``
+   * - Top testbench, 12 runs in the simulator
+     - pass, every run
+     - ``tests/run_bench.sh sim top`` on commit 524d93d
+   * - Top testbench in Verilator through ``tests/run_bench.sh``
+     - pass, 13 runs with ``idle`` as a run of its own, before it joined
+       ``frame_start``; the build took 43 to 69 minutes with other builds
+       beside it (the sign-off command's own build a few minutes)
+     - ``tests/run_bench.sh verilator top``, not run since
    * - Coverage of lines and branches
-     - pass at both levels, lines 100% and branches 100% (top: 757 of 757
-       lines, 396 of 396 branches), bar 90%
-     - sign-off of runs s26 and t27
+     - pass at both levels, lines 100% and branches 100% (top: 759 of 759
+       lines, 399 of 399 branches; slice: 280 of 280, 159 of 159), bar 90%
+     - sign-off of runs s39 and t66
    * - Mutants
-     - pass at both levels. Slice: all drawn mutants caught, 95% of those
-       in control logic. Top: 29 of 30 caught (bar 26), 19 of 20 in control
-       logic (bar 14). The three survivors, two at the top and one in the
-       slice, are the first three in the list below.
-     - sign-off of runs s26 and t27
+     - pass at both levels. Slice: 30 of 30 caught, 19 of 20 in control
+       logic. Top: 29 of 30 caught (bar 85%), 19 of 20 in control logic
+       (bar 70%). The three survivors, two at the top and one in the
+       slice, are the first two and the fourth in the list below.
+     - sign-off of runs s39 and t66
    * - Slice testbench, four lanes (``+lanes=4``)
      - pass, every case, latency 10 cycles
      - ``tests/run_bench.sh all both``, Verilator and the simulator
@@ -180,9 +184,11 @@ two lanes.
 Survivors and weaknesses
 ------------------------
 
-Each survivor below was examined. The first three are what the sign-off
-command's mutant check lists in release runs s26 and t27, and the others
-are weaknesses found by reasoning.
+Each survivor below was examined. The first two, and the error SRAM's
+write enable, are what the sign-off command's mutant check lists in
+release runs s39 and t66; the clock gate held open is one that it listed
+in the CI run of commit c0c1001. The others are weaknesses found by
+reasoning.
 
 .. list-table::
    :header-rows: 1
