@@ -98,9 +98,9 @@ size through detailed routing at both levels with a gate on its reports
 and on the router's check of each final layout, the floorplan and scan
 check with the spare checks, the early sign-off of each placed level, and
 the equivalence check of each final netlist against the RTL. On this
-machine, a run from a clean clone of commit 524d93d, the release commit,
-with an empty HOME took 24 minutes 23 seconds (2026-12-26), beside the
-release build.
+machine, a run from a clean clone of commit 2a8ea24 (release 1.5 with its
+records) with an empty HOME took 26 minutes 53 seconds (2026-12-26); the
+mutant checks of the top take most of it.
 
 | Command | What it does |
 |---|---|
